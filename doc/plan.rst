@@ -162,16 +162,23 @@ SCATTER, in the lane, then in the atom update unit::
 
 ROT, from the positions after the first SCATTER ``dx''``::
 
-    t          = sat20(rne(SD * SD, 20))
-    q          = sat20(rne((t*w_a + t*w_b) * 2^7 - dx''.dx'', 18))
+    (m_t, e_t) = norm1(SD * SD)
+    d2x2       = sat20(rne(m_t*w_a + m_t*w_b, 13 - e_t))
+    q          = max(0, sat20(rne(d2x2 * 2^18 - dx''.dx'', 18)))
     (m, E)     = norm2(q*w_a + q*w_b)
     y          = rsqrt(m)
     sp         = sat20(rne(q * y, 20 + E))
     rhs        = sat20((SD - sp) * 4)
     sol        = rhs
 
-``q`` is ``2 d^2 - l^2`` and ``sp`` is ``S_i p_i / 4`` with
-``p_i = sqrt(2 d_i^2 - l_i^2)``, so ``rhs = S_i (d_i - p_i)``.
+``d2x2`` is ``2 d^2``, ``q`` is ``2 d^2 - l^2`` and ``sp`` is
+``S_i p_i / 4`` with ``p_i = sqrt(2 d_i^2 - l_i^2)``, so
+``rhs = S_i (d_i - p_i)``. ``SD^2`` is normalised before it is scaled by the
+inverse masses: rounding it at a fixed point kept only 9 to 12 significant
+bits for light-atom bonds, and the model's floating-point comparison put O-H
+and H-H bonds 37 to 134 position units off. A bond stretched past
+``l^2 = 2 d^2`` has no real ``p``; ``q`` is then clamped to 0, so ``p = 0``
+and the right-hand side stays continuous.
 
 KICK and drift, for atom i with force ``f`` and kick factor ``k`` of its
 class::

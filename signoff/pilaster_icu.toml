@@ -1,0 +1,48 @@
+include = "signoff/pilaster_icu.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/pilaster_icu/synth/1_synth.v"
+odb = "build/pilaster_icu/final/final.odb"
+gds = "build/pilaster_icu/final/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# RESET AND SCAN
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and passes the four-flop synchronizer u_reset"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched into eight chains after synthesis"
+
+# POWER
+
+[power]
+mode = "func"
+workload = "case=workload,workload"
