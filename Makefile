@@ -1,0 +1,50 @@
+# Pilaster-ICU build. Every result lands under build/, which may be a link.
+SIGNOFF_CONFIG := signoff/pilaster_icu.toml
+SIGNOFF_CORES  ?= 8
+PYTHON         ?= python3
+
+include flow/flow.mk
+
+.PHONY: help model cases bench function early xcheck check ci signoff
+
+help:
+	@echo "model     model tests and the step schedule"
+	@echo "cases     regenerate the bench vectors in tests/cases"
+	@echo "bench     sign-off design and bench checks on the RTL"
+	@echo "function  sign-off lock, design, bench and mutants"
+	@echo "synth floorplan scan_swap pdn place   flow stages"
+	@echo "early     sign-off constraint and tap checks on the placed database"
+	@echo "xcheck    four-state reset simulation"
+	@echo "check     floorplan and scan targets on the placed database"
+	@echo "ci        what CI runs"
+	@echo "signoff   every stage and the whole sign-off run"
+
+# MODEL
+model:
+	$(PYTHON) -m unittest discover -s model
+	$(PYTHON) model/schedule.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+xcheck:
+	scripts/reset_xcheck.sh
+
+# LAYOUT CHECKS
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(ICU_BUILD)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+check: check_floorplan
+
+ci:
+	bash .ci/run
+
+signoff:
+	@echo "the routed stages are not written yet"; exit 1

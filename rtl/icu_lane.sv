@@ -1,0 +1,1471 @@
+// Solver lane: operand store, pass programs and multiply-accumulate datapath.
+module icu_lane
+  import icu_pkg::*;
+#(
+  parameter int LANE      = 0,
+  parameter int NUM_LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         pass_start,
+  input  logic [2:0]   pass_id,
+  input  logic [8:0]   n_cons,
+  output logic         lane_idle,
+  input  logic         round_start,
+  output logic         round_ready,
+
+  output logic         rd_req,
+  output logic [2:0]   rd_bank,
+  output logic [6:0]   rd_addr,
+  input  logic [63:0]  rd_data,
+
+  output logic         wr_en,
+  output logic [2:0]   wr_bank,
+  output logic [6:0]   wr_addr,
+  output logic [63:0]  wr_data,
+  output logic [63:0]  wr_mask,
+
+  output logic         pair_req,
+  output logic [3:0]   pair_act,
+  output logic [31:0]  pair_a,
+  output logic [31:0]  pair_b,
+  input  logic         pair_ack,
+  input  logic         dx_valid,
+  input  logic [2:0]   dx_lane,
+  input  logic [1:0]   dx_thread,
+  input  logic [59:0]  dx_data,
+
+  output logic         scat_req,
+  output logic [3:0]   scat_act,
+  output logic [31:0]  scat_a,
+  output logic [31:0]  scat_b,
+  output logic [239:0] scat_u,
+  input  logic         scat_ack,
+
+  input  logic [319:0] inv_mass
+);
+
+  // POSITION TABLE
+  localparam int POSITIONS = num_positions(NUM_LANES);
+
+  logic [6:0] place_list [16];  // {valid, bank, group} per position
+
+  for (genvar p = 0; p < 16; p++) begin : g_place
+    localparam logic [6:0] PLACE = (p < POSITIONS) ? lane_slot(LANE, p, NUM_LANES) : 7'd0;
+    assign place_list[p] = PLACE;
+  end
+
+  // OP ENCODING
+  localparam logic [3:0] SRC_F0     = 4'd0;
+  localparam logic [3:0] SRC_F1     = 4'd1;
+  localparam logic [3:0] SRC_F2     = 4'd2;
+  localparam logic [3:0] SRC_F3     = 4'd3;
+  localparam logic [3:0] SRC_V0     = 4'd4;
+  localparam logic [3:0] SRC_V1     = 4'd5;
+  localparam logic [3:0] SRC_V2     = 4'd6;
+  localparam logic [3:0] SRC_T0     = 4'd7;
+  localparam logic [3:0] SRC_T1     = 4'd8;
+  localparam logic [3:0] SRC_T2     = 4'd9;
+  localparam logic [3:0] SRC_T3     = 4'd10;
+  localparam logic [3:0] SRC_MASS   = 4'd11;
+  localparam logic [3:0] SRC_BYPASS = 4'd12;
+  localparam logic [3:0] SRC_ONE    = 4'd13;
+  localparam logic [3:0] SRC_READ   = 4'd14;
+
+  localparam logic [2:0] MASS_A  = 3'd0;
+  localparam logic [2:0] MASS_B  = 3'd1;
+  localparam logic [2:0] MASS_S0 = 3'd2;
+  localparam logic [2:0] MASS_S1 = 3'd3;
+  localparam logic [2:0] MASS_S2 = 3'd4;
+
+  localparam logic [1:0] CLEAR_NONE  = 2'd0;
+  localparam logic [1:0] CLEAR_ZERO  = 2'd1;
+  localparam logic [1:0] CLEAR_THREE = 2'd2;
+
+  localparam logic [2:0] WB_NONE     = 3'd0;
+  localparam logic [2:0] WB_ROUND    = 3'd1;
+  localparam logic [2:0] WB_NORM2    = 3'd2;
+  localparam logic [2:0] WB_SEED_SET = 3'd3;
+  localparam logic [2:0] WB_SEED_ADD = 3'd4;
+  localparam logic [2:0] WB_NORM1    = 3'd5;
+
+  localparam logic [2:0] SHIFT_16     = 3'd0;
+  localparam logic [2:0] SHIFT_18     = 3'd1;
+  localparam logic [2:0] SHIFT_19     = 3'd2;
+  localparam logic [2:0] SHIFT_20     = 3'd3;
+  localparam logic [2:0] SHIFT_DIR    = 3'd4;  // 20 + E
+  localparam logic [2:0] SHIFT_COUPLE = 3'd5;  // 14 - E
+  localparam logic [2:0] SHIFT_ROT    = 3'd6;  // 13 - E
+
+  localparam logic [3:0] DEST_NONE = 4'd0;
+  localparam logic [3:0] DEST_V0   = 4'd1;
+  localparam logic [3:0] DEST_V1   = 4'd2;
+  localparam logic [3:0] DEST_V2   = 4'd3;
+  localparam logic [3:0] DEST_T1   = 4'd4;
+  localparam logic [3:0] DEST_T2   = 4'd5;
+  localparam logic [3:0] DEST_T0   = 4'd6;
+  localparam logic [3:0] DEST_F0   = 4'd7;
+  localparam logic [3:0] DEST_F1   = 4'd8;
+
+  localparam logic [2:0] WRITE_NONE   = 3'd0;
+  localparam logic [2:0] WRITE_DIR    = 3'd1;
+  localparam logic [2:0] WRITE_RHS    = 3'd2;
+  localparam logic [2:0] WRITE_COUPLE = 3'd3;
+  localparam logic [2:0] WRITE_PONG   = 3'd4;
+  localparam logic [2:0] WRITE_SOL    = 3'd5;
+  localparam logic [2:0] WRITE_EVEN   = 3'd6;
+
+  localparam logic [1:0] NO_NEIGHBOR = 2'd3;
+
+  typedef struct packed {
+    logic       skip;         // no op in this step
+    logic [3:0] src_a;
+    logic [3:0] src_b;
+    logic [2:0] mass;
+    logic [1:0] clear;
+    logic       negate;
+    logic       flag_negate;  // negate when the neighbor's neg flag is set
+    logic       scale;        // product times 2^7
+    logic [2:0] wb;
+    logic [2:0] shift;
+    logic       clamp;        // negative rounded results become zero
+    logic       hold_dx;      // copy the pair difference from V to F
+    logic       hold_sd;      // copy SD from T3 to F1
+    logic [3:0] dest;
+    logic [2:0] write;
+    logic [1:0] neighbor;     // an absent neighbor kills the product
+  } op_t;
+
+  // Read capture kinds, by pass and word.
+  localparam logic [3:0] KIND_ROUND_W3  = 4'd0;
+  localparam logic [3:0] KIND_ROUND_W2  = 4'd1;
+  localparam logic [3:0] KIND_ROUND_W0  = 4'd2;
+  localparam logic [3:0] KIND_COUPLE_W0 = 4'd3;
+  localparam logic [3:0] KIND_COUPLE_W1 = 4'd4;
+  localparam logic [3:0] KIND_COUPLE_W2 = 4'd5;
+  localparam logic [3:0] KIND_COUPLE_W3 = 4'd6;
+  localparam logic [3:0] KIND_COUPLE_N0 = 4'd7;
+  localparam logic [3:0] KIND_COUPLE_N1 = 4'd8;
+  localparam logic [3:0] KIND_COUPLE_N2 = 4'd9;
+  localparam logic [3:0] KIND_EXPAND_W0 = 4'd10;
+  localparam logic [3:0] KIND_EXPAND_W1 = 4'd11;
+
+  localparam logic [19:0] ONE   = 20'h40000;
+  localparam logic [43:0] THREE = 44'h030_0000_0000;
+
+  // PASS PROGRAMS
+  function automatic op_t mac(input logic [3:0] src_a, input logic [3:0] src_b, input logic [1:0] clear);
+    op_t op;
+    op = '0;
+    op.src_a = src_a;
+    op.src_b = src_b;
+    op.clear = clear;
+    op.neighbor = NO_NEIGHBOR;
+    return op;
+  endfunction
+
+  function automatic op_t with_round(input op_t base, input logic [2:0] shift, input logic [3:0] dest);
+    op_t op;
+    op = base;
+    op.wb = WB_ROUND;
+    op.shift = shift;
+    op.dest = dest;
+    return op;
+  endfunction
+
+  function automatic op_t with_mass(input logic [3:0] src_a, input logic [2:0] mass, input logic [1:0] clear);
+    op_t op;
+    op = mac(src_a, SRC_MASS, clear);
+    op.mass = mass;
+    return op;
+  endfunction
+
+  // Two Newton steps: t = y*y, u = 3*2^36 - m*t, y = y*u, with m in T1 and y
+  // in T2.
+  function automatic op_t newton_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0, 4'd3: op = with_round(mac(SRC_BYPASS, SRC_BYPASS, CLEAR_ZERO), SHIFT_18, DEST_NONE);
+      4'd1, 4'd4: begin
+        op = with_round(mac(SRC_T1, SRC_BYPASS, CLEAR_THREE), SHIFT_19, DEST_NONE);
+        op.negate = 1'b1;
+      end
+      default:    op = with_round(mac(SRC_T2, SRC_BYPASS, CLEAR_ZERO), SHIFT_18, DEST_T2);
+    endcase
+    return op;
+  endfunction
+
+  // DIR moves the pair difference from V to F0..F2 in its first step, which
+  // frees V for the next round's pair differences while it computes.
+  function automatic op_t dir_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0: begin
+        op = mac(SRC_V0, SRC_V0, CLEAR_ZERO);
+        op.hold_dx = 1'b1;
+      end
+      4'd1: op = mac(SRC_V1, SRC_V1, CLEAR_NONE);
+      4'd2: begin
+        op = mac(SRC_V2, SRC_V2, CLEAR_NONE);
+        op.wb = WB_NORM2;
+        op.dest = DEST_T1;
+      end
+      4'd3: op = with_mass(SRC_BYPASS, MASS_A, CLEAR_ZERO);
+      4'd4: begin
+        op = with_mass(SRC_T1, MASS_B, CLEAR_NONE);
+        op.wb = WB_SEED_ADD;
+      end
+      4'd11: op = with_round(mac(SRC_BYPASS, SRC_F0, CLEAR_ZERO), SHIFT_DIR, DEST_F0);
+      4'd12: op = with_round(mac(SRC_T2, SRC_F1, CLEAR_ZERO), SHIFT_DIR, DEST_F1);
+      4'd13: begin
+        op = with_round(mac(SRC_T2, SRC_F2, CLEAR_ZERO), SHIFT_DIR, DEST_NONE);
+        op.write = WRITE_DIR;
+      end
+      default: op = newton_op(step - 4'd5);
+    endcase
+    return op;
+  endfunction
+
+  // ROT forms 2 d^2 from norm1(SD*SD) and the inverse masses, and takes
+  // 2 d^2 * 2^18 into the accumulator ring while the pair differences come
+  // in. Step 1 is empty because the norm1 result is ready a cycle late.
+  function automatic op_t rot_pre_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0: begin
+        op = mac(SRC_T3, SRC_T3, CLEAR_ZERO);
+        op.wb = WB_NORM1;
+        op.dest = DEST_T0;
+      end
+      4'd1: begin
+        op = mac(SRC_T0, SRC_T0, CLEAR_NONE);
+        op.skip = 1'b1;
+      end
+      4'd2: op = with_mass(SRC_T0, MASS_A, CLEAR_ZERO);
+      4'd3: op = with_round(with_mass(SRC_T0, MASS_B, CLEAR_NONE), SHIFT_ROT, DEST_NONE);
+      default: op = mac(SRC_BYPASS, SRC_ONE, CLEAR_ZERO);
+    endcase
+    return op;
+  endfunction
+
+  // ROT moves SD to F1 in its first step and keeps q in T0, so that the
+  // next round can be taken once the classes are used (step 4) and its pair
+  // differences can land in V.
+  function automatic op_t rot_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0: begin
+        op = mac(SRC_V0, SRC_V0, CLEAR_NONE);
+        op.negate = 1'b1;
+        op.hold_sd = 1'b1;
+      end
+      4'd1: begin
+        op = mac(SRC_V1, SRC_V1, CLEAR_NONE);
+        op.negate = 1'b1;
+      end
+      4'd2: begin
+        op = with_round(mac(SRC_V2, SRC_V2, CLEAR_NONE), SHIFT_18, DEST_T0);
+        op.negate = 1'b1;
+        op.clamp = 1'b1;
+      end
+      4'd3: op = with_mass(SRC_BYPASS, MASS_A, CLEAR_ZERO);
+      4'd4: begin
+        op = with_mass(SRC_T0, MASS_B, CLEAR_NONE);
+        op.wb = WB_SEED_SET;
+      end
+      4'd11: op = with_round(mac(SRC_T0, SRC_BYPASS, CLEAR_ZERO), SHIFT_DIR, DEST_NONE);
+      4'd12: begin
+        op = mac(SRC_BYPASS, SRC_ONE, CLEAR_ZERO);
+        op.negate = 1'b1;
+      end
+      4'd13: begin
+        op = with_round(mac(SRC_ONE, SRC_F1, CLEAR_NONE), SHIFT_16, DEST_NONE);
+        op.write = WRITE_RHS;
+      end
+      default: op = newton_op(step - 4'd5);
+    endcase
+    return op;
+  endfunction
+
+  // RHS takes -SD * 2^18 into the accumulator ring before the pair
+  // differences arrive.
+  function automatic op_t rhs_op(input logic pre, input logic [3:0] step);
+    op_t op;
+    if (pre) begin
+      op = mac(SRC_T3, SRC_ONE, CLEAR_ZERO);
+      op.negate = 1'b1;
+    end else begin
+      case (step)
+        4'd0: op = mac(SRC_T0, SRC_V0, CLEAR_NONE);
+        4'd1: op = mac(SRC_T1, SRC_V1, CLEAR_NONE);
+        default: begin
+          op = with_round(mac(SRC_T2, SRC_V2, CLEAR_NONE), SHIFT_16, DEST_NONE);
+          op.write = WRITE_RHS;
+        end
+      endcase
+    end
+    return op;
+  endfunction
+
+  function automatic op_t scatter_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0: op = with_round(mac(SRC_T2, SRC_T3, CLEAR_ZERO), SHIFT_16, DEST_V2);
+      4'd1: op = with_round(mac(SRC_T1, SRC_T3, CLEAR_ZERO), SHIFT_16, DEST_V1);
+      default: op = with_round(mac(SRC_T0, SRC_T3, CLEAR_ZERO), SHIFT_16, DEST_V0);
+    endcase
+    return op;
+  endfunction
+
+  // COUPLE keeps D_i in T0..T2. The neighbor words land in F0..F3, T3 and V2
+  // as they arrive. Each dot product leaves m in V0 or V2 and its coefficient issues
+  // at least two steps later, which gives norm1 a second cycle.
+  function automatic op_t couple_op(input logic [3:0] step);
+    op_t op;
+    case (step)
+      4'd0: op = mac(SRC_T0, SRC_READ, CLEAR_ZERO);
+      4'd1: op = mac(SRC_T1, SRC_F1, CLEAR_NONE);
+      4'd2: begin
+        op = mac(SRC_T2, SRC_F2, CLEAR_NONE);
+        op.wb = WB_NORM1;
+        op.dest = DEST_V0;
+      end
+      4'd3: op = mac(SRC_T0, SRC_F3, CLEAR_ZERO);
+      4'd4: op = mac(SRC_T1, SRC_T3, CLEAR_NONE);
+      4'd5: begin
+        op = mac(SRC_T2, SRC_V2, CLEAR_NONE);
+        op.wb = WB_NORM1;
+        op.dest = DEST_V2;
+      end
+      4'd6: op = with_round(with_mass(SRC_V0, MASS_S0, CLEAR_ZERO), SHIFT_COUPLE, DEST_NONE);
+      4'd7: op = mac(SRC_T0, SRC_F0, CLEAR_ZERO);
+      4'd8: op = mac(SRC_T1, SRC_F1, CLEAR_NONE);
+      4'd9: begin
+        op = mac(SRC_T2, SRC_F2, CLEAR_NONE);
+        op.wb = WB_NORM1;
+        op.dest = DEST_V0;
+      end
+      4'd10: op = with_round(with_mass(SRC_V2, MASS_S1, CLEAR_ZERO), SHIFT_COUPLE, DEST_NONE);
+      default: op = with_round(with_mass(SRC_V0, MASS_S2, CLEAR_ZERO), SHIFT_COUPLE, DEST_NONE);
+    endcase
+    case (step)
+      4'd0, 4'd1, 4'd2, 4'd6:  op.neighbor = 2'd0;
+      4'd3, 4'd4, 4'd5, 4'd10: op.neighbor = 2'd1;
+      default:                 op.neighbor = 2'd2;
+    endcase
+    if (step == 4'd6 || step == 4'd10 || step == 4'd11) begin
+      op.flag_negate = 1'b1;
+      op.write = WRITE_COUPLE;
+    end
+    return op;
+  endfunction
+
+  // EXPAND multiplies A0..A2 in T0..T2 by the neighbor fields straight from
+  // the read data, then forms sol + r from sol in F3 and r in V1.
+  function automatic op_t expand_op(input logic [3:0] step, input logic odd);
+    op_t op;
+    case (step)
+      4'd0: op = mac(SRC_T0, SRC_READ, CLEAR_ZERO);
+      4'd1: op = mac(SRC_T1, SRC_READ, CLEAR_NONE);
+      4'd2: begin
+        op = with_round(mac(SRC_T2, SRC_READ, CLEAR_NONE), SHIFT_18, DEST_V1);
+        op.write = odd ? WRITE_PONG : WRITE_NONE;
+      end
+      4'd3: op = mac(SRC_ONE, SRC_F3, CLEAR_ZERO);
+      default: begin
+        op = with_round(mac(SRC_V1, SRC_ONE, CLEAR_NONE), SHIFT_18, DEST_NONE);
+        op.write = odd ? WRITE_SOL : WRITE_EVEN;
+      end
+    endcase
+    if (step < 4'd3) begin
+      op.neighbor = step[1:0];
+    end
+    return op;
+  endfunction
+
+  // CLOCK GATE
+  logic lane_idle_q;
+  logic gated_clk;
+
+  icu_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (rst | pass_start | round_start | ~lane_idle_q),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // PASS DECODE
+  logic       couple_pass;
+  logic       expand_pass;
+  logic       odd_term;
+  logic       slot_pass;
+  logic [5:0] position_slots;
+  logic [5:0] issue_offset;
+
+  assign couple_pass    = pass_id == PASS_COUPLE;
+  assign expand_pass    = pass_id == PASS_EXP_ODD || pass_id == PASS_EXP_EVEN;
+  assign odd_term       = pass_id == PASS_EXP_ODD;
+  assign slot_pass      = couple_pass || expand_pass;
+  assign position_slots = couple_pass ? 6'd48 : 6'd20;
+  assign issue_offset   = couple_pass ? 6'd19 : 6'd11;
+
+  // THREAD PHASE
+  // The issuing thread advances every cycle, counted from pass_start. Entry 0
+  // of every rotating register holds the issuing thread and entry k thread
+  // issue_thread + k. Thread t reads when issue_thread is t + 1, so its data
+  // arrive, and its ops issue and write back, while it sits in entry 0.
+  logic [1:0] issue_thread;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      issue_thread <= '0;
+    end else if (pass_start) begin
+      issue_thread <= 2'd2;
+    end else begin
+      issue_thread <= issue_thread + 2'd1;
+    end
+  end
+
+  // OPERAND STORE
+  // Rotating: F holds gathered fields and neighbor words, T own vectors and
+  // temporaries, gather_tag atoms and classes or neighbor indices and flags,
+  // class_tag the classes (and the COUPLE flags) in compute, exponent E.
+  // Static per thread, because ports or pair differences need them: V holds
+  // pair differences, u and temporaries, atom_tag the atoms in compute.
+  logic [19:0] f0_q [4];
+  logic [19:0] f1_q [4];
+  logic [19:0] f2_q [4];
+  logic [19:0] f3_q [4];
+  logic [19:0] t0_q [4];
+  logic [19:0] t1_q [4];
+  logic [19:0] t2_q [4];
+  logic [19:0] t3_q [4];
+  logic [31:0] gather_tag_q [4];
+  logic [17:0] class_tag_q [4];
+  logic [6:0]  exponent_q [4];
+  logic [19:0] v0_q [4];
+  logic [19:0] v1_q [4];
+  logic [19:0] v2_q [4];
+  logic [15:0] atom_tag_q [4];
+
+  // SLOT PASS READS
+  logic       read_run_q;
+  logic [5:0] read_slot_q;
+  logic [3:0] read_position_q;
+  logic       read_run;
+  logic [5:0] read_slot;
+  logic [3:0] read_position;
+  logic [6:0] read_place;
+  logic [1:0] read_thread;
+  logic [7:0] read_constraint;
+  logic       read_active;
+  logic [5:0] neighbor_slot;
+  logic [1:0] read_neighbor;
+  logic [31:0] read_tag;
+  logic [7:0] neighbor_index;
+
+  assign read_run      = (pass_start && slot_pass) || read_run_q;
+  assign read_slot     = pass_start ? 6'd0 : read_slot_q;
+  assign read_position = pass_start ? 4'd0 : read_position_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      read_run_q <= 1'b0;
+    end else if (read_run) begin
+      if (read_slot == position_slots - 6'd1) begin
+        read_run_q <= read_position != 4'(POSITIONS - 1);
+      end else begin
+        read_run_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_slot == position_slots - 6'd1) begin
+      read_slot_q     <= '0;
+      read_position_q <= read_position + 4'd1;
+    end else begin
+      read_slot_q     <= read_slot + 6'd1;
+      read_position_q <= read_position;
+    end
+  end
+
+  assign read_place      = place_list[read_position];
+  assign read_thread     = read_slot[1:0];
+  assign read_constraint = {read_place[5:0], read_thread};
+  assign read_active     = read_place[6] && {1'b0, read_constraint} < n_cons;
+  assign neighbor_slot   = read_slot - (couple_pass ? 6'd16 : 6'd8);
+  assign read_neighbor   = neighbor_slot[3:2];
+  assign read_tag        = gather_tag_q[3];  // the reading thread
+  assign neighbor_index  = read_tag[8*read_neighbor +: 8];
+
+  // ROUND GATHER
+  typedef enum logic [1:0] {
+    GATHER_IDLE,
+    GATHER_READ,
+    GATHER_FULL
+  } gather_state_t;
+
+  gather_state_t gather_state_q;
+  gather_state_t gather_state_next;
+  logic [3:0]    round_count_q;
+  logic [5:0]    gather_place_q;
+  logic [3:0]    gather_act_q;
+  logic [3:0]    gather_step_q;
+  logic          gather_go;
+  logic [1:0]    gather_words;
+  logic [6:0]    round_place;
+  logic [3:0]    round_act;
+  logic          take_done;
+
+  assign gather_words = (pass_id == PASS_SCATTER) ? 2'd3 : 2'd2;
+  assign round_place  = place_list[round_count_q];
+
+  // Reads start when thread 0 is due to read, so that every word arrives
+  // while its thread sits in entry 0.
+  assign gather_go = gather_state_q == GATHER_READ && (gather_step_q != 4'd0 || issue_thread == 2'd1);
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      round_act[t] = round_place[6] && {1'b0, round_place[5:0], 2'(t)} < n_cons;
+    end
+  end
+
+  always_comb begin
+    gather_state_next = gather_state_q;
+    case (gather_state_q)
+      GATHER_IDLE: begin
+        if (round_start) begin
+          if (round_act != 4'd0) begin
+            gather_state_next = GATHER_READ;
+          end else begin
+            gather_state_next = GATHER_FULL;
+          end
+        end
+      end
+      GATHER_READ: begin
+        if (gather_step_q == {gather_words, 2'd2}) begin
+          gather_state_next = GATHER_FULL;
+        end
+      end
+      default: begin
+        if (take_done) begin
+          gather_state_next = GATHER_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      gather_state_q <= GATHER_IDLE;
+      round_count_q  <= '0;
+    end else begin
+      gather_state_q <= gather_state_next;
+      if (pass_start) begin
+        round_count_q <= '0;
+      end else if (round_start && gather_state_q == GATHER_IDLE) begin
+        round_count_q <= round_count_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (round_start && gather_state_q == GATHER_IDLE) begin
+      gather_place_q <= round_place[5:0];
+      gather_act_q   <= round_act;
+      gather_step_q  <= '0;
+    end else if (gather_go) begin
+      gather_step_q <= gather_step_q + 4'd1;
+    end
+  end
+
+  // READ REQUESTS
+  logic       request;
+  logic       capture_request;
+  logic [2:0] request_bank;
+  logic [6:0] request_addr;
+  logic [3:0] request_kind;
+
+  always_comb begin
+    request         = 1'b0;
+    capture_request = 1'b0;
+    request_bank    = read_place[5:3];
+    request_addr    = {read_place[2:0], read_thread, 2'd0};
+    request_kind    = KIND_ROUND_W3;
+    if (read_run && read_active) begin
+      if (couple_pass) begin
+        if (read_slot < 6'd16) begin
+          request      = 1'b1;
+          request_addr = {read_place[2:0], read_thread, read_slot[3:2]};
+          request_kind = KIND_COUPLE_W0 + 4'(read_slot[3:2]);
+        end else if (read_slot < 6'd28) begin
+          request      = neighbor_index != read_constraint;
+          request_bank = neighbor_index[7:5];
+          request_addr = {neighbor_index[4:0], 2'd2};
+          request_kind = KIND_COUPLE_N0 + 4'(read_neighbor);
+        end
+      end else begin
+        if (read_slot < 6'd8) begin
+          request      = 1'b1;
+          request_addr = {read_place[2:0], read_thread, 1'b0, read_slot[2]};
+          request_kind = read_slot[2] ? KIND_EXPAND_W1 : KIND_EXPAND_W0;
+        end else if (read_slot < 6'd20) begin
+          // The rhs field goes straight to the operand register.
+          request      = neighbor_index != read_constraint;
+          request_bank = neighbor_index[7:5];
+          request_addr = {neighbor_index[4:0], odd_term ? 2'd0 : 2'd3};
+        end
+      end
+      capture_request = request && !(expand_pass && read_slot >= 6'd8);
+    end else if (gather_go) begin
+      // Word 3 of the four threads first, then word 2, then word 0.
+      request         = gather_step_q[3:2] < gather_words && gather_act_q[gather_step_q[1:0]];
+      capture_request = request;
+      request_bank    = gather_place_q[5:3];
+      case (gather_step_q[3:2])
+        2'd0: begin
+          request_addr = {gather_place_q[2:0], gather_step_q[1:0], 2'd3};
+          request_kind = KIND_ROUND_W3;
+        end
+        2'd1: begin
+          request_addr = {gather_place_q[2:0], gather_step_q[1:0], 2'd2};
+          request_kind = KIND_ROUND_W2;
+        end
+        default: begin
+          request_addr = {gather_place_q[2:0], gather_step_q[1:0], 2'd0};
+          request_kind = KIND_ROUND_W0;
+        end
+      endcase
+    end
+  end
+
+  logic [2:0] capture_valid_q;
+  logic [3:0] capture_kind_q [3];
+  logic       capture;
+  logic [3:0] capture_kind;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      rd_req          <= 1'b0;
+      capture_valid_q <= '0;
+    end else begin
+      rd_req          <= request;
+      capture_valid_q <= {capture_valid_q[1:0], capture_request};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    rd_bank           <= request_bank;
+    rd_addr           <= request_addr;
+    capture_kind_q[0] <= request_kind;
+    capture_kind_q[1] <= capture_kind_q[0];
+    capture_kind_q[2] <= capture_kind_q[1];
+  end
+
+  assign capture      = capture_valid_q[2];
+  assign capture_kind = capture_kind_q[2];
+
+  // TAKE
+  // The take copies a gathered round into the compute side thread by thread,
+  // as each passes entry 0, so it spans four cycles. It waits until the round
+  // in compute no longer needs what the take overwrites: the classes after
+  // DIR and ROT step 4, T at the last step of RHS, the atoms until a scatter
+  // is acknowledged. The pairs go out when the take ends.
+  typedef enum logic [2:0] {
+    COMPUTE_IDLE,
+    COMPUTE_PRE,
+    COMPUTE_WAIT,
+    COMPUTE_RUN,
+    COMPUTE_DRAIN,
+    COMPUTE_SCATTER
+  } compute_state_t;
+
+  compute_state_t compute_state_q;
+  compute_state_t compute_state_next;
+  logic [3:0]     compute_step_q;
+  logic [3:0]     compute_last_step;
+  logic           compute_align_q;
+  logic           compute_issue;
+  logic           compute_last;
+  logic           compute_start;
+  compute_state_t compute_first;
+  logic [3:0]     compute_act_q;
+  logic [5:0]     compute_place_q;
+  logic           take_allowed;
+  logic           take_busy_q;
+  logic           take;
+  logic           next_valid_q;
+  logic [3:0]     next_act_q;
+  logic [5:0]     next_place_q;
+  logic [3:0]     dx_got_q;
+  logic [3:0]     dx_got_next;
+  logic           dx_hit;
+  logic           pair_pass;
+  logic           pipeline_empty;
+
+  assign pair_pass   = pass_id == PASS_DIR || pass_id == PASS_RHS || pass_id == PASS_ROT;
+  assign dx_hit      = dx_valid && dx_lane == 3'(LANE);
+  assign dx_got_next = dx_got_q | ({3'd0, dx_hit} << dx_thread);
+
+  always_comb begin
+    take_allowed = compute_state_q == COMPUTE_IDLE;
+    if (compute_state_q == COMPUTE_RUN) begin
+      if (pass_id == PASS_DIR || pass_id == PASS_ROT) begin
+        take_allowed = compute_step_q >= 4'd5;
+      end else if (pass_id == PASS_RHS) begin
+        take_allowed = compute_step_q == compute_last_step;
+      end
+    end
+  end
+
+  assign take      = take_busy_q || (gather_state_q == GATHER_FULL && !next_valid_q && take_allowed
+                                     && issue_thread == 2'd0);
+  assign take_done = take && issue_thread == 2'd3;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      take_busy_q  <= 1'b0;
+      next_valid_q <= 1'b0;
+      pair_req     <= 1'b0;
+    end else begin
+      take_busy_q <= take && !take_done;
+      if (take_done) begin
+        next_valid_q <= gather_act_q != 4'd0;
+      end else if (compute_start) begin
+        next_valid_q <= 1'b0;
+      end
+      if (take_done && gather_act_q != 4'd0 && pair_pass) begin
+        pair_req <= 1'b1;
+      end else if (pair_ack) begin
+        pair_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take_done) begin
+      next_act_q   <= gather_act_q;
+      next_place_q <= gather_place_q;
+    end
+    if (take && issue_thread == 2'd0) begin
+      dx_got_q <= '0;
+    end else if (dx_hit) begin
+      dx_got_q <= dx_got_next;
+    end
+  end
+
+  // COMPUTE STATE
+  assign compute_issue = (compute_state_q == COMPUTE_PRE || compute_state_q == COMPUTE_RUN)
+                         && (compute_align_q || issue_thread == 2'd0);
+
+  always_comb begin
+    compute_last_step = 4'd2;
+    if (compute_state_q == COMPUTE_PRE) begin
+      compute_last_step = (pass_id == PASS_ROT) ? 4'd4 : 4'd0;
+    end else if (pass_id == PASS_DIR || pass_id == PASS_ROT) begin
+      compute_last_step = 4'd13;
+    end
+  end
+
+  assign compute_last = compute_issue && issue_thread == 2'd3 && compute_step_q == compute_last_step;
+
+  // A taken round starts from idle, or straight after the last step of the
+  // round before, so that its first op follows without a gap.
+  assign compute_start = next_valid_q && (compute_state_q == COMPUTE_IDLE
+                         || (compute_state_q == COMPUTE_RUN && compute_last && pass_id != PASS_SCATTER));
+
+  always_comb begin
+    case (pass_id)
+      PASS_DIR:           compute_first = COMPUTE_WAIT;
+      PASS_RHS, PASS_ROT: compute_first = COMPUTE_PRE;
+      default:            compute_first = COMPUTE_RUN;
+    endcase
+  end
+
+  always_comb begin
+    compute_state_next = compute_state_q;
+    case (compute_state_q)
+      COMPUTE_IDLE: begin
+        if (compute_start) begin
+          compute_state_next = compute_first;
+        end
+      end
+      COMPUTE_PRE: begin
+        if (compute_last) begin
+          if (dx_got_next == compute_act_q) begin
+            compute_state_next = COMPUTE_RUN;
+          end else begin
+            compute_state_next = COMPUTE_WAIT;
+          end
+        end
+      end
+      COMPUTE_WAIT: begin
+        if (dx_got_next == compute_act_q) begin
+          compute_state_next = COMPUTE_RUN;
+        end
+      end
+      COMPUTE_RUN: begin
+        if (compute_last) begin
+          if (pass_id == PASS_SCATTER) begin
+            compute_state_next = COMPUTE_DRAIN;
+          end else if (compute_start) begin
+            compute_state_next = compute_first;
+          end else begin
+            compute_state_next = COMPUTE_IDLE;
+          end
+        end
+      end
+      COMPUTE_DRAIN: begin
+        if (pipeline_empty) begin
+          compute_state_next = COMPUTE_SCATTER;
+        end
+      end
+      default: begin
+        if (scat_ack) begin
+          compute_state_next = COMPUTE_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      compute_state_q <= COMPUTE_IDLE;
+      compute_align_q <= 1'b0;
+      scat_req        <= 1'b0;
+    end else begin
+      compute_state_q <= compute_state_next;
+      compute_align_q <= compute_issue && (!compute_last || compute_state_next == COMPUTE_PRE
+                                           || compute_state_next == COMPUTE_RUN);
+      if (compute_state_next == COMPUTE_SCATTER && compute_state_q != COMPUTE_SCATTER) begin
+        scat_req <= 1'b1;
+      end else if (scat_ack) begin
+        scat_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (compute_start) begin
+      compute_act_q   <= next_act_q;
+      compute_place_q <= next_place_q;
+    end
+    if (compute_state_next != compute_state_q || compute_last) begin
+      compute_step_q <= '0;
+    end else if (compute_issue && issue_thread == 2'd3) begin
+      compute_step_q <= compute_step_q + 4'd1;
+    end
+  end
+
+  // SLOT PASS ISSUE
+  logic       issue_run_q;
+  logic [5:0] issue_slot_q;
+  logic [3:0] issue_position_q;
+  logic [6:0] issue_place;
+  logic [7:0] issue_constraint;
+  logic       issue_active;
+  logic [3:0] slot_step;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      issue_run_q <= 1'b0;
+    end else if (read_run && read_position == 4'd0 && read_slot == issue_offset - 6'd1) begin
+      issue_run_q <= 1'b1;
+    end else if (issue_run_q && issue_slot_q == position_slots - 6'd1
+                 && issue_position_q == 4'(POSITIONS - 1)) begin
+      issue_run_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!issue_run_q || issue_slot_q == position_slots - 6'd1) begin
+      issue_slot_q     <= '0;
+      issue_position_q <= issue_run_q ? issue_position_q + 4'd1 : 4'd0;
+    end else begin
+      issue_slot_q <= issue_slot_q + 6'd1;
+    end
+  end
+
+  assign issue_place      = place_list[issue_position_q];
+  assign issue_constraint = {issue_place[5:0], issue_thread};
+  assign issue_active     = issue_place[6] && {1'b0, issue_constraint} < n_cons;
+  assign slot_step        = couple_pass ? issue_slot_q[5:2] : {1'b0, issue_slot_q[4:2]};
+
+  // ISSUE
+  op_t         op;
+  logic        op_valid;
+  logic [5:0]  op_place;
+  logic [31:0] issue_gather_tag;
+  logic [17:0] issue_class_tag;
+  logic [6:0]  issue_exponent;
+  logic [2:0]  absent;
+  logic        kill;
+  logic        hold_dx;
+  logic        hold_sd;
+  logic        negate;
+  logic [3:0]  mass_class;
+  logic [19:0] mass_value;
+  logic [6:0]  round_shift;
+
+  always_comb begin
+    op       = mac(SRC_V0, SRC_V0, CLEAR_NONE);
+    op_valid = 1'b0;
+    op_place = compute_place_q;
+    if (issue_run_q) begin
+      op       = couple_pass ? couple_op(slot_step) : expand_op(slot_step, odd_term);
+      op_valid = issue_active;
+      op_place = issue_place[5:0];
+    end else if (compute_issue) begin
+      case (pass_id)
+        PASS_DIR: op = dir_op(compute_step_q);
+        PASS_RHS: op = rhs_op(compute_state_q == COMPUTE_PRE, compute_step_q);
+        PASS_ROT: op = (compute_state_q == COMPUTE_PRE) ? rot_pre_op(compute_step_q) : rot_op(compute_step_q);
+        default:  op = scatter_op(compute_step_q);
+      endcase
+      op_valid = compute_act_q[issue_thread] && !op.skip;
+    end
+  end
+
+  assign issue_gather_tag = gather_tag_q[0];
+  assign issue_class_tag  = class_tag_q[0];
+  assign issue_exponent   = exponent_q[0];
+
+  // COUPLE resolved absent neighbors when word 3 arrived; EXPAND compares the
+  // indices of the issuing position.
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      absent[n] = couple_pass ? issue_class_tag[15+n]
+                              : issue_gather_tag[8*n +: 8] == {op_place, issue_thread};
+    end
+  end
+
+  assign kill    = op.neighbor != NO_NEIGHBOR && absent[op.neighbor];
+  assign hold_dx = op_valid && op.hold_dx;
+  assign hold_sd = op_valid && op.hold_sd;
+  assign negate = op.negate || (op.flag_negate && issue_class_tag[12 + 32'(op.neighbor)]);
+
+  // Class of atom a, or of the shared atom of COUPLE neighbor 0, sits in
+  // bits 3:0; atom b or neighbor 1 in 7:4; neighbor 2 in 11:8.
+  always_comb begin
+    case (op.mass)
+      MASS_A, MASS_S0: mass_class = issue_class_tag[3:0];
+      MASS_B, MASS_S1: mass_class = issue_class_tag[7:4];
+      default:         mass_class = issue_class_tag[11:8];
+    endcase
+  end
+
+  assign mass_value = inv_mass[20*mass_class +: 20];
+
+  always_comb begin
+    logic signed [7:0] scaled_shift;
+    scaled_shift = 8'sd0;
+    case (op.shift)
+      SHIFT_16: round_shift = 7'd36;
+      SHIFT_18: round_shift = 7'd38;
+      SHIFT_19: round_shift = 7'd39;
+      SHIFT_20: round_shift = 7'd40;
+      default: begin
+        if (op.shift == SHIFT_DIR) begin
+          scaled_shift = 8'sd40 + $signed({issue_exponent[6], issue_exponent});
+        end else if (op.shift == SHIFT_COUPLE) begin
+          scaled_shift = 8'sd34 - $signed({issue_exponent[6], issue_exponent});
+        end else begin
+          scaled_shift = 8'sd33 - $signed({issue_exponent[6], issue_exponent});
+        end
+        if (scaled_shift < 8'sd1) begin
+          round_shift = 7'd1;
+        end else if (scaled_shift > 8'sd64) begin
+          round_shift = 7'd64;
+        end else begin
+          round_shift = scaled_shift[6:0];
+        end
+      end
+    endcase
+  end
+
+  // OPERAND SELECT
+  logic [19:0] bypass;
+  logic [19:0] read_field;
+  logic [19:0] thread_v0;
+  logic [19:0] thread_v1;
+  logic [19:0] thread_v2;
+  logic [19:0] operand_a;
+  logic [19:0] operand_b;
+
+  assign read_field = (expand_pass && odd_term) ? rd_data[63:44] : rd_data[19:0];
+  assign thread_v0  = v0_q[issue_thread];
+  assign thread_v1  = v1_q[issue_thread];
+  assign thread_v2  = v2_q[issue_thread];
+
+  always_comb begin
+    case (op.src_a)
+      SRC_V0:     operand_a = thread_v0;
+      SRC_V1:     operand_a = thread_v1;
+      SRC_V2:     operand_a = thread_v2;
+      SRC_T0:     operand_a = t0_q[0];
+      SRC_T1:     operand_a = t1_q[0];
+      SRC_T2:     operand_a = t2_q[0];
+      SRC_T3:     operand_a = t3_q[0];
+      SRC_ONE:    operand_a = ONE;
+      default:    operand_a = bypass;
+    endcase
+  end
+
+  always_comb begin
+    case (op.src_b)
+      SRC_F0:     operand_b = f0_q[0];
+      SRC_F1:     operand_b = f1_q[0];
+      SRC_F2:     operand_b = f2_q[0];
+      SRC_F3:     operand_b = f3_q[0];
+      SRC_V0:     operand_b = thread_v0;
+      SRC_V1:     operand_b = thread_v1;
+      SRC_V2:     operand_b = thread_v2;
+      SRC_T3:     operand_b = t3_q[0];
+      SRC_MASS:   operand_b = mass_value;
+      SRC_ONE:    operand_b = ONE;
+      SRC_READ:   operand_b = read_field;
+      default:    operand_b = bypass;
+    endcase
+  end
+
+  // OPERAND REGISTER AND CONTROL PIPELINE
+  // Writeback falls four cycles after issue, in the same thread phase, so the
+  // thread is not carried.
+  typedef struct packed {
+    logic [1:0] clear;
+    logic [2:0] wb;
+    logic [6:0] shift;
+    logic       clamp;
+    logic [3:0] dest;
+    logic [2:0] write;
+    logic [1:0] neighbor;
+    logic [5:0] place;
+  } control_t;
+
+  control_t    control_next;
+  control_t    stage2_q;       // with the operand register
+  control_t    stage3_q;
+  control_t    stage4_q;
+  control_t    stage5_q;       // with the accumulator
+  logic [3:0]  stage_valid_q;
+  logic [19:0] operand_a_q;
+  logic [19:0] operand_b_q;
+  logic        keep_q;
+  logic        negate_q;
+  logic        scale_q;
+
+  always_comb begin
+    control_next.clear    = op.clear;
+    control_next.wb       = op.wb;
+    control_next.shift    = round_shift;
+    control_next.clamp    = op.clamp;
+    control_next.dest     = op.dest;
+    control_next.write    = op.write;
+    control_next.neighbor = op.neighbor;
+    control_next.place    = op_place;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      stage_valid_q <= '0;
+      keep_q        <= 1'b0;
+    end else begin
+      stage_valid_q <= {stage_valid_q[2:0], op_valid};
+      keep_q        <= op_valid && !kill;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage2_q    <= control_next;
+    stage3_q    <= stage2_q;
+    stage4_q    <= stage3_q;
+    stage5_q    <= stage4_q;
+    operand_a_q <= operand_a;
+    operand_b_q <= operand_b;
+    negate_q    <= negate;
+    scale_q     <= op.scale;
+  end
+
+  // MULTIPLIER
+  logic [43:0] product;
+
+  icu_lane_mul u_mul (
+    .clk     (gated_clk),
+    .rst     (rst),
+    .keep    (keep_q),
+    .a       (operand_a_q),
+    .b       (operand_b_q),
+    .negate  (negate_q),
+    .shift   (scale_q),
+    .product (product)
+  );
+
+  // ACCUMULATOR
+  // ring_q[2] holds the sum of the thread whose product is being added, from
+  // its previous op four cycles earlier.
+  logic [43:0] acc_q;
+  logic [43:0] ring_q [3];
+  logic [43:0] acc_base;
+
+  always_comb begin
+    case (stage4_q.clear)
+      CLEAR_ZERO:  acc_base = '0;
+      CLEAR_THREE: acc_base = THREE;
+      default:     acc_base = ring_q[2];
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    acc_q     <= acc_base + product;
+    ring_q[0] <= acc_q;
+    ring_q[1] <= ring_q[0];
+    ring_q[2] <= ring_q[1];
+  end
+
+  // WRITEBACK
+  control_t    done;
+  logic        done_valid;
+  logic [19:0] rounded;
+  logic [19:0] mantissa;
+  logic [6:0]  exponent;
+  logic [19:0] seed;
+  logic [19:0] norm1_mantissa;
+  logic [6:0]  norm1_exponent;
+  logic        norm1_valid_q;
+  logic [3:0]  norm1_dest_q;
+  logic [1:0]  norm1_thread;
+
+  assign done         = stage5_q;
+  assign done_valid   = stage_valid_q[3];
+  assign norm1_thread = issue_thread - 2'd1;
+
+  icu_lane_wb u_wb (
+    .clk            (gated_clk),
+    .acc            (acc_q),
+    .shift          (done.shift),
+    .rounded        (rounded),
+    .mantissa       (mantissa),
+    .exponent       (exponent),
+    .seed           (seed),
+    .norm1_take     (done_valid && done.wb == WB_NORM1),
+    .norm1_mantissa (norm1_mantissa),
+    .norm1_exponent (norm1_exponent)
+  );
+
+  always_comb begin
+    case (done.wb)
+      WB_NORM2:                 bypass = mantissa;
+      WB_SEED_SET, WB_SEED_ADD: bypass = seed;
+      default:                  bypass = (done.clamp && rounded[19]) ? 20'd0 : rounded;
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      norm1_valid_q <= 1'b0;
+    end else begin
+      norm1_valid_q <= done_valid && done.wb == WB_NORM1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    norm1_dest_q <= done.dest;
+  end
+
+  // STORE WRITES
+  // Writes to the rotating registers enter at entry 3, which entry 0 moves to.
+  // Sources never meet on one register in one cycle: the slot tables and the
+  // round programs keep them apart.
+  logic        seed_write;
+  logic        result_write;
+  logic [1:0]  result_thread;
+  logic [3:0]  result_dest;
+  logic [19:0] result;
+
+  assign seed_write    = done_valid && (done.wb == WB_SEED_SET || done.wb == WB_SEED_ADD);
+  assign result_write  = norm1_valid_q || (done_valid && (done.wb == WB_ROUND || done.wb == WB_NORM2));
+  assign result_thread = norm1_valid_q ? norm1_thread : issue_thread;
+  assign result_dest   = norm1_valid_q ? norm1_dest_q : done.dest;
+  assign result        = norm1_valid_q ? norm1_mantissa : bypass;
+
+  always_ff @(posedge gated_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      f0_q[k]         <= f0_q[k+1];
+      f1_q[k]         <= f1_q[k+1];
+      f2_q[k]         <= f2_q[k+1];
+      f3_q[k]         <= f3_q[k+1];
+      t0_q[k]         <= t0_q[k+1];
+      t1_q[k]         <= t1_q[k+1];
+      t2_q[k]         <= t2_q[k+1];
+      t3_q[k]         <= t3_q[k+1];
+      gather_tag_q[k] <= gather_tag_q[k+1];
+      class_tag_q[k]  <= class_tag_q[k+1];
+      exponent_q[k]   <= exponent_q[k+1];
+    end
+
+    f0_q[3]         <= f0_q[0];
+    f1_q[3]         <= f1_q[0];
+    f2_q[3]         <= f2_q[0];
+    f3_q[3]         <= f3_q[0];
+    t0_q[3]         <= t0_q[0];
+    t1_q[3]         <= t1_q[0];
+    t2_q[3]         <= t2_q[0];
+    t3_q[3]         <= t3_q[0];
+    gather_tag_q[3] <= gather_tag_q[0];
+    class_tag_q[3]  <= class_tag_q[0];
+    exponent_q[3]   <= exponent_q[0];
+
+    if (capture) begin
+      case (capture_kind)
+        KIND_ROUND_W3: begin
+          gather_tag_q[3][15:0]  <= rd_data[35:20];
+          gather_tag_q[3][19:16] <= rd_data[59:56];
+          if (pass_id != PASS_DIR) begin
+            f3_q[3] <= rd_data[55:36];
+          end
+        end
+        KIND_ROUND_W2: begin
+          gather_tag_q[3][27:24] <= rd_data[63:60];
+          if (pass_id != PASS_DIR && pass_id != PASS_ROT) begin
+            f0_q[3] <= rd_data[19:0];
+            f1_q[3] <= rd_data[39:20];
+            f2_q[3] <= rd_data[59:40];
+          end
+        end
+        KIND_ROUND_W0: begin
+          f3_q[3] <= rd_data[43:24];
+        end
+        KIND_COUPLE_W0: begin
+          gather_tag_q[3][23:0] <= rd_data[23:0];
+        end
+        KIND_COUPLE_W1: begin
+          gather_tag_q[3][31:28] <= rd_data[63:60];
+        end
+        KIND_COUPLE_W2: begin
+          gather_tag_q[3][27:24] <= rd_data[63:60];
+          t0_q[3]                <= rd_data[19:0];
+          t1_q[3]                <= rd_data[39:20];
+          t2_q[3]                <= rd_data[59:40];
+        end
+        KIND_COUPLE_N0: begin
+          f1_q[3] <= rd_data[39:20];
+          f2_q[3] <= rd_data[59:40];
+        end
+        KIND_COUPLE_N1: begin
+          f3_q[3] <= rd_data[19:0];
+          t3_q[3] <= rd_data[39:20];
+        end
+        KIND_COUPLE_N2: begin
+          f0_q[3] <= rd_data[19:0];
+          f1_q[3] <= rd_data[39:20];
+          f2_q[3] <= rd_data[59:40];
+        end
+        KIND_EXPAND_W0: begin
+          gather_tag_q[3][23:0] <= rd_data[23:0];
+          f3_q[3]               <= rd_data[43:24];
+        end
+        KIND_EXPAND_W1: begin
+          t0_q[3] <= rd_data[19:0];
+          t1_q[3] <= rd_data[39:20];
+          t2_q[3] <= rd_data[59:40];
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // DIR and ROT keep their working values in T0..T2 and F0..F2 while the
+    // next round is taken and gathered, so those take and gather only what
+    // they need.
+    if (take) begin
+      class_tag_q[3] <= {10'd0, gather_tag_q[0][19:16], gather_tag_q[0][27:24]};
+      if (pass_id != PASS_DIR) begin
+        t3_q[3] <= f3_q[0];
+      end
+      if (pass_id != PASS_DIR && pass_id != PASS_ROT) begin
+        t0_q[3] <= f0_q[0];
+        t1_q[3] <= f1_q[0];
+        t2_q[3] <= f2_q[0];
+      end
+    end
+
+    if (hold_sd) begin
+      f1_q[3] <= t3_q[0];
+    end
+
+    if (hold_dx) begin
+      f0_q[3] <= thread_v0;
+      f1_q[3] <= thread_v1;
+      f2_q[3] <= thread_v2;
+    end
+
+    if (done_valid && done.wb == WB_ROUND) begin
+      case (done.dest)
+        DEST_F0: f0_q[3] <= bypass;
+        DEST_F1: f1_q[3] <= bypass;
+        DEST_T0: t0_q[3] <= bypass;
+        default: begin
+        end
+      endcase
+    end
+
+    if (capture && capture_kind == KIND_COUPLE_W3) begin
+      // Resolve w_s and the flags per neighbor now; the next position
+      // overwrites the raw fields before the last coefficient issues.
+      class_tag_q[3][3:0]  <= gather_tag_q[0][29] ? rd_data[59:56] : gather_tag_q[0][27:24];
+      class_tag_q[3][7:4]  <= gather_tag_q[0][31] ? rd_data[59:56] : gather_tag_q[0][27:24];
+      class_tag_q[3][11:8] <= rd_data[63] ? rd_data[59:56] : gather_tag_q[0][27:24];
+      class_tag_q[3][12]   <= gather_tag_q[0][28];
+      class_tag_q[3][13]   <= gather_tag_q[0][30];
+      class_tag_q[3][14]   <= rd_data[62];
+      for (int n = 0; n < 3; n++) begin
+        class_tag_q[3][15+n] <= gather_tag_q[0][8*n +: 8] == {read_place[5:0], issue_thread};
+      end
+    end
+
+    if (done_valid && (done.wb == WB_NORM2 || done.wb == WB_SEED_SET)) begin
+      exponent_q[3] <= exponent;
+    end else if (done_valid && done.wb == WB_SEED_ADD) begin
+      exponent_q[3] <= exponent_q[0] + exponent;
+    end
+
+    // Second norm1 cycle: the thread has moved to entry 3.
+    if (norm1_valid_q) begin
+      exponent_q[2] <= norm1_exponent;
+      if (norm1_dest_q == DEST_T0) begin
+        t0_q[2] <= norm1_mantissa;
+      end
+    end
+
+    if (seed_write) begin
+      t1_q[3] <= mantissa;
+      t2_q[3] <= seed;
+    end else if (done_valid && done.dest == DEST_T1) begin
+      t1_q[3] <= bypass;
+    end else if (done_valid && done.dest == DEST_T2) begin
+      t2_q[3] <= bypass;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (capture && issue_thread == 2'(t)) begin
+        if (capture_kind == KIND_COUPLE_N1) begin
+          v2_q[t] <= rd_data[59:40];
+        end
+      end
+
+      if (take && issue_thread == 2'(t)) begin
+        atom_tag_q[t] <= gather_tag_q[0][15:0];
+      end
+
+      if (dx_hit && dx_thread == 2'(t)) begin
+        v0_q[t] <= dx_data[19:0];
+        v1_q[t] <= dx_data[39:20];
+        v2_q[t] <= dx_data[59:40];
+      end
+
+      if (result_write && result_thread == 2'(t)) begin
+        case (result_dest)
+          DEST_V0: v0_q[t] <= result;
+          DEST_V1: v1_q[t] <= result;
+          DEST_V2: v2_q[t] <= result;
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // BANK WRITES
+  logic        write_next;
+  logic [6:0]  write_addr;
+  logic [63:0] write_data;
+  logic [63:0] write_mask;
+
+  always_comb begin
+    write_next = done_valid && done.write != WRITE_NONE;
+    write_addr = {done.place[2:0], issue_thread, 2'd0};
+    write_data = {rounded, rounded, 24'd0};
+    write_mask = {40'hFF_FFFF_FFFF, 24'd0};
+    case (done.write)
+      WRITE_DIR: begin
+        write_addr = {done.place[2:0], issue_thread, 2'd2};
+        write_data = {4'd0, rounded, f1_q[0], f0_q[0]};
+        write_mask = {4'h0, 60'hFFF_FFFF_FFFF_FFFF};
+      end
+      WRITE_COUPLE: begin
+        write_addr = {done.place[2:0], issue_thread, 2'd1};
+        write_data = {4'd0, rounded, rounded, rounded};
+        write_mask = 64'(20'hFFFFF) << (20 * done.neighbor);
+      end
+      WRITE_PONG: begin
+        write_addr = {done.place[2:0], issue_thread, 2'd3};
+        write_data = {44'd0, rounded};
+        write_mask = {44'd0, 20'hFFFFF};
+      end
+      WRITE_SOL: begin
+        write_data = {20'd0, rounded, 24'd0};
+        write_mask = {20'd0, 20'hFFFFF, 24'd0};
+      end
+      WRITE_EVEN: begin
+        write_data = {thread_v1, rounded, 24'd0};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= write_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    wr_bank <= done.place[5:3];
+    wr_addr <= write_addr;
+    wr_data <= write_data;
+    wr_mask <= write_mask;
+  end
+
+  // HAND-OFF PORTS
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      pair_a[8*t +: 8]    = atom_tag_q[t][7:0];
+      pair_b[8*t +: 8]    = atom_tag_q[t][15:8];
+      scat_u[60*t +: 60] = {v2_q[t], v1_q[t], v0_q[t]};
+    end
+  end
+
+  assign pair_act = next_act_q;
+  assign scat_act = compute_act_q;
+  assign scat_a   = pair_a;
+  assign scat_b   = pair_b;
+
+  // STATUS
+  logic busy;
+
+  assign pipeline_empty = stage_valid_q == 4'd0 && !norm1_valid_q && !wr_en;
+
+  assign busy = gather_state_q != GATHER_IDLE || compute_state_q != COMPUTE_IDLE || take_busy_q || next_valid_q
+                || read_run_q || issue_run_q || rd_req || capture_valid_q != 3'd0 || !pipeline_empty;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      lane_idle_q <= 1'b1;
+      round_ready <= 1'b1;
+    end else begin
+      lane_idle_q <= !(pass_start || round_start || busy);
+      round_ready <= gather_state_next == GATHER_IDLE;
+    end
+  end
+
+  assign lane_idle = lane_idle_q;
+
+endmodule
