@@ -466,58 +466,52 @@ module icu_atom
   logic [1:0]         hit_entry;
   logic [1:0]         next_victim;     // replacement pointer
   logic [ENTRIES-1:0] clean;
+  logic [ENTRIES-1:0] spare;
   logic               any_free;
   logic               any_clean;
+  logic               any_spare;
   logic [1:0]         victim;
+  logic [1:0]         evict_entry;
   logic               queue_room;
   logic               enqueue;
   logic [1:0]         enqueue_entry;
   logic               allocate;
   logic [ENTRIES-1:0] rotated;
-  logic [1:0]         flush_entry;
+  logic               fill_now;
+  logic               evict_now;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_lookup
     assign hit_vector[e] = ent_valid[e] & (ent_atom[e] == corr_atom);
     assign clean[e] = ent_valid[e] & ent_ready[e] & (ent_pending[e] == 3'd0);
   end
 
-  // A free entry is taken first. Otherwise the first clean entry from the
-  // pointer on is written back, so an entry with corrections still in the
-  // multiplier does not stall the lookup while another could go.
-  assign rotated = ENTRIES'({clean, clean} >> next_victim);
+  assign hit = corr_valid & (hit_vector != '0);
+  assign hit_entry = lowest_entry(hit_vector);
+  assign queue_room = queue_count != 3'(QUEUE_DEPTH);
   assign any_free = ent_valid != '1;
   assign any_clean = clean != '0;
-  assign victim = any_free ? lowest_entry(~ent_valid) : next_victim + lowest_entry(rotated);
-  assign hit = hit_vector != '0;
-  assign hit_entry = lowest_entry(hit_vector);
-  assign flush_entry = lowest_entry(clean);
-  assign queue_room = queue_count != 3'(QUEUE_DEPTH);
+  assign victim = lowest_entry(~ent_valid);
 
-  // A miss first writes the victim back, then reads the new atom into the
-  // freed entry in the next cycle.
+  // The buffer keeps one entry free: whenever all four are taken, a clean
+  // entry is written back in a cycle the port is otherwise unused, so a miss
+  // needs only its read and a hit costs no port cycle. The entry a hit uses
+  // in this cycle is never the one written back.
+  assign spare = clean & ~(hit ? ENTRIES'(1) << hit_entry : '0);
+  assign any_spare = spare != '0;
+  assign rotated = ENTRIES'({spare, spare} >> next_victim);
+  assign evict_entry = any_free ? lowest_entry(clean) : next_victim + lowest_entry(rotated);
+  assign fill_now = corr_valid & queue_room & ~hit & any_free;
+  assign evict_now = ~fill_now & ((~any_free & any_spare) | (flush_mode & ~corr_valid & any_clean));
+
   always_comb begin
-    scat_port_req = 1'b0;
-    scat_port_we = 1'b0;
-    scat_port_addr = corr_atom;
-    scat_port_entry = victim;
-    if (corr_valid & queue_room & ~hit) begin
-      if (any_free) begin
-        scat_port_req = 1'b1;
-      end else if (any_clean) begin
-        scat_port_req = 1'b1;
-        scat_port_we = 1'b1;
-        scat_port_addr = ent_atom[victim];
-      end
-    end else if (flush_mode & ~corr_valid & any_clean) begin
-      scat_port_req = 1'b1;
-      scat_port_we = 1'b1;
-      scat_port_entry = flush_entry;
-      scat_port_addr = ent_atom[flush_entry];
-    end
+    scat_port_req = fill_now | evict_now;
+    scat_port_we = ~fill_now;
+    scat_port_entry = fill_now ? victim : evict_entry;
+    scat_port_addr = fill_now ? corr_atom : ent_atom[evict_entry];
   end
 
   assign allocate = grant_scat & ~scat_port_we;
-  assign enqueue = (corr_valid & queue_room & hit) | allocate;
+  assign enqueue = (queue_room & hit) | allocate;
   assign enqueue_entry = hit ? hit_entry : victim;
   assign scat_consume = enqueue;
 

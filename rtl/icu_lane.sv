@@ -120,7 +120,6 @@ module icu_lane
   localparam logic [1:0] NO_NEIGHBOR = 2'd3;
 
   typedef struct packed {
-    logic       skip;         // no op in this step
     logic [3:0] src_a;
     logic [3:0] src_b;
     logic [2:0] mass;
@@ -159,6 +158,7 @@ module icu_lane
   function automatic op_t mac(input logic [3:0] src_a, input logic [3:0] src_b, input logic [1:0] clear);
     op_t op;
     op = '0;
+    op.wb = WB_NONE;
     op.src_a = src_a;
     op.src_b = src_b;
     op.clear = clear;
@@ -230,7 +230,7 @@ module icu_lane
 
   // ROT forms 2 d^2 from norm1(SD*SD) and the inverse masses, and takes
   // 2 d^2 * 2^18 into the accumulator ring while the pair differences come
-  // in. Step 1 is empty because the norm1 result is ready a cycle late.
+  // in. SD*SD is never negative, so its norm1 mantissa can be bypassed.
   function automatic op_t rot_pre_op(input logic [3:0] step);
     op_t op;
     case (step)
@@ -239,12 +239,8 @@ module icu_lane
         op.wb = WB_NORM1;
         op.dest = DEST_T0;
       end
-      4'd1: begin
-        op = mac(SRC_T0, SRC_T0, CLEAR_NONE);
-        op.skip = 1'b1;
-      end
-      4'd2: op = with_mass(SRC_T0, MASS_A, CLEAR_ZERO);
-      4'd3: op = with_round(with_mass(SRC_T0, MASS_B, CLEAR_NONE), SHIFT_ROT, DEST_NONE);
+      4'd1: op = with_mass(SRC_BYPASS, MASS_A, CLEAR_ZERO);
+      4'd2: op = with_round(with_mass(SRC_T0, MASS_B, CLEAR_NONE), SHIFT_ROT, DEST_NONE);
       default: op = mac(SRC_BYPASS, SRC_ONE, CLEAR_ZERO);
     endcase
     return op;
@@ -319,9 +315,9 @@ module icu_lane
     return op;
   endfunction
 
-  // COUPLE keeps D_i in T0..T2. The neighbor words land in F0..F3, T3 and V2
-  // as they arrive. Each dot product leaves m in V0 or V2 and its coefficient issues
-  // at least two steps later, which gives norm1 a second cycle.
+  // COUPLE keeps D_i in T0..T2, and the neighbor words land in F0..F3, T3
+  // and V2 as they arrive. Each coefficient issues at least two steps after
+  // its dot product, which gives norm1 a second cycle.
   function automatic op_t couple_op(input logic [3:0] step);
     op_t op;
     case (step)
@@ -397,17 +393,29 @@ module icu_lane
   );
 
   // PASS DECODE
+  // The pass and the constraint count are held from pass_start, so that the
+  // sequencer's wires drive only the first read request.
+  logic [2:0] pass_q;
+  logic [8:0] constraint_count_q;
   logic       couple_pass;
   logic       expand_pass;
   logic       odd_term;
-  logic       slot_pass;
+  logic       first_slot;
   logic [5:0] position_slots;
   logic [5:0] issue_offset;
 
-  assign couple_pass    = pass_id == PASS_COUPLE;
-  assign expand_pass    = pass_id == PASS_EXP_ODD || pass_id == PASS_EXP_EVEN;
-  assign odd_term       = pass_id == PASS_EXP_ODD;
-  assign slot_pass      = couple_pass || expand_pass;
+  always_ff @(posedge gated_clk) begin
+    if (pass_start) begin
+      pass_q             <= pass_id;
+      constraint_count_q <= n_cons;
+    end
+  end
+
+  assign couple_pass    = pass_q == PASS_COUPLE;
+  assign expand_pass    = pass_q == PASS_EXP_ODD || pass_q == PASS_EXP_EVEN;
+  assign odd_term       = pass_q == PASS_EXP_ODD;
+  assign first_slot     = pass_start && (pass_id == PASS_COUPLE || pass_id == PASS_EXP_ODD
+                                         || pass_id == PASS_EXP_EVEN);
   assign position_slots = couple_pass ? 6'd48 : 6'd20;
   assign issue_offset   = couple_pass ? 6'd19 : 6'd11;
 
@@ -466,7 +474,7 @@ module icu_lane
   logic [31:0] read_tag;
   logic [7:0] neighbor_index;
 
-  assign read_run      = (pass_start && slot_pass) || read_run_q;
+  assign read_run      = first_slot || read_run_q;
   assign read_slot     = pass_start ? 6'd0 : read_slot_q;
   assign read_position = pass_start ? 4'd0 : read_position_q;
 
@@ -495,7 +503,8 @@ module icu_lane
   assign read_place      = place_list[read_position];
   assign read_thread     = read_slot[1:0];
   assign read_constraint = {read_place[5:0], read_thread};
-  assign read_active     = read_place[6] && {1'b0, read_constraint} < n_cons;
+  assign read_active     = read_place[6]
+                           && {1'b0, read_constraint} < (pass_start ? n_cons : constraint_count_q);
   assign neighbor_slot   = read_slot - (couple_pass ? 6'd16 : 6'd8);
   assign read_neighbor   = neighbor_slot[3:2];
   assign read_tag        = gather_tag_q[3];  // the reading thread
@@ -511,6 +520,8 @@ module icu_lane
   gather_state_t gather_state_q;
   gather_state_t gather_state_next;
   logic [3:0]    round_count_q;
+  logic [3:0]    round_count_next;
+  logic [3:0]    gather_round_q;
   logic [5:0]    gather_place_q;
   logic [3:0]    gather_act_q;
   logic [3:0]    gather_step_q;
@@ -520,7 +531,7 @@ module icu_lane
   logic [3:0]    round_act;
   logic          take_done;
 
-  assign gather_words = (pass_id == PASS_SCATTER) ? 2'd3 : 2'd2;
+  assign gather_words = (pass_q == PASS_SCATTER) ? 2'd3 : 2'd2;
   assign round_place  = place_list[round_count_q];
 
   // Reads start when thread 0 is due to read, so that every word arrives
@@ -529,7 +540,7 @@ module icu_lane
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      round_act[t] = round_place[6] && {1'b0, round_place[5:0], 2'(t)} < n_cons;
+      round_act[t] = round_place[6] && {1'b0, round_place[5:0], 2'(t)} < constraint_count_q;
     end
   end
 
@@ -558,23 +569,29 @@ module icu_lane
     endcase
   end
 
+  always_comb begin
+    round_count_next = round_count_q;
+    if (pass_start) begin
+      round_count_next = '0;
+    end else if (round_start && gather_state_q == GATHER_IDLE) begin
+      round_count_next = round_count_q + 4'd1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       gather_state_q <= GATHER_IDLE;
       round_count_q  <= '0;
     end else begin
       gather_state_q <= gather_state_next;
-      if (pass_start) begin
-        round_count_q <= '0;
-      end else if (round_start && gather_state_q == GATHER_IDLE) begin
-        round_count_q <= round_count_q + 4'd1;
-      end
+      round_count_q  <= round_count_next;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (round_start && gather_state_q == GATHER_IDLE) begin
       gather_place_q <= round_place[5:0];
+      gather_round_q <= round_count_q;
       gather_act_q   <= round_act;
       gather_step_q  <= '0;
     end else if (gather_go) begin
@@ -595,7 +612,11 @@ module icu_lane
     request_bank    = read_place[5:3];
     request_addr    = {read_place[2:0], read_thread, 2'd0};
     request_kind    = KIND_ROUND_W3;
-    if (read_run && read_active) begin
+    if (first_slot) begin
+      request      = read_active;
+      request_kind = (pass_id == PASS_COUPLE) ? KIND_COUPLE_W0 : KIND_EXPAND_W0;
+      capture_request = request;
+    end else if (read_run && read_active) begin
       if (couple_pass) begin
         if (read_slot < 6'd16) begin
           request      = 1'b1;
@@ -700,23 +721,29 @@ module icu_lane
   logic           next_valid_q;
   logic [3:0]     next_act_q;
   logic [5:0]     next_place_q;
+  logic [3:0]     next_round_q;
+  logic [3:0]     compute_round_q;
+  logic           spare_round;
+  logic           write_allowed;
+  logic           hold_write;
+  logic [3:0]     write_step;
   logic [3:0]     dx_got_q;
   logic [3:0]     dx_got_next;
   logic           dx_hit;
   logic           pair_pass;
   logic           pipeline_empty;
 
-  assign pair_pass   = pass_id == PASS_DIR || pass_id == PASS_RHS || pass_id == PASS_ROT;
+  assign pair_pass   = pass_q == PASS_DIR || pass_q == PASS_RHS || pass_q == PASS_ROT;
   assign dx_hit      = dx_valid && dx_lane == 3'(LANE);
   assign dx_got_next = dx_got_q | ({3'd0, dx_hit} << dx_thread);
 
   always_comb begin
     take_allowed = compute_state_q == COMPUTE_IDLE;
     if (compute_state_q == COMPUTE_RUN) begin
-      if (pass_id == PASS_DIR || pass_id == PASS_ROT) begin
+      if (pass_q == PASS_DIR || pass_q == PASS_ROT) begin
         take_allowed = compute_step_q >= 4'd5;
-      end else if (pass_id == PASS_RHS) begin
-        take_allowed = compute_step_q == compute_last_step;
+      end else if (pass_q == PASS_RHS) begin
+        take_allowed = compute_step_q == compute_last_step && !hold_write;
       end
     end
   end
@@ -749,6 +776,7 @@ module icu_lane
     if (take_done) begin
       next_act_q   <= gather_act_q;
       next_place_q <= gather_place_q;
+      next_round_q <= gather_round_q;
     end
     if (take && issue_thread == 2'd0) begin
       dx_got_q <= '0;
@@ -758,14 +786,25 @@ module icu_lane
   end
 
   // COMPUTE STATE
+  // Two lanes can hold groups of one spare bank at neighboring positions, and
+  // with rounds overlapping their writes could meet on its single write port.
+  // A spare-bank round q therefore writes only after round q + 1 has started
+  // (or when q is the last round), and round_ready stays low while its writes
+  // are pending and the next round would be q + 2.
+  assign spare_round   = {1'b0, compute_place_q[5:3]} >= 4'(NUM_LANES);
+  assign write_allowed = !spare_round || round_count_q >= compute_round_q + 4'd2
+                         || compute_round_q == 4'(POSITIONS - 1);
+  assign write_step    = (pass_q == PASS_RHS) ? 4'd2 : 4'd13;
+  assign hold_write    = compute_state_q == COMPUTE_RUN && issue_thread == 2'd0
+                         && compute_step_q == write_step && pair_pass && !write_allowed;
   assign compute_issue = (compute_state_q == COMPUTE_PRE || compute_state_q == COMPUTE_RUN)
-                         && (compute_align_q || issue_thread == 2'd0);
+                         && (compute_align_q || issue_thread == 2'd0) && !hold_write;
 
   always_comb begin
     compute_last_step = 4'd2;
     if (compute_state_q == COMPUTE_PRE) begin
-      compute_last_step = (pass_id == PASS_ROT) ? 4'd4 : 4'd0;
-    end else if (pass_id == PASS_DIR || pass_id == PASS_ROT) begin
+      compute_last_step = (pass_q == PASS_ROT) ? 4'd3 : 4'd0;
+    end else if (pass_q == PASS_DIR || pass_q == PASS_ROT) begin
       compute_last_step = 4'd13;
     end
   end
@@ -775,10 +814,10 @@ module icu_lane
   // A taken round starts from idle, or straight after the last step of the
   // round before, so that its first op follows without a gap.
   assign compute_start = next_valid_q && (compute_state_q == COMPUTE_IDLE
-                         || (compute_state_q == COMPUTE_RUN && compute_last && pass_id != PASS_SCATTER));
+                         || (compute_state_q == COMPUTE_RUN && compute_last && pass_q != PASS_SCATTER));
 
   always_comb begin
-    case (pass_id)
+    case (pass_q)
       PASS_DIR:           compute_first = COMPUTE_WAIT;
       PASS_RHS, PASS_ROT: compute_first = COMPUTE_PRE;
       default:            compute_first = COMPUTE_RUN;
@@ -809,7 +848,7 @@ module icu_lane
       end
       COMPUTE_RUN: begin
         if (compute_last) begin
-          if (pass_id == PASS_SCATTER) begin
+          if (pass_q == PASS_SCATTER) begin
             compute_state_next = COMPUTE_DRAIN;
           end else if (compute_start) begin
             compute_state_next = compute_first;
@@ -852,6 +891,7 @@ module icu_lane
     if (compute_start) begin
       compute_act_q   <= next_act_q;
       compute_place_q <= next_place_q;
+      compute_round_q <= next_round_q;
     end
     if (compute_state_next != compute_state_q || compute_last) begin
       compute_step_q <= '0;
@@ -891,7 +931,7 @@ module icu_lane
 
   assign issue_place      = place_list[issue_position_q];
   assign issue_constraint = {issue_place[5:0], issue_thread};
-  assign issue_active     = issue_place[6] && {1'b0, issue_constraint} < n_cons;
+  assign issue_active     = issue_place[6] && {1'b0, issue_constraint} < constraint_count_q;
   assign slot_step        = couple_pass ? issue_slot_q[5:2] : {1'b0, issue_slot_q[4:2]};
 
   // ISSUE
@@ -919,13 +959,13 @@ module icu_lane
       op_valid = issue_active;
       op_place = issue_place[5:0];
     end else if (compute_issue) begin
-      case (pass_id)
+      case (pass_q)
         PASS_DIR: op = dir_op(compute_step_q);
         PASS_RHS: op = rhs_op(compute_state_q == COMPUTE_PRE, compute_step_q);
         PASS_ROT: op = (compute_state_q == COMPUTE_PRE) ? rot_pre_op(compute_step_q) : rot_op(compute_step_q);
         default:  op = scatter_op(compute_step_q);
       endcase
-      op_valid = compute_act_q[issue_thread] && !op.skip;
+      op_valid = compute_act_q[issue_thread];
     end
   end
 
@@ -945,7 +985,7 @@ module icu_lane
   assign kill    = op.neighbor != NO_NEIGHBOR && absent[op.neighbor];
   assign hold_dx = op_valid && op.hold_dx;
   assign hold_sd = op_valid && op.hold_sd;
-  assign negate = op.negate || (op.flag_negate && issue_class_tag[12 + 32'(op.neighbor)]);
+  assign negate  = op.negate || (op.flag_negate && issue_class_tag[12 + 32'(op.neighbor)]);
 
   // Class of atom a, or of the shared atom of COUPLE neighbor 0, sits in
   // bits 3:0; atom b or neighbor 1 in 7:4; neighbor 2 in 11:8.
@@ -957,7 +997,12 @@ module icu_lane
     endcase
   end
 
-  assign mass_value = inv_mass[20*mass_class +: 20];
+  always_comb begin
+    mass_value = '0;
+    for (int c = 0; c < 16; c++) begin
+      mass_value |= {20{mass_class == 4'(c)}} & inv_mass[20*c +: 20];
+    end
+  end
 
   always_comb begin
     logic signed [7:0] scaled_shift;
@@ -1000,36 +1045,22 @@ module icu_lane
   assign thread_v1  = v1_q[issue_thread];
   assign thread_v2  = v2_q[issue_thread];
 
-  always_comb begin
-    case (op.src_a)
-      SRC_V0:     operand_a = thread_v0;
-      SRC_V1:     operand_a = thread_v1;
-      SRC_V2:     operand_a = thread_v2;
-      SRC_T0:     operand_a = t0_q[0];
-      SRC_T1:     operand_a = t1_q[0];
-      SRC_T2:     operand_a = t2_q[0];
-      SRC_T3:     operand_a = t3_q[0];
-      SRC_ONE:    operand_a = ONE;
-      default:    operand_a = bypass;
-    endcase
-  end
+  function automatic logic [19:0] pick(input logic enable, input logic [19:0] value);
+    return {20{enable}} & value;
+  endfunction
 
-  always_comb begin
-    case (op.src_b)
-      SRC_F0:     operand_b = f0_q[0];
-      SRC_F1:     operand_b = f1_q[0];
-      SRC_F2:     operand_b = f2_q[0];
-      SRC_F3:     operand_b = f3_q[0];
-      SRC_V0:     operand_b = thread_v0;
-      SRC_V1:     operand_b = thread_v1;
-      SRC_V2:     operand_b = thread_v2;
-      SRC_T3:     operand_b = t3_q[0];
-      SRC_MASS:   operand_b = mass_value;
-      SRC_ONE:    operand_b = ONE;
-      SRC_READ:   operand_b = read_field;
-      default:    operand_b = bypass;
-    endcase
-  end
+  assign operand_a = pick(op.src_a == SRC_V0, thread_v0) | pick(op.src_a == SRC_V1, thread_v1)
+                   | pick(op.src_a == SRC_V2, thread_v2) | pick(op.src_a == SRC_T0, t0_q[0])
+                   | pick(op.src_a == SRC_T1, t1_q[0]) | pick(op.src_a == SRC_T2, t2_q[0])
+                   | pick(op.src_a == SRC_T3, t3_q[0]) | pick(op.src_a == SRC_ONE, ONE)
+                   | pick(op.src_a == SRC_BYPASS, bypass);
+
+  assign operand_b = pick(op.src_b == SRC_F0, f0_q[0]) | pick(op.src_b == SRC_F1, f1_q[0])
+                   | pick(op.src_b == SRC_F2, f2_q[0]) | pick(op.src_b == SRC_F3, f3_q[0])
+                   | pick(op.src_b == SRC_V0, thread_v0) | pick(op.src_b == SRC_V1, thread_v1)
+                   | pick(op.src_b == SRC_V2, thread_v2) | pick(op.src_b == SRC_T3, t3_q[0])
+                   | pick(op.src_b == SRC_MASS, mass_value) | pick(op.src_b == SRC_ONE, ONE)
+                   | pick(op.src_b == SRC_READ, read_field) | pick(op.src_b == SRC_BYPASS, bypass);
 
   // OPERAND REGISTER AND CONTROL PIPELINE
   // Writeback falls four cycles after issue, in the same thread phase, so the
@@ -1132,32 +1163,33 @@ module icu_lane
   logic [19:0] mantissa;
   logic [6:0]  exponent;
   logic [19:0] seed;
+  logic [19:0] window_mantissa;
   logic [19:0] norm1_mantissa;
   logic [6:0]  norm1_exponent;
   logic        norm1_valid_q;
   logic [3:0]  norm1_dest_q;
-  logic [1:0]  norm1_thread;
 
   assign done         = stage5_q;
   assign done_valid   = stage_valid_q[3];
-  assign norm1_thread = issue_thread - 2'd1;
 
   icu_lane_wb u_wb (
-    .clk            (gated_clk),
-    .acc            (acc_q),
-    .shift          (done.shift),
-    .rounded        (rounded),
-    .mantissa       (mantissa),
-    .exponent       (exponent),
-    .seed           (seed),
-    .norm1_take     (done_valid && done.wb == WB_NORM1),
-    .norm1_mantissa (norm1_mantissa),
-    .norm1_exponent (norm1_exponent)
+    .clk             (gated_clk),
+    .acc             (acc_q),
+    .shift           (done.shift),
+    .rounded         (rounded),
+    .mantissa        (mantissa),
+    .exponent        (exponent),
+    .seed            (seed),
+    .window_mantissa (window_mantissa),
+    .norm1_take      (done_valid && done.wb == WB_NORM1),
+    .norm1_mantissa  (norm1_mantissa),
+    .norm1_exponent  (norm1_exponent)
   );
 
   always_comb begin
     case (done.wb)
       WB_NORM2:                 bypass = mantissa;
+      WB_NORM1:                 bypass = window_mantissa;
       WB_SEED_SET, WB_SEED_ADD: bypass = seed;
       default:                  bypass = (done.clamp && rounded[19]) ? 20'd0 : rounded;
     endcase
@@ -1175,6 +1207,39 @@ module icu_lane
     norm1_dest_q <= done.dest;
   end
 
+  // LATE WRITES
+  // V and the exponent take their results a cycle after writeback, from
+  // registers, so that the writeback cycle drives only the bypass and the
+  // rotating registers. The thread has moved to entry 3 by then.
+  logic        late_valid_q;
+  logic        late_exponent_valid_q;
+  logic [19:0] late_value_q;
+  logic [3:0]  late_dest_q;
+  logic        late_add_q;
+  logic [6:0]  late_norm_exponent_q;
+  logic [1:0]  late_thread;
+
+  assign late_thread = issue_thread - 2'd1;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      late_valid_q    <= 1'b0;
+      late_exponent_valid_q <= 1'b0;
+    end else begin
+      late_valid_q    <= done_valid && done.wb == WB_ROUND
+                         && (done.dest == DEST_V0 || done.dest == DEST_V1 || done.dest == DEST_V2);
+      late_exponent_valid_q <= done_valid && (done.wb == WB_NORM2 || done.wb == WB_SEED_SET
+                                        || done.wb == WB_SEED_ADD);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    late_value_q         <= bypass;
+    late_dest_q          <= done.dest;
+    late_add_q           <= done.wb == WB_SEED_ADD;
+    late_norm_exponent_q <= exponent;
+  end
+
   // STORE WRITES
   // Writes to the rotating registers enter at entry 3, which entry 0 moves to.
   // Sources never meet on one register in one cycle: the slot tables and the
@@ -1186,10 +1251,88 @@ module icu_lane
   logic [19:0] result;
 
   assign seed_write    = done_valid && (done.wb == WB_SEED_SET || done.wb == WB_SEED_ADD);
-  assign result_write  = norm1_valid_q || (done_valid && (done.wb == WB_ROUND || done.wb == WB_NORM2));
-  assign result_thread = norm1_valid_q ? norm1_thread : issue_thread;
-  assign result_dest   = norm1_valid_q ? norm1_dest_q : done.dest;
-  assign result        = norm1_valid_q ? norm1_mantissa : bypass;
+  assign result_write  = norm1_valid_q || late_valid_q;
+  assign result_thread = late_thread;
+  assign result_dest   = norm1_valid_q ? norm1_dest_q : late_dest_q;
+  assign result        = norm1_valid_q ? norm1_mantissa : late_value_q;
+
+  // Capture decode. DIR and ROT keep working values in T0..T2 and F0..F2
+  // while the next round is taken and gathered, so their gathers and takes
+  // skip those registers.
+  logic        take_fields;
+  logic        take_sd;
+  logic        got_round_w3;
+  logic        got_round_w2;
+  logic        got_sol;
+  logic        got_own_vector;
+  logic        got_neighbor_x;
+  logic        got_neighbor_yz;
+  logic        got_neighbor_1;
+  logic        round_result;
+  logic [19:0] f0_next;
+  logic [19:0] f1_next;
+  logic [19:0] f2_next;
+  logic [19:0] f3_next;
+  logic [19:0] t0_next;
+  logic [19:0] t1_next;
+  logic [19:0] t2_next;
+  logic [19:0] t3_next;
+
+  assign take_fields     = take && pass_q != PASS_DIR && pass_q != PASS_ROT;
+  assign take_sd         = take && pass_q != PASS_DIR;
+  assign got_round_w3    = capture && capture_kind == KIND_ROUND_W3 && pass_q != PASS_DIR;
+  assign got_round_w2    = capture && capture_kind == KIND_ROUND_W2 && pass_q != PASS_DIR
+                           && pass_q != PASS_ROT;
+  assign got_sol         = capture && (capture_kind == KIND_ROUND_W0 || capture_kind == KIND_EXPAND_W0);
+  assign got_own_vector  = capture && (capture_kind == KIND_COUPLE_W2 || capture_kind == KIND_EXPAND_W1);
+  assign got_neighbor_x  = got_round_w2 || (capture && capture_kind == KIND_COUPLE_N2);
+  assign got_neighbor_yz = got_neighbor_x || (capture && capture_kind == KIND_COUPLE_N0);
+  assign got_neighbor_1  = capture && capture_kind == KIND_COUPLE_N1;
+  assign round_result    = done_valid && done.wb == WB_ROUND;
+
+  // New values for entry 3, as AND-OR selects: no two sources are active for
+  // one register in one cycle.
+  always_comb begin
+    logic f0_new;
+    logic f1_new;
+    logic f2_new;
+    logic f3_new;
+    logic t0_new;
+    logic t1_new;
+    logic t2_new;
+    logic t3_new;
+
+    f0_new  = got_neighbor_x || hold_dx || (round_result && done.dest == DEST_F0);
+    f0_next = pick(!f0_new, f0_q[0]) | pick(got_neighbor_x, rd_data[19:0]) | pick(hold_dx, thread_v0)
+            | pick(round_result && done.dest == DEST_F0, bypass);
+
+    f1_new  = got_neighbor_yz || hold_dx || hold_sd || (round_result && done.dest == DEST_F1);
+    f1_next = pick(!f1_new, f1_q[0]) | pick(got_neighbor_yz, rd_data[39:20]) | pick(hold_dx, thread_v1)
+            | pick(hold_sd, t3_q[0]) | pick(round_result && done.dest == DEST_F1, bypass);
+
+    f2_new  = got_neighbor_yz || hold_dx;
+    f2_next = pick(!f2_new, f2_q[0]) | pick(got_neighbor_yz, rd_data[59:40]) | pick(hold_dx, thread_v2);
+
+    f3_new  = got_round_w3 || got_sol || got_neighbor_1;
+    f3_next = pick(!f3_new, f3_q[0]) | pick(got_round_w3, rd_data[55:36]) | pick(got_sol, rd_data[43:24])
+            | pick(got_neighbor_1, rd_data[19:0]);
+
+    t0_new  = got_own_vector || take_fields || (round_result && done.dest == DEST_T0);
+    t0_next = pick(!t0_new, t0_q[0]) | pick(got_own_vector, rd_data[19:0]) | pick(take_fields, f0_q[0])
+            | pick(round_result && done.dest == DEST_T0, bypass);
+
+    t1_new  = got_own_vector || take_fields || seed_write || (done_valid && done.dest == DEST_T1);
+    t1_next = pick(!t1_new, t1_q[0]) | pick(got_own_vector, rd_data[39:20]) | pick(take_fields, f1_q[0])
+            | pick(seed_write, mantissa) | pick(done_valid && done.dest == DEST_T1, bypass);
+
+    // The seed goes out on the bypass too.
+    t2_new  = got_own_vector || take_fields || seed_write || (done_valid && done.dest == DEST_T2);
+    t2_next = pick(!t2_new, t2_q[0]) | pick(got_own_vector, rd_data[59:40]) | pick(take_fields, f2_q[0])
+            | pick(seed_write || (done_valid && done.dest == DEST_T2), bypass);
+
+    t3_new  = take_sd || got_neighbor_1;
+    t3_next = pick(!t3_new, t3_q[0]) | pick(take_sd, f3_q[0]) | pick(got_neighbor_1, rd_data[39:20]);
+  end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 3; k++) begin
@@ -1206,14 +1349,14 @@ module icu_lane
       exponent_q[k]   <= exponent_q[k+1];
     end
 
-    f0_q[3]         <= f0_q[0];
-    f1_q[3]         <= f1_q[0];
-    f2_q[3]         <= f2_q[0];
-    f3_q[3]         <= f3_q[0];
-    t0_q[3]         <= t0_q[0];
-    t1_q[3]         <= t1_q[0];
-    t2_q[3]         <= t2_q[0];
-    t3_q[3]         <= t3_q[0];
+    f0_q[3]         <= f0_next;
+    f1_q[3]         <= f1_next;
+    f2_q[3]         <= f2_next;
+    f3_q[3]         <= f3_next;
+    t0_q[3]         <= t0_next;
+    t1_q[3]         <= t1_next;
+    t2_q[3]         <= t2_next;
+    t3_q[3]         <= t3_next;
     gather_tag_q[3] <= gather_tag_q[0];
     class_tag_q[3]  <= class_tag_q[0];
     exponent_q[3]   <= exponent_q[0];
@@ -1223,159 +1366,84 @@ module icu_lane
         KIND_ROUND_W3: begin
           gather_tag_q[3][15:0]  <= rd_data[35:20];
           gather_tag_q[3][19:16] <= rd_data[59:56];
-          if (pass_id != PASS_DIR) begin
-            f3_q[3] <= rd_data[55:36];
-          end
         end
-        KIND_ROUND_W2: begin
+        KIND_ROUND_W2, KIND_COUPLE_W2: begin
           gather_tag_q[3][27:24] <= rd_data[63:60];
-          if (pass_id != PASS_DIR && pass_id != PASS_ROT) begin
-            f0_q[3] <= rd_data[19:0];
-            f1_q[3] <= rd_data[39:20];
-            f2_q[3] <= rd_data[59:40];
-          end
         end
-        KIND_ROUND_W0: begin
-          f3_q[3] <= rd_data[43:24];
-        end
-        KIND_COUPLE_W0: begin
+        KIND_COUPLE_W0, KIND_EXPAND_W0: begin
           gather_tag_q[3][23:0] <= rd_data[23:0];
         end
         KIND_COUPLE_W1: begin
           gather_tag_q[3][31:28] <= rd_data[63:60];
         end
-        KIND_COUPLE_W2: begin
-          gather_tag_q[3][27:24] <= rd_data[63:60];
-          t0_q[3]                <= rd_data[19:0];
-          t1_q[3]                <= rd_data[39:20];
-          t2_q[3]                <= rd_data[59:40];
-        end
-        KIND_COUPLE_N0: begin
-          f1_q[3] <= rd_data[39:20];
-          f2_q[3] <= rd_data[59:40];
-        end
-        KIND_COUPLE_N1: begin
-          f3_q[3] <= rd_data[19:0];
-          t3_q[3] <= rd_data[39:20];
-        end
-        KIND_COUPLE_N2: begin
-          f0_q[3] <= rd_data[19:0];
-          f1_q[3] <= rd_data[39:20];
-          f2_q[3] <= rd_data[59:40];
-        end
-        KIND_EXPAND_W0: begin
-          gather_tag_q[3][23:0] <= rd_data[23:0];
-          f3_q[3]               <= rd_data[43:24];
-        end
-        KIND_EXPAND_W1: begin
-          t0_q[3] <= rd_data[19:0];
-          t1_q[3] <= rd_data[39:20];
-          t2_q[3] <= rd_data[59:40];
+        KIND_COUPLE_W3: begin
+          // Resolve w_s and the flags per neighbor now; the next position
+          // overwrites the raw fields before the last coefficient issues.
+          class_tag_q[3][3:0]  <= gather_tag_q[0][29] ? rd_data[59:56] : gather_tag_q[0][27:24];
+          class_tag_q[3][7:4]  <= gather_tag_q[0][31] ? rd_data[59:56] : gather_tag_q[0][27:24];
+          class_tag_q[3][11:8] <= rd_data[63] ? rd_data[59:56] : gather_tag_q[0][27:24];
+          class_tag_q[3][12]   <= gather_tag_q[0][28];
+          class_tag_q[3][13]   <= gather_tag_q[0][30];
+          class_tag_q[3][14]   <= rd_data[62];
+          for (int n = 0; n < 3; n++) begin
+            class_tag_q[3][15+n] <= gather_tag_q[0][8*n +: 8] == {read_place[5:0], issue_thread};
+          end
         end
         default: begin
         end
       endcase
     end
 
-    // DIR and ROT keep their working values in T0..T2 and F0..F2 while the
-    // next round is taken and gathered, so those take and gather only what
-    // they need.
     if (take) begin
       class_tag_q[3] <= {10'd0, gather_tag_q[0][19:16], gather_tag_q[0][27:24]};
-      if (pass_id != PASS_DIR) begin
-        t3_q[3] <= f3_q[0];
-      end
-      if (pass_id != PASS_DIR && pass_id != PASS_ROT) begin
-        t0_q[3] <= f0_q[0];
-        t1_q[3] <= f1_q[0];
-        t2_q[3] <= f2_q[0];
-      end
     end
 
-    if (hold_sd) begin
-      f1_q[3] <= t3_q[0];
+    // Second norm1 cycle and late exponent: the thread sits in entry 3.
+    if (late_exponent_valid_q) begin
+      exponent_q[2] <= late_add_q ? exponent_q[3] + late_norm_exponent_q : late_norm_exponent_q;
     end
-
-    if (hold_dx) begin
-      f0_q[3] <= thread_v0;
-      f1_q[3] <= thread_v1;
-      f2_q[3] <= thread_v2;
-    end
-
-    if (done_valid && done.wb == WB_ROUND) begin
-      case (done.dest)
-        DEST_F0: f0_q[3] <= bypass;
-        DEST_F1: f1_q[3] <= bypass;
-        DEST_T0: t0_q[3] <= bypass;
-        default: begin
-        end
-      endcase
-    end
-
-    if (capture && capture_kind == KIND_COUPLE_W3) begin
-      // Resolve w_s and the flags per neighbor now; the next position
-      // overwrites the raw fields before the last coefficient issues.
-      class_tag_q[3][3:0]  <= gather_tag_q[0][29] ? rd_data[59:56] : gather_tag_q[0][27:24];
-      class_tag_q[3][7:4]  <= gather_tag_q[0][31] ? rd_data[59:56] : gather_tag_q[0][27:24];
-      class_tag_q[3][11:8] <= rd_data[63] ? rd_data[59:56] : gather_tag_q[0][27:24];
-      class_tag_q[3][12]   <= gather_tag_q[0][28];
-      class_tag_q[3][13]   <= gather_tag_q[0][30];
-      class_tag_q[3][14]   <= rd_data[62];
-      for (int n = 0; n < 3; n++) begin
-        class_tag_q[3][15+n] <= gather_tag_q[0][8*n +: 8] == {read_place[5:0], issue_thread};
-      end
-    end
-
-    if (done_valid && (done.wb == WB_NORM2 || done.wb == WB_SEED_SET)) begin
-      exponent_q[3] <= exponent;
-    end else if (done_valid && done.wb == WB_SEED_ADD) begin
-      exponent_q[3] <= exponent_q[0] + exponent;
-    end
-
-    // Second norm1 cycle: the thread has moved to entry 3.
     if (norm1_valid_q) begin
       exponent_q[2] <= norm1_exponent;
       if (norm1_dest_q == DEST_T0) begin
         t0_q[2] <= norm1_mantissa;
       end
     end
+  end
 
-    if (seed_write) begin
-      t1_q[3] <= mantissa;
-      t2_q[3] <= seed;
-    end else if (done_valid && done.dest == DEST_T1) begin
-      t1_q[3] <= bypass;
-    end else if (done_valid && done.dest == DEST_T2) begin
-      t2_q[3] <= bypass;
+  // V takes pair differences, the COUPLE neighbor 1 z component and results
+  // over one shared bus: they never fall in one cycle.
+  logic [59:0] v_bus;
+  logic [2:0]  v_write [4];
+
+  assign v_bus = dx_hit ? dx_data : (capture && capture_kind == KIND_COUPLE_N1) ? rd_data[59:0]
+                 : {result, result, result};
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      v_write[t] = 3'd0;
+      if (dx_hit && dx_thread == 2'(t)) begin
+        v_write[t] = 3'b111;
+      end else if (capture && capture_kind == KIND_COUPLE_N1 && issue_thread == 2'(t)) begin
+        v_write[t] = 3'b100;
+      end else if (result_write && result_thread == 2'(t)) begin
+        v_write[t] = {result_dest == DEST_V2, result_dest == DEST_V1, result_dest == DEST_V0};
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int t = 0; t < 4; t++) begin
-      if (capture && issue_thread == 2'(t)) begin
-        if (capture_kind == KIND_COUPLE_N1) begin
-          v2_q[t] <= rd_data[59:40];
-        end
+      if (v_write[t][0]) begin
+        v0_q[t] <= v_bus[19:0];
       end
-
+      if (v_write[t][1]) begin
+        v1_q[t] <= v_bus[39:20];
+      end
+      if (v_write[t][2]) begin
+        v2_q[t] <= v_bus[59:40];
+      end
       if (take && issue_thread == 2'(t)) begin
         atom_tag_q[t] <= gather_tag_q[0][15:0];
-      end
-
-      if (dx_hit && dx_thread == 2'(t)) begin
-        v0_q[t] <= dx_data[19:0];
-        v1_q[t] <= dx_data[39:20];
-        v2_q[t] <= dx_data[59:40];
-      end
-
-      if (result_write && result_thread == 2'(t)) begin
-        case (result_dest)
-          DEST_V0: v0_q[t] <= result;
-          DEST_V1: v1_q[t] <= result;
-          DEST_V2: v2_q[t] <= result;
-          default: begin
-          end
-        endcase
       end
     end
   end
@@ -1437,8 +1505,8 @@ module icu_lane
   // HAND-OFF PORTS
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      pair_a[8*t +: 8]    = atom_tag_q[t][7:0];
-      pair_b[8*t +: 8]    = atom_tag_q[t][15:8];
+      pair_a[8*t +: 8]   = atom_tag_q[t][7:0];
+      pair_b[8*t +: 8]   = atom_tag_q[t][15:8];
       scat_u[60*t +: 60] = {v2_q[t], v1_q[t], v0_q[t]};
     end
   end
@@ -1449,12 +1517,41 @@ module icu_lane
   assign scat_b   = pair_b;
 
   // STATUS
-  logic busy;
+  logic       busy;
+  logic       spare_pending;
+  logic [2:0] spare_drain_q;
+  logic [3:0] spare_drain_round_q;
+  logic       spare_block;
 
-  assign pipeline_empty = stage_valid_q == 4'd0 && !norm1_valid_q && !wr_en;
+  // Spare-bank results of the round in compute, and of the round before for
+  // the few cycles its last writes take to reach the write register.
+  assign spare_pending = pair_pass && spare_round && (compute_state_q == COMPUTE_PRE
+                         || compute_state_q == COMPUTE_WAIT || compute_state_q == COMPUTE_RUN);
+  assign spare_block   = (spare_pending && round_count_next >= compute_round_q + 4'd2)
+                         || (spare_drain_q != 3'd0 && round_count_next >= spare_drain_round_q + 4'd2);
 
-  assign busy = gather_state_q != GATHER_IDLE || compute_state_q != COMPUTE_IDLE || take_busy_q || next_valid_q
-                || read_run_q || issue_run_q || rd_req || capture_valid_q != 3'd0 || !pipeline_empty;
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      spare_drain_q <= '0;
+    end else if (spare_pending && compute_state_q == COMPUTE_RUN && compute_last) begin
+      spare_drain_q <= 3'd6;
+    end else if (spare_drain_q != 3'd0) begin
+      spare_drain_q <= spare_drain_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (spare_pending && compute_state_q == COMPUTE_RUN && compute_last) begin
+      spare_drain_round_q <= compute_round_q;
+    end
+  end
+
+  assign pipeline_empty = stage_valid_q == 4'd0 && !norm1_valid_q && !late_valid_q && !late_exponent_valid_q
+                          && !wr_en;
+
+  assign busy = gather_state_q != GATHER_IDLE || compute_state_q != COMPUTE_IDLE || take_busy_q
+                || next_valid_q || read_run_q || issue_run_q || rd_req || capture_valid_q != 3'd0
+                || !pipeline_empty || spare_drain_q != 3'd0;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -1462,7 +1559,7 @@ module icu_lane
       round_ready <= 1'b1;
     end else begin
       lane_idle_q <= !(pass_start || round_start || busy);
-      round_ready <= gather_state_next == GATHER_IDLE;
+      round_ready <= gather_state_next == GATHER_IDLE && !spare_block;
     end
   end
 

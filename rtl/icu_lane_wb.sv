@@ -7,6 +7,7 @@ module icu_lane_wb (
   output logic [19:0] mantissa,             // norm2
   output logic [6:0]  exponent,             // norm2
   output logic [19:0] seed,                 // seed of the norm2 mantissa
+  output logic [19:0] window_mantissa,      // norm1 mantissa of a positive acc, at once
   input  logic        norm1_take,
   output logic [19:0] norm1_mantissa,       // norm1 of the acc taken a cycle earlier
   output logic [6:0]  norm1_exponent
@@ -176,6 +177,10 @@ module icu_lane_wb (
   end
 
   // NORM1
+  // A value that is not negative needs no rounding, so its mantissa is ready
+  // in the first cycle.
+  assign window_mantissa = {2'b00, window[19:2]};
+
   // Takes two cycles. A negative value is rounded toward zero on its
   // magnitude by adding the tail to the arithmetic shift; a power of two then
   // lands on -2^18 and is folded back to -2^17 with the exponent raised.
