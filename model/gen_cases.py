@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from icu_model import (  # noqa: E402
+    DESIGN_LANES,
     ATOM_FIELD, CFG_DONE, CFG_START, ERR_CLEAR, FIELD_CLASS, FIELD_POSITION,
     FIELD_VELOCITY, MASS, SIZES, Unit, atom_packet, constraint_packet,
     constraint_words, control_packet, force_packet, lane_slot, mass_operand,
@@ -239,7 +240,7 @@ def step_packets(rng, forces):
 
 class Stream:
 
-    def __init__(self, name, lanes=8, notes=""):
+    def __init__(self, name, lanes=DESIGN_LANES, notes=""):
         self.name = name
         self.unit = Unit(lanes)
         self.lines = [HEADER]
@@ -680,7 +681,7 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the model.")
-    parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--lanes", type=int, default=DESIGN_LANES)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     arguments = parser.parse_args()

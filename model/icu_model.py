@@ -1,6 +1,9 @@
 import argparse
 import sys
 
+# NUM_LANES of the design (rtl/pilaster_icu.sv), set from the first synthesis
+DESIGN_LANES = 6
+
 
 # SEED TABLE
 
@@ -677,7 +680,7 @@ class Unit:
 
 # STREAM REPLAY
 
-def replay_stream(path, lanes=8, trace=None):
+def replay_stream(path, lanes=DESIGN_LANES, trace=None):
     """Runs a testbench stream through a fresh unit the way the testbench
     reads it and returns the mismatches against its O and X lines."""
     unit = Unit(lanes, trace=trace)
@@ -734,7 +737,7 @@ def replay_stream(path, lanes=8, trace=None):
 def main():
     parser = argparse.ArgumentParser(description="Replay a testbench stream through the model.")
     parser.add_argument("stream")
-    parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--lanes", type=int, default=DESIGN_LANES)
     parser.add_argument("--trace", action="store_true", help="print bank fields after every pass and atom deltas")
     arguments = parser.parse_args()
     problems = replay_stream(arguments.stream, arguments.lanes, sys.stdout if arguments.trace else None)

@@ -18,7 +18,7 @@ NUM_CONSTRAINTS = 256
 # look-up takes an issue slot of its own because the Newton chain waits on it.
 OPS = {
     "DIR": [
-        "dx.dx (3)", "m1*w_a + m1*w_b (2)", "seed (1)",
+        "dx.dx (3)", "m1*w_a + m1*w_b, normalised with the seed look-up (2)",
         "two Newton steps: y*y, m*t, y*u (6)", "dx_k*y (3)",
     ],
     "COUPLE": ["per neighbor: D_i.D_j (3) and m*w_s (1), three neighbors (12)"],
@@ -26,11 +26,12 @@ OPS = {
     "EXPAND": ["A_n*rhs_n (3)", "load sol (1)", "add r (1)"],
     "SCATTER": ["D_k*sol (3)"],
     "ROT": [
-        "SD*SD (1)", "t*w_a + t*w_b (2)", "dx''.dx'' (3)", "q*w_a + q*w_b (2)",
-        "seed (1)", "two Newton steps (6)", "q*y (1)", "load SD, subtract sp (2)",
+        "SD*SD, normalised (1)", "m_t*w_a + m_t*w_b (2)", "d2x2 - dx''.dx'' (4)",
+        "q*w_a + q*w_b, normalised with the seed look-up (2)", "two Newton steps (6)",
+        "q*y (1)", "SD - sp (2)",
     ],
 }
-OP_COUNT = {"DIR": 15, "COUPLE": 12, "RHS": 4, "EXPAND": 5, "SCATTER": 3, "ROT": 18}
+OP_COUNT = {"DIR": 14, "COUPLE": 12, "RHS": 4, "EXPAND": 5, "SCATTER": 3, "ROT": 18}
 THREADS = 4
 
 

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases as cases  # noqa: E402
 import schedule  # noqa: E402
 from icu_model import (  # noqa: E402
+    DESIGN_LANES,
     ATOM_FIELD, CFG_DONE, CFG_START, CONFIGURED, COUPLE_SLOTS, ERR_CLEAR, EXPAND_SLOTS,
     FIELD_CLASS, FIELD_POSITION, FIELD_VELOCITY, LOADING, LOCKED, MASS, SEED, SIZES, Unit,
     atom_packet, constraint_packet, constraint_words, control_packet,
@@ -723,7 +724,7 @@ class CaseTest(unittest.TestCase):
             path = os.path.join(CASE_FOLDER, name, "stream.txt")
             with open(path) as handle:
                 committed = handle.read().splitlines()
-            self.assertEqual(committed, build(8).lines, name)
+            self.assertEqual(committed, build(DESIGN_LANES).lines, name)
 
     def test_cases_replay(self):
         for name in sorted(cases.CASES):
@@ -759,7 +760,7 @@ class CaseTest(unittest.TestCase):
 class ScheduleTest(unittest.TestCase):
 
     def test_op_counts(self):
-        self.assertEqual(schedule.OP_COUNT, {"DIR": 15, "COUPLE": 12, "RHS": 4, "EXPAND": 5, "SCATTER": 3, "ROT": 18})
+        self.assertEqual(schedule.OP_COUNT, {"DIR": 14, "COUPLE": 12, "RHS": 4, "EXPAND": 5, "SCATTER": 3, "ROT": 18})
         self.assertEqual(schedule.OP_COUNT["COUPLE"] * schedule.THREADS, COUPLE_SLOTS)
         self.assertEqual(schedule.OP_COUNT["EXPAND"] * schedule.THREADS, EXPAND_SLOTS)
 

@@ -1,6 +1,6 @@
 // Pilaster-ICU, the integration and constraint unit.
 module pilaster_icu #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
