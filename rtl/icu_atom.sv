@@ -334,7 +334,8 @@ module icu_atom
   logic [31:0]   pair_atoms_b;
   logic [NL-1:0] pair_ack_q;
   logic [NL-1:0] pair_waiting;
-  logic [NL-1:0] pair_choice;          // one-hot lowest waiting lane
+  logic [NL-1:0] pair_above;           // lanes after the one served last
+  logic [NL-1:0] pair_choice;          // one-hot, round robin
   logic [3:0]    pair_choice_act;
   logic [31:0]   pair_choice_a;
   logic [31:0]   pair_choice_b;
@@ -348,7 +349,7 @@ module icu_atom
   assign pair_left = grant_pair ? pair_mask & ~(8'd1 << pair_pick) : pair_mask;
   assign pair_free = pair_left == 8'd0;
   assign pair_waiting = pair_req & ~pair_ack_q;
-  assign pair_choice = pair_waiting & (~pair_waiting + NL'(1));
+  assign pair_choice = round_robin(pair_waiting, pair_above);
   assign pair_capture = pair_free & (pair_waiting != '0);
   assign pair_ack = pair_ack_q;
 
@@ -369,6 +370,7 @@ module icu_atom
   logic [239:0]  scat_vectors;
   logic [NL-1:0] scat_ack_q;
   logic [NL-1:0] scat_waiting;
+  logic [NL-1:0] scat_above;
   logic [NL-1:0] scat_choice;
   logic [3:0]    scat_choice_act;
   logic [31:0]   scat_choice_a;
@@ -397,7 +399,7 @@ module icu_atom
   assign scat_left = scat_consume ? scat_mask & ~(8'd1 << scat_pick) : scat_mask;
   assign scat_free = scat_left == 8'd0;
   assign scat_waiting = scat_req & ~scat_ack_q;
-  assign scat_choice = scat_waiting & (~scat_waiting + NL'(1));
+  assign scat_choice = round_robin(scat_waiting, scat_above);
   assign scat_capture = scat_free & (scat_waiting != '0);
   assign scat_ack = scat_ack_q;
 
@@ -433,7 +435,7 @@ module icu_atom
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_lane <= lowest_lane(pair_waiting);
+    pair_lane <= lowest_lane(pair_choice);
     pair_atoms_a <= pair_choice_a;
     pair_atoms_b <= pair_choice_b;
   end
@@ -446,13 +448,29 @@ module icu_atom
 
   // A lane drops its request one cycle after it sees the acknowledge, so the
   // acknowledged lane is masked for that cycle.
+  // Lanes are served round robin. With a fixed order, a low lane's next round
+  // was taken ahead of the high lanes still waiting on the current round,
+  // and every round then waited for the last lane.
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_mask <= 8'd0;
       scat_mask <= 8'd0;
       pair_ack_q <= '0;
       scat_ack_q <= '0;
+      pair_above <= '1;
+      scat_above <= '1;
     end else begin
+      if (pass_start) begin
+        pair_above <= '1;
+        scat_above <= '1;
+      end else begin
+        if (pair_capture) begin
+          pair_above <= ~(pair_choice | (pair_choice - NL'(1)));
+        end
+        if (scat_capture) begin
+          scat_above <= ~(scat_choice | (scat_choice - NL'(1)));
+        end
+      end
       pair_ack_q <= pair_capture ? pair_choice : '0;
       scat_ack_q <= scat_capture ? scat_choice : '0;
       pair_mask <= pair_capture ? both_sides(pair_choice_act) : pair_left;
@@ -916,6 +934,17 @@ module icu_atom
       if (mask[k]) begin
         lowest_lane = 3'(k);
       end
+    end
+  endfunction
+
+  // Lowest waiting lane after the last one served, else the lowest waiting.
+  function automatic logic [NL-1:0] round_robin(input logic [NL-1:0] waiting, input logic [NL-1:0] above);
+    logic [NL-1:0] later;
+    later = waiting & above;
+    if (later != '0) begin
+      round_robin = later & (~later + NL'(1));
+    end else begin
+      round_robin = waiting & (~waiting + NL'(1));
     end
   endfunction
 

@@ -382,12 +382,15 @@ module icu_lane
   endfunction
 
   // CLOCK GATE
+  // The gate stays open for the whole of DIR, so that the thread phase and
+  // the spare write window run in step in every lane.
   logic lane_idle_q;
+  logic window_pass_q;
   logic gated_clk;
 
   icu_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst | pass_start | round_start | ~lane_idle_q),
+    .enable      (rst | pass_start | round_start | ~lane_idle_q | window_pass_q),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -408,6 +411,14 @@ module icu_lane
     if (pass_start) begin
       pass_q             <= pass_id;
       constraint_count_q <= n_cons;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      window_pass_q <= 1'b0;
+    end else if (pass_start) begin
+      window_pass_q <= pass_id == PASS_DIR;
     end
   end
 
@@ -723,7 +734,11 @@ module icu_lane
   logic [5:0]     next_place_q;
   logic [3:0]     next_round_q;
   logic [3:0]     compute_round_q;
+  logic [1:0]     compute_window_q;
+  logic [1:0]     spare_window_q;
+  logic [1:0]     spare_window_next;
   logic           spare_round;
+  logic [3:0]     spare_reach;     // rounds ahead that a pending spare write blocks
   logic           write_allowed;
   logic           hold_write;
   logic [3:0]     write_step;
@@ -786,14 +801,44 @@ module icu_lane
   end
 
   // COMPUTE STATE
-  // Two lanes can hold groups of one spare bank at neighboring positions, and
-  // with rounds overlapping their writes could meet on its single write port.
-  // A spare-bank round q therefore writes only after round q + 1 has started
-  // (or when q is the last round), and round_ready stays low while its writes
-  // are pending and the next round would be q + 2.
+  // Two lanes can hold groups of one spare bank in rounds that overlap, and
+  // their writes could then meet on its single write port. In RHS and ROT a
+  // spare-bank round q writes only after round q + 1 has started (or when q
+  // is the last round), and round_ready stays low while its writes are
+  // pending and the next round would be q + 2.
+  // DIR would wait too long for round q + 1 that way. Its spare-bank writes of
+  // round q issue only in the four-cycle window q mod 3, counted alike in
+  // every lane from pass_start, and the block moves to round q + 3. Rounds
+  // q + 1 and q + 2 use the other windows, and later rounds start after the
+  // writes of q.
+  always_comb begin
+    spare_window_next = spare_window_q;
+    if (pass_start) begin
+      spare_window_next = '0;
+    end else if (issue_thread == 2'd3) begin
+      spare_window_next = (spare_window_q == 2'd2) ? 2'd0 : spare_window_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    spare_window_q <= spare_window_next;
+  end
+
   assign spare_round   = {1'b0, compute_place_q[5:3]} >= 4'(NUM_LANES);
-  assign write_allowed = !spare_round || round_count_q >= compute_round_q + 4'd2
-                         || compute_round_q == 4'(POSITIONS - 1);
+  // The permission is registered, for the window of the next cycle, to keep
+  // the compare off the issue path. A round count seen a cycle late only
+  // delays a write, and the place and window of a round change at
+  // compute_start, never right before its write step.
+  always_ff @(posedge gated_clk) begin
+    if (pass_q == PASS_DIR) begin
+      write_allowed <= !spare_round || spare_window_next == compute_window_q;
+    end else begin
+      write_allowed <= !spare_round || round_count_q >= compute_round_q + 4'd2
+                       || compute_round_q == 4'(POSITIONS - 1);
+    end
+  end
+
+  assign spare_reach = (pass_q == PASS_DIR) ? 4'd3 : 4'd2;
   assign write_step    = (pass_q == PASS_RHS) ? 4'd2 : 4'd13;
   assign hold_write    = compute_state_q == COMPUTE_RUN && issue_thread == 2'd0
                          && compute_step_q == write_step && pair_pass && !write_allowed;
@@ -889,9 +934,10 @@ module icu_lane
 
   always_ff @(posedge gated_clk) begin
     if (compute_start) begin
-      compute_act_q   <= next_act_q;
-      compute_place_q <= next_place_q;
-      compute_round_q <= next_round_q;
+      compute_act_q    <= next_act_q;
+      compute_place_q  <= next_place_q;
+      compute_round_q  <= next_round_q;
+      compute_window_q <= 2'(next_round_q % 4'd3);
     end
     if (compute_state_next != compute_state_q || compute_last) begin
       compute_step_q <= '0;
@@ -1527,8 +1573,8 @@ module icu_lane
   // the few cycles its last writes take to reach the write register.
   assign spare_pending = pair_pass && spare_round && (compute_state_q == COMPUTE_PRE
                          || compute_state_q == COMPUTE_WAIT || compute_state_q == COMPUTE_RUN);
-  assign spare_block   = (spare_pending && round_count_next >= compute_round_q + 4'd2)
-                         || (spare_drain_q != 3'd0 && round_count_next >= spare_drain_round_q + 4'd2);
+  assign spare_block   = (spare_pending && round_count_next >= compute_round_q + spare_reach)
+                         || (spare_drain_q != 3'd0 && round_count_next >= spare_drain_round_q + spare_reach);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin

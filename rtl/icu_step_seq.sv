@@ -351,11 +351,20 @@ module icu_step_seq
                     | (pass_id == PASS_SCATTER);
   assign rounds_done = rounds_started == 4'(POSITIONS);
 
+  // Every lane is idle when a pass starts, so its round_ready is already 1
+  // and the first round goes out in the cycle after pass_start, without the
+  // blind cycles.
+  logic first_round;
+
+  assign first_round = running & pass_start & round_pass & (rounds_started == 4'd0);
+
   always_comb begin
     issue_round = 1'b0;
     issue_flush = 1'b0;
     pass_end = 1'b0;
-    if (running & (blind == 2'd0)) begin
+    if (first_round) begin
+      issue_round = 1'b1;
+    end else if (running & (blind == 2'd0)) begin
       if (round_pass & ~rounds_done) begin
         issue_round = lanes_ready;
       end else if ((pass_id == PASS_SCATTER) & ~flushed) begin
@@ -452,6 +461,13 @@ module icu_step_seq
   always @(posedge clk) begin
     if (~rst & pkt_valid) begin
       assert (pkt_kind ? ~running : (running & (pass_id == PASS_COUPLE) & ~force_seen[pkt_index]));
+    end
+  end
+
+  // The first round of a pass relies on every lane being ready already.
+  always @(posedge clk) begin
+    if (~rst & first_round) begin
+      assert (lanes_ready);
     end
   end
 `endif
