@@ -370,7 +370,11 @@ its remaining positions in increasing order. Since P >= 8, no two lanes work
 on one spare bank at one position, and no lane gets two groups at one
 position. Lanes never collide on their own rows, and a spare bank's write port
 sees one lane at a time. This replaces dealing spare constraints one by one,
-which had all lanes read the same spare bank in one slot.
+which had all lanes read the same spare bank in one slot. Because a lane
+gathers the next round while it computes the current one, its writes to a
+spare bank for round q are held until round q + 1 has started (in DIR they
+go out in a four-cycle window chosen by q mod 3), so two lanes never write
+one spare bank in a cycle.
 
 Lane pipeline
 -------------
@@ -465,7 +469,10 @@ DIR, RHS and ROT hands its four atom pairs to the atom update unit, which
 reads atom a and atom b of each active constraint (two RAM cycles) and returns
 the pair difference. A lane gathers round p + 1 while it computes round p.
 For SCATTER each lane hands four corrections ``(a, b, u)`` to the atom update
-unit.
+unit. The atom update unit serves the lanes' hand-offs round robin, starting
+after the lane it served last, so that no lane's next round overtakes a lane
+still waiting on the current one. The first round of a pass starts the cycle
+after ``pass_start``.
 
 The scatter merges corrections to one atom in a four-entry merge buffer
 before its read-modify-write, and never has two read-modify-writes of one atom
