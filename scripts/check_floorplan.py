@@ -2,7 +2,6 @@ import os
 import re
 import sys
 
-import odb
 from openroad import Design, Tech
 
 CHECKS = ["outline", "utilization", "macros", "halos", "pins", "scan", "layers"]
@@ -148,7 +147,8 @@ def check_macros(block):
     ram_box = ram.getBBox()
     report("macros atom RAM", ram.getOrient() == "MY" and ram_box.xMin() == core.xMin()
            and ram_box.yMin() == core.yMin(),
-           f"{ram.getName()} {ram.getOrient()} at the core's south-west corner with its pins facing east")
+           f"{ram.getName()} {ram.getOrient()} at ({microns(block, ram_box.xMin()):.3f}, "
+           f"{microns(block, ram_box.yMin()):.3f}); MY in the core's south-west corner expected, pins facing east")
     for edge, rows in (("north", [b for b in banks if b.getBBox().yMax() == core.yMax()]),
                        ("south", [b for b in banks if b.getBBox().yMin() == core.yMin()])):
         rows.sort(key=lambda inst: inst.getBBox().xMin())
