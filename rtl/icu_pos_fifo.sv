@@ -27,8 +27,10 @@ module icu_pos_fifo (
   logic         pop;
   logic         move;
 
-  assign pos_valid = out_valid & ~port_rst;
-  assign pop = pos_valid & pos_ready;
+  // pos_valid is the output register's valid flop itself; port_rst clears it
+  // one edge before the logic enters reset and holds it until one edge after.
+  assign pos_valid = out_valid;
+  assign pop = out_valid & pos_ready;
   assign stored = write_ptr != read_ptr;
   assign move = stored & (~out_valid | pop);
   assign credit = used != 4'(DEPTH);
@@ -38,7 +40,7 @@ module icu_pos_fifo (
   logic       out_valid_next;
 
   assign used_next = used + {3'd0, reserve} - {3'd0, move};
-  assign out_valid_next = move | (out_valid & ~pop);
+  assign out_valid_next = ~port_rst & (move | (out_valid & ~pop));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -59,26 +59,33 @@ module icu_step_seq
   logic         head_pop;
   logic         head_free;
 
-  // The interface keeps force_ready low for one cycle before the logic
-  // reset, which only port_rst announces, so the ready flop is gated by it.
-  assign force_ready = ready_q & ~port_rst;
-  assign take = force_valid & force_ready;
+  // force_ready is the ready flop itself. port_rst clears it one edge before
+  // the logic enters reset and holds it clear until one edge after.
+  assign force_ready = ready_q;
+  assign take = force_valid & ready_q;
   assign head_free = ~head_valid | head_pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      ready_q <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid | take;
         skid_valid <= 1'b0;
-        ready_q <= 1'b1;
       end else if (take) begin
         skid_valid <= 1'b1;
-        ready_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      ready_q <= 1'b0;
+    end else if (head_free) begin
+      ready_q <= 1'b1;
+    end else if (take) begin
+      ready_q <= 1'b0;
     end
   end
 
