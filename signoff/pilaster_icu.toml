@@ -3,9 +3,9 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/pilaster_icu/synth/1_synth.v"
-odb = "build/pilaster_icu/final/final.odb"
-gds = "build/pilaster_icu/final/final.gds"
+synth = "build/pilaster_icu/synth.v"
+odb = "build/pilaster_icu/final.odb"
+gds = "build/pilaster_icu/final.gds"
 
 # MODES
 
