@@ -538,6 +538,45 @@ measured placed area.
 - East: position and status pins, with the position FIFO behind them. South:
   clock, reset and test pins.
 
+Sizes and margins
+-----------------
+
+Port budgets. A port delay counts from the mean clock arrival at the
+registers, so the inside of the unit has the period less the outside delay
+and the uncertainty: 889 - 578 - 27 = 284 ps for the force port and
+889 - 400 - 27 = 462 ps for the position port. ``force_valid`` and
+``force_data`` go straight into the skid registers, and ``force_ready`` and
+``pos_valid`` are flops whose outputs drive the pins through the port
+buffers only, so each port path is one wire and one buffer.
+
+RAM read stage. The bank macro's clock-to-output is about 220 ps, 240 ps with
+the 10% derate of a typical-only view. The 8:1 select and the wire to the
+crossbar register fit in the rest of the cycle; the review put the stage at
+about 560 ps of 889.
+
+Throughput. The atom RAM port sets the step: DIR, RHS and ROT read two words
+per constraint (512 cycles each), KICK reads and writes each atom (512),
+each SCATTER reads and writes each corrected atom (704 after merging in the
+workload), OUT reads each atom (256). The lane-bound passes are the eight
+expansion terms, P x 20 slots and a drain each (8 x 234 at six lanes), and
+ROT, which at six lanes needs 11 positions of 18 ops for four threads. The
+model's schedule gives 6,395 cycles for six lanes against the restated limit
+of 6,608; the bench measures 6,534 (section Step schedule and throughput).
+
+Core area. The first placement of the six-lane RTL measured 16,462 um2 of
+standard cells with taps (120,540 cells). The nine macros with the parts of
+their 2 um halos inside the core take about 6,550 um2. At 46% of the free
+area the core is then about 16,462 / 0.46 + 6,550 = 42,300 um2, a rectangle
+of about 230 x 184 um at 1.25:1. The outline is fixed at RTL freeze from the
+placed area of the frozen RTL.
+
+Size. At six lanes synthesis gives 112,677 cells and about 16,500 flops,
+more than twice the statement of work's estimate of 52,000 cells. Each lane
+is about 12,300 cells (operand store for four threads, a four-entry
+accumulator ring, the neighbor buffer that COUPLE's slot table needs, the
+normaliser and seed table), and the atom update unit about 26,700 (merge
+buffer of four atom words, position FIFO, three 32x19 multipliers).
+
 Power grid
 ----------
 

@@ -159,9 +159,17 @@ foreach chain $chains {
   }
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
+  set tied_name [$tied getName]
   $port disconnect
   $port connect $net
   remove_unloaded $tied
+  # Synthesis may share the tie net with other constant pins; it then stays,
+  # and keeps the port's name unless renamed, which a written netlist merges
+  # with the port.
+  set left [$block findNet $tied_name]
+  if {$left ne "NULL" && [llength [$left getBTerms]] == 0} {
+    $left rename "scan_tie_$index"
+  }
   puts "SCAN chain $index length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
   incr index
 }

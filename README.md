@@ -1,0 +1,74 @@
+# Pilaster-ICU
+
+Pilaster-ICU is the integration and constraint unit of a molecular dynamics
+accelerator. For a home box of up to 256 atoms and 256 bond constraints it
+takes one force packet per atom and step, applies a velocity Verlet kick and
+drift, solves the constraints by P-LINCS on six solver lanes (a fourth-order
+expansion over up to three neighbors per constraint, then a rotation
+correction), corrects positions and velocities, and streams the corrected
+positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
+nine SRAM macros: eight constraint banks and one atom RAM.
+
+![placed layout](runs/placed.png)
+
+The picture shows the placed design of run `place-1` (cells coloured by
+unit: atom update unit red, step sequencer green, crossbar black, lanes in
+their own colours, gates that lost their unit name in flat synthesis grey).
+
+## Status
+
+Figures are from commit `FIGCOMMIT` unless a row says otherwise. Nothing is
+signed off: the design has not yet been routed, so sign-off has run only its
+function checks and its early constraint checks.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| bench, all twelve runs, bit-exact against the model | pass | pass | closed (sign-off `bench`) |
+| coverage, lines and branches | 90% | pass | closed (sign-off `coverage`) |
+| mutants | 26 of 30, 14 of 20 control | pass | closed (sign-off `mutants`) |
+| step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | open: pending row, the locked figure is the eight-lane limit |
+| cells at first synthesis | about 52,000 | 112,677 (six lanes) | open: see `runs/synth_lanes.rst` |
+| setup WNS, `func`, SS, placed | -45 ps (placement gate) | PLACEWNS | PLACESTATE |
+| clock period | 889 ps | 889 ps | constraints |
+| utilization of the free area | 46% | PLACEUTIL | outline not frozen |
+| SLVT share of cells | at most 25% | PLACESLVT | closed at placement |
+| scan chains | 8, within 10% | PLACECHAINS | closed at placement |
+| routing, DRC, LVS, IR drop, hold at FF | sign-off | not run | open: no routed database yet |
+
+## Use
+
+Required tools: the installed sign-off command `signoff`, OpenROAD with
+OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7 platform, Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+
+The test command is `make ci` (it runs `.ci/run`): model tests, the
+four-state reset check, the floorplan checker on a bad input, sign-off's
+lock, design, bench and mutant checks on the RTL, the flow through placement
+with its own checks, and sign-off's early constraint and tap checks on the
+placed database.
+
+| command | does |
+|---|---|
+| `make model` | model tests and the step schedule |
+| `make bench` | sign-off design and bench checks on the RTL |
+| `make place` | synthesis, floorplan, scan swap, power grid, placement |
+| `make early` | sign-off's early checks on the placed database |
+| `make check` | floorplan and scan targets on the placed database |
+
+`build/` holds every result and may be a link to a cache folder. Stages are
+keyed on the content of their inputs.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, reset and scan benches, macro models |
+| `model/` | bit-exact Python model, schedule, vector generator, tests |
+| `tests/cases/` | vectors written by `model/gen_cases.py`, checker inputs |
+| `constraints/` | SDC per mode (`func`, `shift`) |
+| `flow/` | synthesis settings and the flow's own Tcl stages |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `scripts/` | the project's own checks and the layout picture |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records, report excerpts |
