@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Timing is mode ``func`` at the slow
+corner with 5% derates and 27 ps setup uncertainty. Before the clock tree the
+clocks are ideal and the parasitics are placement estimates
+(``estimate_parasitics -placement``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-8, synth-7, synth-6
+     - 2a3a480
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 137,325 / 125,607 / 112,677 cells
+     - ``synth_lanes.rst``
+   * - place-0
+     - 8270e10
+     - placement, global route
+     - -29.0
+     - -1.05
+     - -8.3
+     - 0 (24.5% of capacity)
+     - not run
+     - 16,462 um2 cells and taps, 46.8% of the free area
+     - ``place_0_1.rst``
+   * - place-1
+     - 2d962c6
+     - placement
+     - -74.5
+     - -12.0
+     - -8.3
+     - not run
+     - not run
+     - 16,770 um2 cells and taps, 47.2% of the free area
+     - ``place_0_1.rst``
