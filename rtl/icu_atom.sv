@@ -377,12 +377,15 @@ module icu_atom
   logic [31:0]   scat_choice_b;
   logic [239:0]  scat_choice_u;
   logic [2:0]    scat_pick;
+  logic [2:0]    scat_after;           // pick once the current one is consumed
+  logic [2:0]    scat_first;           // pick of a newly captured hand-off
   logic          scat_consume;
   logic [7:0]    scat_left;
   logic          scat_free;
   logic          scat_capture;
   logic          corr_valid;
   logic [7:0]    corr_atom;
+  logic [7:0]    corr_atom_next;
   logic          corr_neg;
   logic [59:0]   corr_u;
   logic [59:0]   thread_u [4];
@@ -393,7 +396,6 @@ module icu_atom
 
   assign scat_pick = lowest_bit(scat_mask);
   assign corr_valid = scat_mask != 8'd0;
-  assign corr_atom = pick_atom(scat_atoms_a, scat_atoms_b, scat_pick);
   assign corr_neg = ~scat_pick[0];
   assign corr_u = thread_u[scat_pick[2:1]];
   assign scat_left = scat_consume ? scat_mask & ~(8'd1 << scat_pick) : scat_mask;
@@ -402,6 +404,26 @@ module icu_atom
   assign scat_choice = round_robin(scat_waiting, scat_above);
   assign scat_capture = scat_free & (scat_waiting != '0);
   assign scat_ack = scat_ack_q;
+
+  // The atom of the next correction is held in its own register. Decoding it
+  // from the mask put a priority encoder and an 8:1 select in front of the
+  // merge buffer compare, which decides the RAM port in the same cycle.
+  assign scat_after = lowest_bit(scat_mask & (scat_mask - 8'd1));
+  assign scat_first = lowest_bit(both_sides(scat_choice_act));
+
+  always_comb begin
+    if (scat_capture) begin
+      corr_atom_next = pick_atom(scat_choice_a, scat_choice_b, scat_first);
+    end else if (scat_consume) begin
+      corr_atom_next = pick_atom(scat_atoms_a, scat_atoms_b, scat_after);
+    end else begin
+      corr_atom_next = corr_atom;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    corr_atom <= corr_atom_next;
+  end
 
   always_comb begin
     scat_choice_act = '0;
@@ -680,7 +702,15 @@ module icu_atom
   logic [51:0]        product_carry [3];
   logic               mul_clk;
 
-  assign mul_in_kick = tag3 == TAG_KICK;
+  // The kick select fans out to every operand bit, so it comes from its own
+  // flop, which follows tag2 as tag3 does, instead of a decode of tag3.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mul_in_kick <= 1'b0;
+    end else begin
+      mul_in_kick <= tag2 == TAG_KICK;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -991,6 +1021,8 @@ module icu_atom
   always @(posedge clk) begin
     if (~rst) begin
       assert ((port_users & (port_users - 5'd1)) == 5'd0);
+      assert (~corr_valid | (corr_atom == pick_atom(scat_atoms_a, scat_atoms_b, scat_pick)));
+      assert (mul_in_kick == (tag3 == TAG_KICK));
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = e + 1; f < ENTRIES; f++) begin
           assert (~(ent_valid[e] & ent_valid[f] & (ent_atom[e] == ent_atom[f])));

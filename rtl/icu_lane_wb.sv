@@ -122,10 +122,35 @@ module icu_lane_wb (
 
   // NORM2 AND SEED
   // An accumulator at or below zero is taken as 1: m = 2^18, e = -18.
+  // The norm2 exponent is even, so its window starts at a bit pair: pair h
+  // holds bits 2h and 2h - 1, and the highest nonzero pair h gives bits
+  // 2h + 1 down to 2h - 18. This select has half the inputs of the leading-one
+  // window and needs no parity step after it.
   logic [4:0]        seed_index;
   logic signed [6:0] unbiased;
+  logic [21:0]       pair_any;
+  logic [21:0]       pair_leading;
+  logic [19:0]       pair_window;
 
   assign unbiased = $signed({1'b0, position}) - 7'sd35;
+
+  assign pair_any[0] = acc[0];
+  for (genvar h = 1; h < 22; h++) begin : g_pair
+    assign pair_any[h] = acc[2*h] | acc[2*h-1];
+  end
+
+  assign pair_leading = pair_any & ~22'(or_above(44'(pair_any)));
+
+  always_comb begin
+    pair_window = '0;
+    for (int k = 0; k < 20; k++) begin
+      for (int h = 0; h < 22; h++) begin
+        if (2 * h - 18 + k >= 0) begin
+          pair_window[k] |= pair_leading[h] & acc[2*h-18+k];
+        end
+      end
+    end
+  end
 
   always_comb begin
     if (negative || acc_zero) begin
@@ -133,9 +158,9 @@ module icu_lane_wb (
       exponent = -7'sd18;
       seed_index = 5'd16;
     end else begin
-      mantissa = position[0] ? {2'b00, window[19:2]} : {1'b0, window[19:1]};
+      mantissa = pair_window;
       exponent = unbiased >>> 1;
-      seed_index = {~position[0], window[18:15]};
+      seed_index = pair_window[18] ? {1'b1, pair_window[17:14]} : {1'b0, pair_window[16:13]};
     end
   end
 
