@@ -700,6 +700,7 @@ module icu_atom
   logic [ENTRIES-1:0] mul_select;      // one-hot scatter entry, zero for a kick
   logic [51:0]        product_sum [3];
   logic [51:0]        product_carry [3];
+  logic [2:0]         product_tie;     // exact tie with an odd round-half-up result
   logic               mul_clk;
 
   // The kick select fans out to every operand bit, so it comes from its own
@@ -734,6 +735,11 @@ module icu_atom
     logic [18:0]        operand_b;
     logic [51:0]        sum;
     logic [51:0]        carry;
+    logic [31:0]        lowest_a;
+    logic [18:0]        lowest_b;
+    logic               tie;
+    logic               above_a;
+    logic               above_b;
 
     assign operand_a = mul_in_kick ? payload_b[32*c +: 32]
                                    : {{10{a0_u[20*c+19]}}, a0_u[20*c +: 20], 2'b00};
@@ -746,9 +752,33 @@ module icu_atom
       .carry        (carry)
     );
 
+    // TIE DETECT
+    // The product sits exactly halfway at bit 20 when the trailing zeros of
+    // the operands add up to 19. Bit 20 of the product is then the XOR of the
+    // bits just above the lowest ones, so stage 2 gets its tie fix from a flop
+    // instead of from a carry chain over the low 20 bits.
+    assign lowest_a = lowest_one32(operand_a);
+    assign lowest_b = 19'(lowest_one32(32'(operand_b)));
+
+    always_comb begin
+      tie = 1'b0;
+      above_a = 1'b0;
+      above_b = 1'b0;
+      for (int i = 1; i < 20; i++) begin
+        tie |= lowest_a[i] & lowest_b[19-i];
+      end
+      for (int i = 0; i < 32; i++) begin
+        above_a |= lowest_a[i] & (i == 31 ? operand_a[31] : operand_a[i+1]);
+      end
+      for (int i = 0; i < 18; i++) begin
+        above_b |= lowest_b[i] & operand_b[i+1];
+      end
+    end
+
     always_ff @(posedge mul_clk) begin
       product_sum[c] <= sum;
       product_carry[c] <= carry;
+      product_tie[c] <= tie & ~(above_a ^ above_b);
     end
   end
 
@@ -760,10 +790,14 @@ module icu_atom
   end
 
   // MULTIPLIER STAGE 2 AND ACCUMULATE
-  // The carry-save pair, the round bit and the sign of a correction all fold
-  // into one sum per result. Kick: v + q, x + v + q. Scatter: vel + delta,
-  // pos + delta, with delta = -q for atom a, made as ~A + ~B plus the
-  // complemented carries.
+  // Kick: v + q, x + v + q. Scatter: vel + delta, pos + delta, with
+  // delta = -q for atom a. Each result is one carry-save sum over bits 51:0
+  // with the base at bit 20, so the carry out of the rounded bits moves
+  // through the final adder instead of ahead of it.
+  // Rounding adds half and then takes one back on an exact tie with an odd
+  // result. A negated product enters as ~sum + ~carry + 1, and the floor of
+  // that sum is already the negated round-half-up value, so the tie then adds
+  // one instead.
   logic [95:0] base_pos;
   logic [95:0] base_vel;
   logic [95:0] sum_first;              // velocity result
@@ -779,26 +813,49 @@ module icu_atom
   end
 
   for (genvar c = 0; c < 3; c++) begin : g_accumulate
-    logic [20:0] low;
-    logic        carry;
-    logic        round_up;
-    logic [31:0] term_a;
-    logic [31:0] term_b;
-    logic        carry_in;
-    logic        round_in;
-    logic [31:0] base_third;
+    logic        take_back;
+    logic [51:0] term_sum;
+    logic [51:0] term_carry;
+    logic [51:0] constant;
+    logic [51:0] adjust;
+    logic [51:0] base_v;
+    logic [51:0] base_x;
+    logic [51:0] base_w;
+    logic [51:0] row_a;
+    logic [51:0] row_b;
+    logic [51:0] first_a;
+    logic [51:0] first_b;
+    logic [51:0] second_a;
+    logic [51:0] second_b;
+    logic [51:0] second_c;
+    logic [51:0] second_d;
+    logic [51:0] total_first;
+    logic [51:0] total_second;
 
-    assign low = {1'b0, product_sum[c][19:0]} + {1'b0, product_carry[c][19:0]};
-    assign carry = low[20];
-    assign round_up = low[19] & ((low[18:0] != 19'd0) | (product_sum[c][20] ^ product_carry[c][20] ^ carry));
-    assign term_a = product_sum[c][51:20] ^ {32{mul_neg}};
-    assign term_b = product_carry[c][51:20] ^ {32{mul_neg}};
-    assign carry_in = carry ^ mul_neg;
-    assign round_in = round_up ^ mul_neg;
-    assign base_third = rdata[96+32*c +: 32] & {32{mul_kick}};
-    assign sum_first[32*c +: 32] = base_vel[32*c +: 32] + term_a + term_b + 32'(carry_in) + 32'(round_in);
-    assign sum_second[32*c +: 32] = base_pos[32*c +: 32] + base_third + term_a + term_b
-                                  + 32'(carry_in) + 32'(round_in);
+    assign take_back = product_tie[c];
+
+    assign term_sum = product_sum[c] ^ {52{mul_neg}};
+    assign term_carry = product_carry[c] ^ {52{mul_neg}};
+    assign constant = {32'd0, 1'b1, 18'd0, mul_neg};
+    assign adjust = {{31{take_back & ~mul_neg}}, take_back, 20'd0};
+    assign base_v = {base_vel[32*c +: 32], 20'd0};
+    assign base_x = {base_pos[32*c +: 32], 20'd0};
+    assign base_w = {rdata[96+32*c +: 32] & {32{mul_kick}}, 20'd0};
+
+    // Shared row: product terms, half and the tie adjust
+    assign {row_b, row_a} = compress(term_sum, term_carry, constant | adjust);
+
+    // Velocity
+    assign {first_b, first_a} = compress(row_a, row_b, base_v);
+    assign total_first = first_a + first_b;
+
+    // Position
+    assign {second_b, second_a} = compress(row_a, row_b, base_x);
+    assign {second_d, second_c} = compress(second_a, second_b, base_w);
+    assign total_second = second_c + second_d;
+
+    assign sum_first[32*c +: 32] = total_first[51:20];
+    assign sum_second[32*c +: 32] = total_second[51:20];
   end
 
   // ENTRY DATA
@@ -1004,6 +1061,24 @@ module icu_atom
     end
   endfunction
 
+  function automatic logic [103:0] compress(input logic [51:0] x, input logic [51:0] y,
+                                            input logic [51:0] z);
+    logic [51:0] sum;
+    logic [51:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [31:0] lowest_one32(input logic [31:0] value);
+    logic [31:0] below;
+    below = value << 1;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      below = below | (below << distance);
+    end
+    return value & ~below;
+  endfunction
+
   function automatic logic [19:0] sat20(input logic [31:0] value);
     if (value[31:19] == {13{value[31]}}) begin
       sat20 = value[19:0];
@@ -1023,6 +1098,12 @@ module icu_atom
       assert ((port_users & (port_users - 5'd1)) == 5'd0);
       assert (~corr_valid | (corr_atom == pick_atom(scat_atoms_a, scat_atoms_b, scat_pick)));
       assert (mul_in_kick == (tag3 == TAG_KICK));
+      for (int c = 0; c < 3; c++) begin
+        logic [20:0] low;
+        low = {1'b0, product_sum[c][19:0]} + {1'b0, product_carry[c][19:0]};
+        assert (~(mul_kick | mul_scat) | (product_tie[c] == ((low[19:0] == 20'h80000)
+                & ~(product_sum[c][20] ^ product_carry[c][20] ^ low[20]))));
+      end
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = e + 1; f < ENTRIES; f++) begin
           assert (~(ent_valid[e] & ent_valid[f] & (ent_atom[e] == ent_atom[f])));

@@ -1098,15 +1098,14 @@ module icu_lane
   assign operand_a = pick(op.src_a == SRC_V0, thread_v0) | pick(op.src_a == SRC_V1, thread_v1)
                    | pick(op.src_a == SRC_V2, thread_v2) | pick(op.src_a == SRC_T0, t0_q[0])
                    | pick(op.src_a == SRC_T1, t1_q[0]) | pick(op.src_a == SRC_T2, t2_q[0])
-                   | pick(op.src_a == SRC_T3, t3_q[0]) | pick(op.src_a == SRC_ONE, ONE)
-                   | pick(op.src_a == SRC_BYPASS, bypass);
+                   | pick(op.src_a == SRC_T3, t3_q[0]) | pick(op.src_a == SRC_ONE, ONE);
 
   assign operand_b = pick(op.src_b == SRC_F0, f0_q[0]) | pick(op.src_b == SRC_F1, f1_q[0])
                    | pick(op.src_b == SRC_F2, f2_q[0]) | pick(op.src_b == SRC_F3, f3_q[0])
                    | pick(op.src_b == SRC_V0, thread_v0) | pick(op.src_b == SRC_V1, thread_v1)
                    | pick(op.src_b == SRC_V2, thread_v2) | pick(op.src_b == SRC_T3, t3_q[0])
                    | pick(op.src_b == SRC_MASS, mass_value) | pick(op.src_b == SRC_ONE, ONE)
-                   | pick(op.src_b == SRC_READ, read_field) | pick(op.src_b == SRC_BYPASS, bypass);
+                   | pick(op.src_b == SRC_READ, read_field);
 
   // OPERAND REGISTER AND CONTROL PIPELINE
   // Writeback falls four cycles after issue, in the same thread phase, so the
@@ -1130,6 +1129,8 @@ module icu_lane
   logic [3:0]  stage_valid_q;
   logic [19:0] operand_a_q;
   logic [19:0] operand_b_q;
+  logic        bypass_a_q;     // operand a is the writeback, from late_value_q
+  logic        bypass_b_q;
   logic        keep_q;
   logic        negate_q;
   logic        scale_q;
@@ -1162,19 +1163,26 @@ module icu_lane
     stage5_q    <= stage4_q;
     operand_a_q <= operand_a;
     operand_b_q <= operand_b;
+    bypass_a_q  <= op.src_a == SRC_BYPASS;
+    bypass_b_q  <= op.src_b == SRC_BYPASS;
     negate_q    <= negate;
     scale_q     <= op.scale;
   end
 
   // MULTIPLIER
+  // A bypassed operand is taken from late_value_q, which holds the writeback
+  // in the same cycle as the operand register. The select moves behind the
+  // register, so the writeback drives no operand multiplexer.
   logic [43:0] product;
+  logic [19:0] multiplicand;
+  logic [19:0] multiplier;
 
   icu_lane_mul u_mul (
     .clk     (gated_clk),
     .rst     (rst),
     .keep    (keep_q),
-    .a       (operand_a_q),
-    .b       (operand_b_q),
+    .a       (multiplicand),
+    .b       (multiplier),
     .negate  (negate_q),
     .shift   (scale_q),
     .product (product)
@@ -1286,6 +1294,9 @@ module icu_lane
     late_norm_exponent_q <= exponent;
   end
 
+  assign multiplicand = operand_a_q | pick(bypass_a_q, late_value_q);
+  assign multiplier   = operand_b_q | pick(bypass_b_q, late_value_q);
+
   // STORE WRITES
   // Writes to the rotating registers enter at entry 3, which entry 0 moves to.
   // Sources never meet on one register in one cycle: the slot tables and the
@@ -1336,6 +1347,39 @@ module icu_lane
   assign got_neighbor_1  = capture && capture_kind == KIND_COUPLE_N1;
   assign round_result    = done_valid && done.wb == WB_ROUND;
 
+  // Writeback results reach the rotating registers a cycle late, from
+  // registers, at entry 2 where the thread has moved to. The seed goes out on
+  // the bypass too.
+  logic        late_f0_q;
+  logic        late_f1_q;
+  logic        late_t0_q;
+  logic        late_t1_q;
+  logic        late_t2_q;
+  logic        late_seed_q;
+  logic [19:0] late_mantissa_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      late_f0_q   <= 1'b0;
+      late_f1_q   <= 1'b0;
+      late_t0_q   <= 1'b0;
+      late_t1_q   <= 1'b0;
+      late_t2_q   <= 1'b0;
+      late_seed_q <= 1'b0;
+    end else begin
+      late_f0_q   <= round_result && done.dest == DEST_F0;
+      late_f1_q   <= round_result && done.dest == DEST_F1;
+      late_t0_q   <= round_result && done.dest == DEST_T0;
+      late_t1_q   <= done_valid && done.dest == DEST_T1;
+      late_t2_q   <= seed_write || (done_valid && done.dest == DEST_T2);
+      late_seed_q <= seed_write;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    late_mantissa_q <= mantissa;
+  end
+
   // New values for entry 3, as AND-OR selects: no two sources are active for
   // one register in one cycle.
   always_comb begin
@@ -1348,13 +1392,12 @@ module icu_lane
     logic t2_new;
     logic t3_new;
 
-    f0_new  = got_neighbor_x || hold_dx || (round_result && done.dest == DEST_F0);
-    f0_next = pick(!f0_new, f0_q[0]) | pick(got_neighbor_x, rd_data[19:0]) | pick(hold_dx, thread_v0)
-            | pick(round_result && done.dest == DEST_F0, bypass);
+    f0_new  = got_neighbor_x || hold_dx;
+    f0_next = pick(!f0_new, f0_q[0]) | pick(got_neighbor_x, rd_data[19:0]) | pick(hold_dx, thread_v0);
 
-    f1_new  = got_neighbor_yz || hold_dx || hold_sd || (round_result && done.dest == DEST_F1);
+    f1_new  = got_neighbor_yz || hold_dx || hold_sd;
     f1_next = pick(!f1_new, f1_q[0]) | pick(got_neighbor_yz, rd_data[39:20]) | pick(hold_dx, thread_v1)
-            | pick(hold_sd, t3_q[0]) | pick(round_result && done.dest == DEST_F1, bypass);
+            | pick(hold_sd, t3_q[0]);
 
     f2_new  = got_neighbor_yz || hold_dx;
     f2_next = pick(!f2_new, f2_q[0]) | pick(got_neighbor_yz, rd_data[59:40]) | pick(hold_dx, thread_v2);
@@ -1363,18 +1406,14 @@ module icu_lane
     f3_next = pick(!f3_new, f3_q[0]) | pick(got_round_w3, rd_data[55:36]) | pick(got_sol, rd_data[43:24])
             | pick(got_neighbor_1, rd_data[19:0]);
 
-    t0_new  = got_own_vector || take_fields || (round_result && done.dest == DEST_T0);
-    t0_next = pick(!t0_new, t0_q[0]) | pick(got_own_vector, rd_data[19:0]) | pick(take_fields, f0_q[0])
-            | pick(round_result && done.dest == DEST_T0, bypass);
+    t0_new  = got_own_vector || take_fields;
+    t0_next = pick(!t0_new, t0_q[0]) | pick(got_own_vector, rd_data[19:0]) | pick(take_fields, f0_q[0]);
 
-    t1_new  = got_own_vector || take_fields || seed_write || (done_valid && done.dest == DEST_T1);
-    t1_next = pick(!t1_new, t1_q[0]) | pick(got_own_vector, rd_data[39:20]) | pick(take_fields, f1_q[0])
-            | pick(seed_write, mantissa) | pick(done_valid && done.dest == DEST_T1, bypass);
+    t1_new  = got_own_vector || take_fields;
+    t1_next = pick(!t1_new, t1_q[0]) | pick(got_own_vector, rd_data[39:20]) | pick(take_fields, f1_q[0]);
 
-    // The seed goes out on the bypass too.
-    t2_new  = got_own_vector || take_fields || seed_write || (done_valid && done.dest == DEST_T2);
-    t2_next = pick(!t2_new, t2_q[0]) | pick(got_own_vector, rd_data[59:40]) | pick(take_fields, f2_q[0])
-            | pick(seed_write || (done_valid && done.dest == DEST_T2), bypass);
+    t2_new  = got_own_vector || take_fields;
+    t2_next = pick(!t2_new, t2_q[0]) | pick(got_own_vector, rd_data[59:40]) | pick(take_fields, f2_q[0]);
 
     t3_new  = take_sd || got_neighbor_1;
     t3_next = pick(!t3_new, t3_q[0]) | pick(take_sd, f3_q[0]) | pick(got_neighbor_1, rd_data[39:20]);
@@ -1442,6 +1481,23 @@ module icu_lane
 
     if (take) begin
       class_tag_q[3] <= {10'd0, gather_tag_q[0][19:16], gather_tag_q[0][27:24]};
+    end
+
+    // Late writeback results
+    if (late_f0_q) begin
+      f0_q[2] <= late_value_q;
+    end
+    if (late_f1_q) begin
+      f1_q[2] <= late_value_q;
+    end
+    if (late_t0_q) begin
+      t0_q[2] <= late_value_q;
+    end
+    if (late_t1_q || late_seed_q) begin
+      t1_q[2] <= pick(late_seed_q, late_mantissa_q) | pick(late_t1_q, late_value_q);
+    end
+    if (late_t2_q) begin
+      t2_q[2] <= late_value_q;
     end
 
     // Second norm1 cycle and late exponent: the thread sits in entry 3.
@@ -1593,7 +1649,7 @@ module icu_lane
   end
 
   assign pipeline_empty = stage_valid_q == 4'd0 && !norm1_valid_q && !late_valid_q && !late_exponent_valid_q
-                          && !wr_en;
+                          && !late_f0_q && !late_f1_q && !late_t0_q && !late_t1_q && !late_t2_q && !wr_en;
 
   assign busy = gather_state_q != GATHER_IDLE || compute_state_q != COMPUTE_IDLE || take_busy_q
                 || next_valid_q || read_run_q || issue_run_q || rd_req || capture_valid_q != 3'd0
