@@ -407,8 +407,11 @@ with a writeback at the end of its chain:
 Bank address to accumulator is six cycles of the eight allowed; the two spare
 cycles are for wire stages that placement may call for. Writeback (rounding,
 saturation, normalisation, seed look-up) works on the accumulator register in
-the cycle the thread's next op enters stage 2, so the next op can use the
-result at once.
+the cycle the thread's next op enters stage 2 and is held in a late-value
+register. The next op selects it behind its operand register, at the input of
+multiplier stage 1, so it can use the result at once; the result reaches the
+operand store one cycle later. This keeps the accumulator-to-operand path to
+one cycle of writeback logic, which the first placement showed was needed.
 
 The accumulate is one cycle and each expansion term waits for the previous
 term's sums, so the lanes drain at the end of every term (about 12 cycles).
