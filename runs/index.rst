@@ -49,3 +49,13 @@ clocks are ideal and the parasitics are placement estimates
      - not run
      - 16,770 um2 cells and taps, 47.2% of the free area
      - ``place_0_1.rst``
+   * - place-3
+     - b4cf038
+     - placement
+     - -37.9
+     - -0.72
+     - -8.3
+     - not run
+     - not run
+     - 16,857 um2 cells and taps, 46.0% of the free area
+     - ``place_3.rst``

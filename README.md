@@ -11,29 +11,29 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![placed layout](runs/placed.png)
 
-The picture shows the placed design of run `place-1` (cells coloured by
+The picture shows the placed design of run `place-3` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
 ## Status
 
-Figures are from commit `FIGCOMMIT` unless a row says otherwise. Nothing is
+Figures are from the RTL of commit `b4cf038` (run `place-3` and the bench) unless a row says otherwise. Nothing is
 signed off: the design has not yet been routed, so sign-off has run only its
 function checks and its early constraint checks.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| bench, all twelve runs, bit-exact against the model | pass | pass | closed (sign-off `bench`) |
-| coverage, lines and branches | 90% | pass | closed (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 control | pass | closed (sign-off `mutants`) |
-| step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | open: pending row, the locked figure is the eight-lane limit |
-| cells at first synthesis | about 52,000 | 112,677 (six lanes) | open: see `runs/synth_lanes.rst` |
-| setup WNS, `func`, SS, placed | -45 ps (placement gate) | PLACEWNS | PLACESTATE |
+| bench, all twelve runs, bit-exact against the model | pass | pass | met (sign-off `bench`) |
+| coverage, lines and branches | 90% | pass | met (sign-off `coverage`) |
+| mutants | 26 of 30, 14 of 20 control | pass, 5 survivors | met (sign-off `mutants`) |
+| step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
+| cells at synthesis | about 52,000 | 113,389 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst` |
+| setup WNS, `func`, SS, placed, before the tree | -45 ps (placement gate) | -37.9 ps, TNS -0.72 ns | met at placement; sign-off slack needs the routed design |
 | clock period | 889 ps | 889 ps | constraints |
-| utilization of the free area | 46% | PLACEUTIL | outline not frozen |
-| SLVT share of cells | at most 25% | PLACESLVT | closed at placement |
-| scan chains | 8, within 10% | PLACECHAINS | closed at placement |
-| routing, DRC, LVS, IR drop, hold at FF | sign-off | not run | open: no routed database yet |
+| utilization of the free area | 46% | 46.0% | met; outline not frozen |
+| SLVT share of cells | at most 25% | 7.5% | met at placement |
+| scan chains | 8, within 10% | 2,090 to 2,091 flops | met at placement |
+| clock tree, routing, DRC, LVS, IR drop, hold at FF, power | sign-off | not run | open: the back-end stages are written but have not completed on this design |
 
 ## Use
 
