@@ -4,6 +4,7 @@ SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
 
 include flow/flow.mk
+include flow/backend.mk
 
 .PHONY: help model cases bench function early xcheck check ci signoff
 
@@ -12,7 +13,7 @@ help:
 	@echo "cases     regenerate the bench vectors in tests/cases"
 	@echo "bench     sign-off design and bench checks on the RTL"
 	@echo "function  sign-off lock, design, bench and mutants"
-	@echo "synth floorplan scan_swap pdn place   flow stages"
+	@echo "synth floorplan scan_swap pdn place cts route finish views   flow stages"
 	@echo "early     sign-off constraint and tap checks on the placed database"
 	@echo "xcheck    four-state reset simulation"
 	@echo "check     floorplan and scan targets on the placed database"
@@ -46,5 +47,11 @@ check: check_floorplan
 ci:
 	bash .ci/run
 
-signoff:
-	@echo "the routed stages are not written yet"; exit 1
+# SIGN-OFF
+# Every stage to GDS and the views, then the sign-off run and the project's own
+# checks on the final layout and netlist.
+signoff: views clock_report
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	scripts/scan_shift.sh $(ICU_BUILD)/final/final.odb
+	scripts/reset_xcheck.sh --netlist $(ICU_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_final
+	$(PYTHON) scripts/vt_share.py $(ICU_BUILD)/final/final.odb

@@ -4,8 +4,8 @@ patience = 6
 
 [files]
 synth = "build/pilaster_icu/synth.v"
-odb = "build/pilaster_icu/final.odb"
-gds = "build/pilaster_icu/final.gds"
+odb = "build/pilaster_icu/final/final.odb"
+gds = "build/pilaster_icu/final/final.gds"
 
 # MODES
 

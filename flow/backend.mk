@@ -1,0 +1,50 @@
+# STAGE KEYS
+# Keyed as the stages of flow.mk: each key hashes the stage's own files with
+# the key of the stage before it, so a new placement rebuilds every stage here.
+CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
+ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(CTS_KEY))
+FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY))
+VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
+
+.PHONY: cts route finish views clock_report
+cts:    $(STAMPS)/cts.$(CTS_KEY)
+route:  $(STAMPS)/route.$(ROUTE_KEY)
+finish: $(STAMPS)/finish.$(FINISH_KEY)
+views:  $(STAMPS)/views.$(VIEWS_KEY)
+
+# CLOCK TREE, ROUTING AND FINISH
+$(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(ICU_BUILD)/cts.odb
+	$(call run_stage,cts)
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/route.* $(ICU_BUILD)/route.odb $(ICU_BUILD)/route_congested.odb
+	$(call run_stage,route)
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/finish.*
+	rm -rf $(ICU_BUILD)/final
+	$(call run_stage,finish)
+	touch $@
+
+# HAND-OFF VIEWS
+# One session for each corner, and one more for the shift mode's SDC, which
+# reads the slow corner's SPEF.
+view_stage = env ICU_VIEW_MODE=$(2) $(ORFS_RUN) CORNERS=$(1) run \
+  RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
+
+$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
+	rm -f $(STAMPS)/views.*
+	rm -rf $(ICU_BUILD)/views
+	$(call view_stage,slow,func)
+	$(call view_stage,fast,func)
+	$(call view_stage,slow,shift)
+	touch $@
+
+# CLOCK TREE TARGETS
+# Skew and insertion at SS on the built tree, with the slow corner alone.
+clock_report: cts
+	env ICU_CLOCK_INPUT=$(ICU_BUILD)/cts.odb $(ORFS_RUN) CORNERS=slow run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
