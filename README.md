@@ -54,9 +54,27 @@ placed database.
 | `make place` | synthesis, floorplan, scan swap, power grid, placement |
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
+| `make cts route finish views` | back-end stages (written, not yet completed on this design) |
+| `make signoff` | every stage, the sign-off run and the project's own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
+
+CI takes about 41 minutes from a clean clone (measured on commit `882d2a2`),
+against an aim of 20: synthesis of the 113,000-cell design takes about 10
+minutes and timing-driven global placement about 15, and the sign-off
+function checks run beside them. `make signoff` runs every stage to GDS, the
+views, the whole sign-off run and the project's own checks (scan shift
+through every chain, four-state reset check on the final netlist, SLVT
+share, clock skew and insertion); it has not yet completed, and its first
+failure is the next work.
+
+Open items that are not in the table: the per-corner clock latency that the
+chip tree must allow for (integration notes) waits for the routed tree; the
+spare-bank write rule for fewer than eight lanes rests on reasoning and the
+bank's simulation assertion, since no bench run provokes a write collision;
+the atom multiplier's rounding tie is never reached by the bench (it was
+checked by a two-million-vector comparison outside the bench).
 
 ## Layout of the repository
 
