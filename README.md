@@ -74,7 +74,14 @@ chip tree must allow for (integration notes) waits for the routed tree; the
 spare-bank write rule for fewer than eight lanes rests on reasoning and the
 bank's simulation assertion, since no bench run provokes a write collision;
 the atom multiplier's rounding tie is never reached by the bench (it was
-checked by a two-million-vector comparison outside the bench).
+checked by a two-million-vector comparison outside the bench). Three mutants
+survive the bench (sign-off run on commit `1a23953`): the crossbar's bank
+select bit 2 of lane 5 stuck at 1, which no run shows because lane 5 never
+reads a neighbor in banks 0 to 3; lane 0's position-6 active bit stuck at 1,
+which lane 0 cannot show because it has a group at every position; and
+lane 3's class-tag capture bit 2 stuck at 0. The first and third need a
+better test (a cross-bank neighbor read by lane 5, a class capture that
+matters in lane 3); that is the next bench work.
 
 ## Layout of the repository
 
