@@ -2,6 +2,7 @@
 SIGNOFF_CONFIG := signoff/pilaster_icu.toml
 SIGNOFF_CORES  ?= 8
 PYTHON         ?= python3
+.DEFAULT_GOAL  := help
 
 include flow/flow.mk
 include flow/backend.mk
