@@ -59,3 +59,13 @@ clocks are ideal and the parasitics are placement estimates
      - not run
      - 16,857 um2 cells and taps, 46.0% of the free area
      - ``place_3.rst``
+   * - cts-1
+     - b4cf038
+     - clock tree; stopped in setup repair
+     - about -1,350 (repair start)
+     - about -65,700
+     - not reached
+     - not run
+     - not run
+     - 122,013 cells after the tree
+     - ``cts_1.rst``
