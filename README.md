@@ -25,7 +25,7 @@ function checks and its early constraint checks.
 |---|---|---|---|
 | bench, all twelve runs, bit-exact against the model | pass | pass | met (sign-off `bench`) |
 | coverage, lines and branches | 90% | pass | met (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 control | pass, 5 survivors | met (sign-off `mutants`) |
+| mutants | 26 of 30, 14 of 20 control | pass, 3 survivors | met (sign-off `mutants`); survivors listed below |
 | step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
 | cells at synthesis | about 52,000 | 113,389 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst` |
 | setup WNS, `func`, SS, placed, before the tree | -45 ps (placement gate) | -37.9 ps, TNS -0.72 ns | met at placement; sign-off slack needs the routed design |
@@ -33,7 +33,8 @@ function checks and its early constraint checks.
 | utilization of the free area | 46% | 46.0% | met; outline not frozen |
 | SLVT share of cells | at most 25% | 7.5% | met at placement |
 | scan chains | 8, within 10% | 2,090 to 2,091 flops | met at placement |
-| clock tree, routing, DRC, LVS, IR drop, hold at FF, power | sign-off | not run | open: the back-end stages are written but have not completed on this design |
+| clock skew, insertion at SS | 40 ps, 350 ps | 234 ps, 418 ps (run `cts-1`, placement parasitics) | open: see `runs/cts_1.rst` |
+| routing, DRC, LVS, IR drop, hold at FF, power | sign-off | not run | open: the back-end stages are written but have not completed on this design |
 
 ## Use
 
