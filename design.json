@@ -51,7 +51,7 @@
       "+case=reset_out +stall +seed=6",
       "+case=reset_cfg +seed=7",
       "+case=partial +stall +seed=8",
-      "+case=badpkt +stall +seed=9",
+      "+case=crossbank +gaps +stall +seed=9",
       "+case=reset_kick +gaps +stall +seed=10"
     ]
   },

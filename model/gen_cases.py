@@ -44,6 +44,23 @@ def kick_factor(w):
     return w >> 4
 
 
+# Two more classes whose inverse masses put the atom unit's products on exact
+# ties. A scatter product w * u is halfway at bit 18 for every odd u when
+# w = 2^17 (0.5), and for every u = 2 mod 4 when w = 5 * 2^16 (1.25). Their
+# class numbers set bits 2 and 3 of the class fields.
+TIE_HALF, TIE_FIVE = 6, 12
+TIE_CLASSES = dict(CLASS_INVERSE)
+TIE_CLASSES.update({TIE_HALF: 1 << 17, TIE_FIVE: 5 << 16})
+
+
+def tie_force(kick, odd):
+    """A force whose kick product f * kick is an odd multiple of 2^19, which
+    is halfway at bit 20; odd * (kick with its trailing zeros removed) = 1 or
+    3 mod 4 decides whether the tie rounds down or up to even."""
+    zeros = (kick & -kick).bit_length() - 1
+    return odd << (19 - zeros)
+
+
 # HOST BOX
 
 class Box:
@@ -321,6 +338,32 @@ def run_steps(stream, rng, box, count, barrier_each=False):
             stream.barrier()
 
 
+def configure(stream, box, label="configuration"):
+    """Sends a whole configuration and waits for it; returns its packets."""
+    packets = box.configuration()
+    stream.label(label)
+    stream.send_all(packets)
+    stream.barrier()
+    return packets
+
+
+def reload_and_step(stream, rng, box, packets):
+    """After a reset: CFG_START, ERR_CLEAR, the rest of the configuration and
+    one step."""
+    stream.label("reload and step")
+    stream.send(packets[0])
+    stream.send(control_packet(ERR_CLEAR))
+    stream.send_all(packets[1:])
+    stream.barrier()
+    run_steps(stream, rng, box, 1)
+    stream.barrier()
+
+
+def record_sizes(stream, *boxes):
+    stream.meta.update(num_atoms=",".join(str(box.num_atoms) for box in boxes),
+                       num_cons=",".join(str(box.num_constraints) for box in boxes))
+
+
 # BOXES
 
 def workload_box(seed=1):
@@ -462,18 +505,92 @@ def collision_box(lanes, seed=6):
     return box
 
 
+def bridge(box, rng, centre, centre_class, arms, length=BOND):
+    """Tetrahedral centre with up to four arms, each bond at its own index.
+    arms holds (constraint index, arm class, centre is atom a); a bond with
+    the centre as atom b shares it in another role, which sets side and
+    clears neg."""
+    tetra = [(1, 1, 1), (1, -1, -1), (-1, 1, -1), (-1, -1, 1)]
+    shape = [(0, 0, 0)] + [tuple(length * k / math.sqrt(3) for k in v) for v in tetra[:len(arms)]]
+    atoms = place(box, rng, centre, shape, [centre_class] + [arm[1] for arm in arms])
+    for atom, (index, _, centre_is_a) in zip(atoms[1:], arms):
+        pair = (atoms[0], atom) if centre_is_a else (atom, atoms[0])
+        box.add_bond(index >> 5, pair[0], pair[1], length * UNIT, index=index)
+    return atoms
+
+
+def crossbank_box(lanes, seed=7):
+    """The last lane works on its own bank and on spare banks, whose numbers
+    all have bit 2 set. Here its constraints share atoms with constraints in
+    banks 0 to 3, so it reads neighbors there in COUPLE and EXPAND: each of
+    banks 0 to 3, each neighbor slot, threads 0 to 2 of its own bank and,
+    below eight lanes, thread 3 of a spare group. Each molecule keeps to one
+    thread, so reads of two molecules never meet in a slot and nothing
+    collides. Tie-class atoms are atom a (negated scatter product) and atom
+    b; tie_forces adds kick ties."""
+    rng = random.Random(seed)
+    box = Box(TIE_CLASSES)
+    last = lanes - 1
+
+    def index(bank, group, thread):
+        return 32 * bank + 4 * group + thread
+
+    # Thread 0. The centre is atom a of every arm (neg 1, side 0); the last
+    # lane's arm has neighbors in banks 0, 1 and 2.
+    bridge(box, rng, grid_centre(0), TIE_HALF,
+           [(index(bank, 0, 0), OXYGEN, True) for bank in (0, 1, 2, last)])
+
+    # Thread 1. A centre of class 12 in both roles: the bank-3 bond has it as
+    # atom b; the last lane's arm has neighbors in banks 0, 1 and 3.
+    bridge(box, rng, grid_centre(1), TIE_FIVE,
+           [(index(3, 0, 1), CARBON, False), (index(0, 0, 1), NITROGEN, True),
+            (index(1, 0, 1), HYDROGEN, False), (index(last, 0, 1), TIE_HALF, True)])
+
+    # Thread 2. Tie-class arms at atom b; the last lane's arm, in a later
+    # group, has neighbors in banks 0, 2 and 3.
+    bridge(box, rng, grid_centre(2), CARBON,
+           [(index(3, 0, 2), TIE_HALF, True), (index(2, 0, 2), TIE_FIVE, True),
+            (index(0, 0, 2), HYDROGEN, True), (index(last, 5, 2), TIE_HALF, True)])
+
+    # Thread 3. A spare group of the last lane, with a neighbor in bank 2
+    spare = [lane_slot(last, p, lanes) for p in range(num_positions(lanes))]
+    spare = [slot for slot in spare if slot is not None and slot[0] >= lanes]
+    if spare:
+        bank, group = spare[-1]
+        a, b, c = place(box, rng, grid_centre(3), [(0, 0, 0), (BOND, 0.1, 0), (2 * BOND, 0, 0)],
+                        [TIE_HALF, OXYGEN, TIE_FIVE])
+        box.add_bond(bank, a, b, BOND * UNIT, index=index(bank, group, 3))
+        box.add_bond(2, b, c, BOND * UNIT, index=index(2, 0, 3))
+
+    # Water of tie-class hydrogens in the last lane's own bank, on a position
+    # of its own
+    box.next_in_bank[last] = 4 * 6
+    water(box, rng, last, grid_centre(4))
+    box.atom_class[-2:] = [TIE_HALF, TIE_HALF]
+    return box
+
+
+def tie_forces(rng, box, turn=0):
+    """Random forces with one component of each atom on a kick tie, odd
+    multipliers 1, 3, -1, -3 in turn, so that ties round both ways; an odd
+    turn flips every sign."""
+    forces = [list(force) for force in random_forces(rng, box.num_atoms)]
+    for atom, force in enumerate(forces):
+        kick = kick_factor(box.classes[box.atom_class[atom]])
+        force[atom % 3] = tie_force(kick, (1, 3, -1, -3)[(atom + 2 * turn) % 4])
+    return [tuple(force) for force in forces]
+
+
 # CASES
 
 def case_workload(lanes):
     rng = random.Random(11)
     box = workload_box()
     stream = Stream("workload", lanes, "full box, 8 ring molecules, 4 steps back to back")
-    stream.label("configuration")
-    stream.send_all(box.configuration())
-    stream.barrier()
+    configure(stream, box)
     run_steps(stream, rng, box, 4)
     stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    record_sizes(stream, box)
     return stream
 
 
@@ -483,18 +600,13 @@ def case_partial(lanes):
     second = small_box()
     stream = Stream("partial", lanes, "100 atoms and 70 constraints, then %d atoms and %d constraints"
                     % (second.num_atoms, second.num_constraints))
-    stream.label("configuration 100/70")
-    stream.send_all(box.configuration())
-    stream.barrier()
+    configure(stream, box, "configuration 100/70")
     run_steps(stream, rng, box, 2)
     stream.barrier()
-    stream.label("configuration %d/%d" % (second.num_atoms, second.num_constraints))
-    stream.send_all(second.configuration())
-    stream.barrier()
+    configure(stream, second, "configuration %d/%d" % (second.num_atoms, second.num_constraints))
     run_steps(stream, rng, second, 1)
     stream.barrier()
-    stream.meta.update(num_atoms="%d,%d" % (box.num_atoms, second.num_atoms),
-                       num_cons="%d,%d" % (box.num_constraints, second.num_constraints))
+    record_sizes(stream, box, second)
     return stream
 
 
@@ -502,14 +614,12 @@ def case_corners(lanes):
     rng = random.Random(13)
     box = corners_box()
     stream = Stream("corners", lanes, "S near 8, hydrogen, rhs saturation, fast rotation, 32-bit wrap, sulfate and water")
-    stream.label("configuration")
-    stream.send_all(box.configuration())
-    stream.barrier()
+    configure(stream, box)
     for step in range(2):
         stream.label("step %d" % step)
         stream.send_all(step_packets(rng, corners_forces(rng, box)))
     stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    record_sizes(stream, box)
     return stream
 
 
@@ -517,14 +627,12 @@ def case_collision(lanes):
     rng = random.Random(14)
     box = collision_box(lanes)
     stream = Stream("collision", lanes, "cross-bank neighbor meets the bank's own neighbor read; status_error bit 0")
-    stream.label("configuration")
-    stream.send_all(box.configuration())
-    stream.barrier()
+    configure(stream, box)
     run_steps(stream, rng, box, 1)
     stream.barrier()
     if not stream.unit.status_error & 1:
         raise ValueError("the collision case makes no collision at %d lanes" % lanes)
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    record_sizes(stream, box)
     return stream
 
 
@@ -590,7 +698,7 @@ def case_badpkt(lanes):
     stream.barrier()
     run_steps(stream, rng, box, 1)
     stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    record_sizes(stream, box)
     return stream
 
 
@@ -598,10 +706,7 @@ def case_reset_kick(lanes):
     rng = random.Random(16)
     box = workload_box()
     stream = Stream("reset_kick", lanes, "reset after 100 forces, stale force and CFG_DONE, reload and step")
-    stream.label("configuration")
-    packets = box.configuration()
-    stream.send_all(packets)
-    stream.barrier()
+    packets = configure(stream, box)
     stream.label("reset in KICK")
     forces = step_packets(rng, random_forces(rng, box.num_atoms))
     stream.cut(100, forces)
@@ -609,14 +714,8 @@ def case_reset_kick(lanes):
     stream.send(forces[100])
     stream.send(control_packet(CFG_DONE))
     stream.barrier()
-    stream.label("reload and step")
-    stream.send(packets[0])
-    stream.send(control_packet(ERR_CLEAR))
-    stream.send_all(packets[1:])
-    stream.barrier()
-    run_steps(stream, rng, box, 1)
-    stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    reload_and_step(stream, rng, box, packets)
+    record_sizes(stream, box)
     return stream
 
 
@@ -624,22 +723,13 @@ def case_reset_out(lanes):
     rng = random.Random(17)
     box = workload_box()
     stream = Stream("reset_out", lanes, "reset after 40 position packets, reload and step")
-    stream.label("configuration")
-    packets = box.configuration()
-    stream.send_all(packets)
-    stream.barrier()
+    packets = configure(stream, box)
     stream.label("reset in OUT")
     stream.cut(40, step_packets(rng, random_forces(rng, box.num_atoms)), out=True)
     stream.send(force_packet(3, (1, 1, 1)))
     stream.barrier()
-    stream.label("reload and step")
-    stream.send(packets[0])
-    stream.send(control_packet(ERR_CLEAR))
-    stream.send_all(packets[1:])
-    stream.barrier()
-    run_steps(stream, rng, box, 1)
-    stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    reload_and_step(stream, rng, box, packets)
+    record_sizes(stream, box)
     return stream
 
 
@@ -656,14 +746,24 @@ def case_reset_cfg(lanes):
     stream.send_all(packets[cut_at:])
     stream.send(force_packet(0, (1, 1, 1)))
     stream.barrier()
-    stream.label("reload and step")
-    stream.send(packets[0])
-    stream.send(control_packet(ERR_CLEAR))
-    stream.send_all(packets[1:])
+    reload_and_step(stream, rng, box, packets)
+    record_sizes(stream, box)
+    return stream
+
+
+def case_crossbank(lanes):
+    rng = random.Random(19)
+    box = crossbank_box(lanes)
+    stream = Stream("crossbank", lanes, "lane %d reads neighbors in banks 0 to 3 and a spare bank; "
+                    "exact rounding ties in the kick and in both scatter products" % (lanes - 1))
+    configure(stream, box)
+    for step in range(2):
+        stream.label("step %d" % step)
+        stream.send_all(step_packets(rng, tie_forces(rng, box, step)))
     stream.barrier()
-    run_steps(stream, rng, box, 1)
-    stream.barrier()
-    stream.meta.update(num_atoms=box.num_atoms, num_cons=box.num_constraints)
+    if stream.unit.collisions:
+        raise ValueError("the crossbank case collides at %d lanes" % lanes)
+    record_sizes(stream, box)
     return stream
 
 
@@ -676,6 +776,7 @@ CASES = {
     "reset_kick": case_reset_kick,
     "reset_out": case_reset_out,
     "reset_cfg": case_reset_cfg,
+    "crossbank": case_crossbank,
 }
 
 

@@ -4,12 +4,14 @@ import os
 import random
 import sys
 import unittest
+from unittest import mock
 
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases as cases  # noqa: E402
+import icu_model  # noqa: E402
 import schedule  # noqa: E402
 from icu_model import (  # noqa: E402
     DESIGN_LANES,
@@ -508,6 +510,117 @@ class CollisionTest(unittest.TestCase):
         box = cases.collision_box(8)
         unit = model_run(box, [(0, 0, 0)] * box.num_atoms)
         self.assertNotEqual(unit.collisions, [])
+
+
+# CROSS-BANK READS OF THE LAST LANE
+
+def lane_of(constraint, lanes):
+    group = (constraint >> 5, (constraint >> 2) & 7)
+    return next(lane for position in range(num_positions(lanes)) for lane in range(lanes)
+                if lane_slot(lane, position, lanes) == group)
+
+
+class LowBankSelectStuck(Unit):
+    """The last lane's crossbar select with bit 2 stuck at 1: its reads of
+    banks 0 to 3 return the word at the same address of bank + 4."""
+
+    def slot_pass(self, slots, request, finish):
+        def stuck(constraint, thread, cycle, received):
+            name = request(constraint, thread, cycle, received)
+            if (name is not None and name[0] >> 5 < 4
+                    and lane_of(constraint, self.num_lanes) == self.num_lanes - 1):
+                self.redirected += 1
+                return name[0] + 128, name[1]
+            return name
+        error = self.status_error
+        Unit.slot_pass(self, slots, stuck, finish)
+        self.status_error = error
+
+
+class CrossBankTest(unittest.TestCase):
+
+    def outputs(self, unit_class, box, lanes):
+        unit = unit_class(lanes)
+        unit.redirected = 0
+        rng = random.Random(34)
+        for data in box.configuration():
+            unit.send(data)
+        for step in range(2):
+            for data in cases.step_packets(rng, cases.tie_forces(rng, box, step)):
+                unit.send(data)
+        return unit
+
+    def test_last_lane_reads_low_banks_and_they_matter(self):
+        box = cases.crossbank_box(DESIGN_LANES)
+        good = self.outputs(Unit, box, DESIGN_LANES)
+        bad = self.outputs(LowBankSelectStuck, box, DESIGN_LANES)
+        self.assertEqual(good.status_error, 0)
+        self.assertGreater(bad.redirected, 0)
+        self.assertNotEqual(good.outputs, bad.outputs)
+
+    def test_other_boxes_never_read_low_banks_from_the_last_lane(self):
+        for box in (cases.workload_box(), cases.partial_box(), cases.small_box(), cases.corners_box(),
+                    cases.collision_box(DESIGN_LANES)):
+            self.assertEqual(self.outputs(LowBankSelectStuck, box, DESIGN_LANES).redirected, 0)
+
+    def test_crossbank_has_no_collision(self):
+        for lanes in (6, 7, 8):
+            box = cases.crossbank_box(lanes)
+            unit = model_run(box, [(0, 0, 0)] * box.num_atoms, lanes)
+            self.assertEqual(unit.collisions, [], lanes)
+            self.assertEqual(unit.status_error, 0, lanes)
+
+
+# ROUNDING TIES IN THE ATOM UNIT
+
+def count_ties(name):
+    """Replays a committed case and counts the exact ties of the kick product
+    f * k at bit 20 and of the scatter products w * u at bit 18, by which way
+    they round (up or down to even)."""
+    counts = {}
+
+    def note(kind, product, shift):
+        if product & ((1 << shift) - 1) == 1 << (shift - 1):
+            way = "up" if rne(product, shift) != product >> shift else "down"
+            counts[(kind, way)] = counts.get((kind, way), 0) + 1
+
+    def kick_drift(position, velocity, force, kick):
+        for f in force:
+            note("kick", f * kick, 20)
+        return icu_model_kick_drift(position, velocity, force, kick)
+
+    def scatter_delta(w, u, is_b):
+        for k in u:
+            note("scatter_b" if is_b else "scatter_a", w * k, 18)
+        return icu_model_scatter_delta(w, u, is_b)
+
+    with mock.patch.object(icu_model, "kick_drift", kick_drift), \
+            mock.patch.object(icu_model, "scatter_delta", scatter_delta):
+        problems = replay_stream(os.path.join(CASE_FOLDER, name, "stream.txt"))
+    return problems, counts
+
+
+icu_model_kick_drift = icu_model.kick_drift
+icu_model_scatter_delta = icu_model.scatter_delta
+
+
+class TieTest(unittest.TestCase):
+
+    def test_crossbank_reaches_ties_both_ways(self):
+        problems, counts = count_ties("crossbank")
+        self.assertEqual(problems, [])
+        for kind in ("kick", "scatter_a", "scatter_b"):
+            for way in ("up", "down"):
+                self.assertGreater(counts.get((kind, way), 0), 0, (kind, way))
+
+    def test_tie_count_fails_on_a_case_without_ties(self):
+        self.assertEqual(count_ties("collision"), ([], {}))
+
+    def test_tie_force(self):
+        for kick in (1, 2703, 32440, 1 << 13, 5 << 12):
+            for odd in (1, 3, -1, -3):
+                product = cases.tie_force(kick, odd) * kick
+                self.assertEqual(product & ((1 << 20) - 1), 1 << 19)
 
 
 # PACKET RULES
