@@ -696,6 +696,7 @@ module icu_atom
   // Both products are f*k (kick) or 4u*w (scatter), so both round at bit 20:
   // rne(w*u, 18) equals rne(4*w*u, 20).
   logic               mul_in_kick;
+  logic               operand_neg;     // scatter of atom a: the multiplier forms -4u*w
   logic               mul_neg;
   logic [ENTRIES-1:0] mul_select;      // one-hot scatter entry, zero for a kick
   logic [51:0]        product_sum [3];
@@ -730,6 +731,11 @@ module icu_atom
     .gated_clk   (mul_clk)
   );
 
+  // The sign of a scatter correction enters the Booth digits in stage 1,
+  // so stage 2 sees the negated product and needs the sign only in its
+  // rounding constant (place-3 had mul_neg on 312 XOR gates in stage 2).
+  assign operand_neg = ~mul_in_kick & a0_neg;
+
   for (genvar c = 0; c < 3; c++) begin : g_mul
     logic signed [31:0] operand_a;
     logic [18:0]        operand_b;
@@ -748,6 +754,7 @@ module icu_atom
     icu_atom_mul u_mul (
       .multiplicand (operand_a),
       .multiplier   (operand_b),
+      .negate       (operand_neg),
       .sum          (sum),
       .carry        (carry)
     );
@@ -785,7 +792,7 @@ module icu_atom
   always_ff @(posedge mul_clk) begin
     mul_entry <= mul_in_kick ? 2'd0 : a0_entry;
     mul_select <= mul_in_kick ? '0 : ENTRIES'(1) << a0_entry;
-    mul_neg <= ~mul_in_kick & a0_neg;
+    mul_neg <= operand_neg;
     mul_atom <= info3[7:0];
   end
 
@@ -795,9 +802,9 @@ module icu_atom
   // with the base at bit 20, so the carry out of the rounded bits moves
   // through the final adder instead of ahead of it.
   // Rounding adds half and then takes one back on an exact tie with an odd
-  // result. A negated product enters as ~sum + ~carry + 1, and the floor of
-  // that sum is already the negated round-half-up value, so the tie then adds
-  // one instead.
+  // result. A negated product -p enters with half less one, and the floor
+  // of -p - 1 + half is already the negated round-half-up value, so the tie
+  // then adds one instead.
   logic [95:0] base_pos;
   logic [95:0] base_vel;
   logic [95:0] sum_first;              // velocity result
@@ -834,9 +841,9 @@ module icu_atom
 
     assign take_back = product_tie[c];
 
-    assign term_sum = product_sum[c] ^ {52{mul_neg}};
-    assign term_carry = product_carry[c] ^ {52{mul_neg}};
-    assign constant = {32'd0, 1'b1, 18'd0, mul_neg};
+    assign term_sum = product_sum[c];
+    assign term_carry = product_carry[c];
+    assign constant = {32'd0, ~mul_neg, {19{mul_neg}}};
     assign adjust = {{31{take_back & ~mul_neg}}, take_back, 20'd0};
     assign base_v = {base_vel[32*c +: 32], 20'd0};
     assign base_x = {base_pos[32*c +: 32], 20'd0};
@@ -1101,8 +1108,9 @@ module icu_atom
       for (int c = 0; c < 3; c++) begin
         logic [20:0] low;
         low = {1'b0, product_sum[c][19:0]} + {1'b0, product_carry[c][19:0]};
+        // A negated product has the opposite parity at bit 20.
         assert (~(mul_kick | mul_scat) | (product_tie[c] == ((low[19:0] == 20'h80000)
-                & ~(product_sum[c][20] ^ product_carry[c][20] ^ low[20]))));
+                & ~(product_sum[c][20] ^ product_carry[c][20] ^ low[20] ^ mul_neg))));
       end
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = e + 1; f < ENTRIES; f++) begin

@@ -1,8 +1,10 @@
 // Signed 32 by unsigned 19 bit multiplier reduced to a carry-save pair, the first of two stages.
+// With negate set the pair holds the negated product.
 module icu_atom_mul (
   input  logic signed [31:0] multiplicand,
   input  logic        [18:0] multiplier,
-  output logic        [51:0] sum,        // sum + carry is the product modulo 2^52
+  input  logic               negate,
+  output logic        [51:0] sum,        // sum + carry is the (negated) product modulo 2^52
   output logic        [51:0] carry
 );
 
@@ -11,7 +13,9 @@ module icu_atom_mul (
 
   // BOOTH ROWS
   // Digit i of the multiplier takes bits 2i+1, 2i and 2i-1 and selects 0, 1
-  // or 2 times the multiplicand, inverted when negative. The row sign is
+  // or 2 times the multiplicand, inverted when negative. Negate flips the
+  // sign of every digit, so the rows add up to the negated product; a zero
+  // digit then gives an all-ones row whose +1 cancels it. The row sign is
   // stored inverted and a constant row removes the offset, so no row needs
   // sign extension. The +1 of each negative row goes in a row of its own.
   logic [20:0]      digit_bits;
@@ -34,7 +38,7 @@ module icu_atom_mul (
       logic [33:0] magnitude;
       logic [33:0] row;
 
-      negative = digit_bits[2*i+2];
+      negative = digit_bits[2*i+2] ^ negate;
       one = digit_bits[2*i+1] ^ digit_bits[2*i];
       two = (digit_bits[2*i+2] & ~digit_bits[2*i+1] & ~digit_bits[2*i])
           | (~digit_bits[2*i+2] & digit_bits[2*i+1] & digit_bits[2*i]);
