@@ -77,13 +77,19 @@ $(STAMPS)/place.$(PLACE_KEY): | $(STAMPS)/pdn.$(PDN_KEY)
 
 # CHECKS
 # Any script, run in the same environment: make -f flow/flow.mk flow_script FLOW_SCRIPT=path
-.PHONY: flow_script check_floorplan
+.PHONY: flow_script check_floorplan outline
 flow_script:
 	$(ORFS_RUN) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(FLOW_SCRIPT)))
 
 check_floorplan: place
 	env ICU_CHECK_INPUT=$(ICU_BUILD)/placed.odb $(ORFS_RUN) run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
+
+# Outline for the placed cell area at the target utilization, to be written
+# into ICU_DIE_SIZE at RTL freeze.
+outline: place
+	env ICU_CHECK_INPUT=$(ICU_BUILD)/placed.odb $(ORFS_RUN) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/frozen_outline.py RUN_LOG_NAME_STEM=frozen_outline
 
 flow_clean:
 	rm -rf $(ICU_BUILD)/orfs $(STAMPS) $(ICU_BUILD)/synth.v $(ICU_BUILD)/*.odb

@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ICU_BUILD)/pdn.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-# The flow leaves both test inputs free, so that port buffering, repair and
-# later hold repair also see the scan enable tree and the shift paths.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,6 +9,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GLOBAL PLACEMENT
+# Timing-driven placement works in the functional mode as the SDC sets it
+# (scan_en and test_mode at 0). With them free, the scan enable would be timed
+# to every SE pin at the functional period, which no mode does.
 remove_buffers
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
@@ -179,6 +178,10 @@ global_connect
 write_db $::env(ICU_BUILD)/global_place.odb
 
 # PORT BUFFERS
+# Both test inputs are freed from here on, so that port buffering and repair
+# also build the scan enable tree and see the shift paths.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 buffer_ports
 
 # REPAIR AND LEGALIZATION

@@ -10,9 +10,12 @@ export ICU_MACRO_HALO     = 2.0
 # macros flush with them keep their M4 pins on track.
 export ICU_CORE_MARGIN    = 2.16
 export ICU_BANK_CHANNEL   = 14.0
-# Fixed outline (die width and height in um), set at RTL freeze. While it is
-# empty the die is sized from the synthesized netlist.
-export ICU_DIE_SIZE       =
+# Fixed outline (die width and height in um), set at RTL freeze from the
+# placed cell area of the frozen RTL (16,659 um2 with taps, run place-4) by
+# scripts/frozen_outline.py (make outline): 1.25 to 1 at 46% of the free
+# area, with the core height rounded to whole eight-row steps. Left empty, the
+# die is sized from the synthesized netlist.
+export ICU_DIE_SIZE       = 235.008 187.920
 export MACRO_ROWS_HALO_X  = $(ICU_MACRO_HALO)
 export MACRO_ROWS_HALO_Y  = $(ICU_MACRO_HALO)
 
