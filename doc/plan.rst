@@ -506,6 +506,13 @@ reset), so the synchronous reset reaches gated flops. The RAM clocks hang on
 the register tree. Plan targets, measured by the project's own script at SS
 after the tree: skew at most 40 ps, insertion at most 350 ps.
 
+We clone every clock gate next to its flops in the layout. A gate high in the
+tree receives its clock 100 to 190 ps before its flops, and its enable path
+loses that time. The clock tree flow therefore splits the flops of each gate
+into groups of at most 32 by location and gives each group its own ICGx4 with
+the same enable and test enable, so that a gate sees its clock only one cell
+delay ahead of its flops. The netlist's 33 gates become about 570.
+
 ``rst_n`` is asynchronous at the pin and passes a synchronizer of four flops
 in ``icu_sync``; it is the only crossing. The logic reset follows the third
 stage. The port reset, which holds ``force_ready`` and ``pos_valid`` low, is

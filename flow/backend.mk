@@ -2,12 +2,14 @@
 # Keyed as the stages of flow.mk: each key hashes the stage's own files with
 # the key of the stage before it, so a new placement rebuilds every stage here.
 CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
-ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(CTS_KEY))
+GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
+ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
-.PHONY: cts route finish views clock_report
+.PHONY: cts groute route finish views clock_report
 cts:    $(STAMPS)/cts.$(CTS_KEY)
+groute: $(STAMPS)/groute.$(GROUTE_KEY)
 route:  $(STAMPS)/route.$(ROUTE_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 views:  $(STAMPS)/views.$(VIEWS_KEY)
@@ -18,8 +20,13 @@ $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	$(call run_stage,cts)
 	touch $@
 
-$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
-	rm -f $(STAMPS)/route.* $(ICU_BUILD)/route.odb $(ICU_BUILD)/route_congested.odb
+$(STAMPS)/groute.$(GROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/groute.* $(ICU_BUILD)/groute.odb $(ICU_BUILD)/groute_congested.odb
+	$(call run_stage,groute)
+	touch $@
+
+$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/groute.$(GROUTE_KEY)
+	rm -f $(STAMPS)/route.* $(ICU_BUILD)/route.odb
 	$(call run_stage,route)
 	touch $@
 

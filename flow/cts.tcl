@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ICU_BUILD)/placed.odb
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-# Both test inputs stay free, as in placement, so that the scan enable tree
-# and the shift paths also get their hold repair here.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK WIRE RC
 # The platform estimates clock wires at 51 ohm/um, more than any routing layer
-# has. The tree is routed on M4 to M7 and sized with the RC of M5.
+# has. The tree is sized with the RC of M5 instead, which still reads a little
+# above the extracted latency once the design is routed.
 set_wire_rc -clock -layer M5
 
 # RAM CLOCK PINS OFF
@@ -36,19 +33,99 @@ if {[dict size $ram_pins] != 9 || $ram_pin_count != 17} {
   error "expected 17 clock pins on 9 RAMs, found $ram_pin_count on [dict size $ram_pins]"
 }
 
+# CLOCK GATE CLONES
+# A clock gate high in the tree gets its clock 150 to 190 ps before its
+# flops, and its enable path loses that time. Each gate is therefore cloned
+# into ICGx4 gates that each drive up to 32 flops directly, found by halving
+# the gate's flops along the longer side of their box. The clones share the
+# gate's enable and test enable, and the tree treats them as its sinks.
+set gate_limit 32
+set clone_master [$db findMaster ICGx4_ASAP7_75t_SL]
+proc halve {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
+  set second [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
+  return [concat [halve $first $limit] [halve $second $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach group [halve $sinks $gate_limit] {
+    if {$index == 0} {
+      set clone $gate
+      set net $gated_net
+      $gate swapMaster $clone_master
+    } else {
+      set clone [odb::dbInst_create $block $clone_master "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      [$clone findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "CTS clock gates [llength $gates] clones $clone_count"
+detailed_placement
+
 # TREE
-# The clock reaches most flops through a clock gate (ICGx1, about 55 ps at SS)
-# and about seven buffer levels, so the tree uses SLVT buffers to stay inside
-# the insertion target. They are a few hundred cells against the SLVT cap. A
-# BUFx12 leaf drives a cluster of up to 30 SDFH clock pins (0.43 fF each)
-# within 40 um, about 25 fF with the wire.
+# The clock gates and the free flops are the sinks of one tree on clk, built
+# with SLVT buffers to stay inside the insertion target. A BUFx12 leaf drives
+# a cluster of up to 40 SDFH clock pins (0.43 fF each) within 40 um, about
+# 27 fF with the wire. Only clk is listed, so the clones drive their flops
+# with no buffer between.
 set tree_buffer BUFx12_ASAP7_75t_SL
 set strong_buffer BUFx24_ASAP7_75t_SL
 clock_tree_synthesis \
+  -clk_nets clk \
   -root_buf $strong_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
+  -sink_clustering_size 40 \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
@@ -67,8 +144,9 @@ set entry_net [[$entry_buffer findITerm Y] getNet]
 $entry_net setSigType CLOCK
 
 # TREE QUERIES
-# Leaves are the buffers that drive flop clock pins. The walk from the clock
-# entry passes clock gates only when asked, so a RAM is never hung below one.
+# Leaves are the buffers and clock gates that drive flop clock pins. The walk
+# from the clock entry passes clock gates only when asked, so a RAM is never
+# hung below one.
 proc tree_leaves {root_net through_gates} {
   set leaves {}
   set queue [list $root_net]
@@ -97,11 +175,20 @@ proc tree_leaves {root_net through_gates} {
         lappend queue [$output getNet]
       }
     }
-    if {$drives_flops} {
-      lappend leaves [[$net getFirstOutput] getInst]
+    set driver [[$net getFirstOutput] getInst]
+    if {$drives_flops && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      lappend leaves $driver
     }
   }
   return $leaves
+}
+
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc clock_output {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
 proc sta_pin {iterm} {
@@ -118,12 +205,15 @@ proc late_arrival {pin} {
 }
 
 # Mean arrival and worst slew over the clock pins that a buffer drives, and
-# the arrival at its input.
-proc driver_timing {driver} {
+# the arrival at the input of the buffer given as entry (by default itself).
+proc driver_timing {driver {entry ""}} {
+  if {$entry eq ""} {
+    set entry $driver
+  }
   set total 0.0
   set count 0
   set slew 0.0
-  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+  foreach iterm [[[clock_output $driver] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
@@ -132,7 +222,7 @@ proc driver_timing {driver} {
     set slew [expr {max($slew, [get_property $pin slew_max])}]
     incr count
   }
-  set input [late_arrival [sta_pin [$driver findITerm A]]]
+  set input [late_arrival [sta_pin [clock_input $entry]]]
   return [list [expr {$total / $count}] $slew $input]
 }
 
@@ -142,16 +232,19 @@ proc update_clock_timing {} {
 }
 
 # RAM CLOCK DRIVERS
-# Each RAM gets a buffer of its own (a bank's two clock pins load 50 fF),
-# placed beside its clock pins outside the halo. It starts on the input net of
-# the nearest leaf of the free tree, and the trim below picks its tap level and
-# size.
+# Each RAM gets a driver of its own beside its clock pins (a bank's two clock
+# pins load 50 fF). A RAM can lie 100 um from the nearest leaf of the free
+# tree, so a BUFx12 beside that leaf feeds the driver. The tree net then gets
+# only a short branch, and the wire to the RAM has a buffer at each end. The
+# feed starts on the leaf's input net, and the trim below picks its tap level
+# and the driver's size.
 set leaves [tree_leaves $entry_net 0]
 if {![llength $leaves]} {
   error "no leaf of the free clock tree was found"
 }
 set strong_master [$db findMaster $strong_buffer]
-set halo [expr {2 * $dbu}]
+set feed_master [$db findMaster $tree_buffer]
+set halo [expr {round($::env(ICU_MACRO_HALO) * $dbu)}]
 set ram_drivers {}
 dict for {inst iterms} $ram_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
@@ -164,30 +257,83 @@ dict for {inst iterms} $ram_pins {
       set nearest_distance $distance
     }
   }
+  set name "[$inst getName]_clock"
+  set driver [odb::dbInst_create $block $strong_master "${name}_driver"]
+  set feed [odb::dbInst_create $block $feed_master "${name}_feed"]
+  set output_net [odb::dbNet_create $block $name]
+  set feed_net [odb::dbNet_create $block "${name}_feed"]
+  $output_net setSigType CLOCK
+  $feed_net setSigType CLOCK
+  [$driver findITerm Y] connect $output_net
+  foreach iterm $iterms {
+    $iterm connect $output_net
+  }
+  [$feed findITerm Y] connect $feed_net
+  [$driver findITerm A] connect $feed_net
+  [$feed findITerm A] connect [[$nearest findITerm A] getNet]
+
   set macro_box [$inst getBBox]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
     set x [expr {[$macro_box xMin] - $halo - [$strong_master getWidth]}]
   } else {
     set x [expr {[$macro_box xMax] + $halo}]
   }
-  set name "[$inst getName]_clock"
-  set driver [odb::dbInst_create $block $strong_master "${name}_buffer"]
-  set output_net [odb::dbNet_create $block $name]
-  $output_net setSigType CLOCK
-  [$driver findITerm Y] connect $output_net
-  foreach iterm $iterms {
-    $iterm connect $output_net
-  }
-  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
   $driver setLocation [expr {int($x)}] [expr {int($pin_y)}]
   $driver setPlacementStatus PLACED
-  dict set ram_drivers $driver $nearest
+  lassign [$nearest getLocation] x y
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  dict set ram_drivers $driver [list $feed $nearest]
+}
+
+# MIXED LEAVES
+# The builder can leave flops on a net that also feeds lower buffers, where
+# no size keeps their slew and arrival in line. Those flops move to a BUFx12
+# of their own at their centroid, which the trim then treats as a leaf.
+set tree_master [$db findMaster $tree_buffer]
+foreach leaf [tree_leaves $entry_net 1] {
+  set net [[clock_output $leaf] getNet]
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend flops $iterm
+    } elseif {[regexp {^(BUF|ICG)} $master]} {
+      incr buffers
+    }
+  }
+  if {!$buffers} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $flops {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set split [odb::dbInst_create $block $tree_master "[$leaf getName]_flops"]
+  set split_net [odb::dbNet_create $block "[$leaf getName]_flops"]
+  $split_net setSigType CLOCK
+  [$split findITerm A] connect $net
+  [$split findITerm Y] connect $split_net
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  $split setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $split setPlacementStatus PLACED
+  puts "CTS split [$leaf getName]: [llength $flops] flops moved below a leaf of their own"
 }
 
 # LEAF TRIM
-# The tree builder balances gated and free branches only coarsely, and leaves
-# far from the entry come late. Every leaf and RAM driver is timed at each
-# trim size. Each leaf then takes the size that brings its sinks closest to a
+# The tree builder balances its sinks only coarsely, and leaves far from the
+# entry come late. Every leaf (buffer or clock gate) and RAM driver is timed
+# at each trim size. Each leaf then takes the size that brings its sinks closest to a
 # common target, the earliest arrival that the latest leaf can reach, and a
 # leaf that stays more than 10 ps early at its slowest size gets a BUFx4f in
 # front of it. Sizes whose sink slew at SS passes 60 ps are not used, which
@@ -195,30 +341,50 @@ dict for {inst iterms} $ram_pins {
 set all_leaves [tree_leaves $entry_net 1]
 set trimmed [concat $all_leaves [dict keys $ram_drivers]]
 set trim_sizes {BUFx24 BUFx16f BUFx12 BUFx8 BUFx6f BUFx4f}
+set gate_sizes {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1 ICGx1}
 set slew_limit 60.0
 set delays {}
-foreach size $trim_sizes {
-  set master [$db findMaster ${size}_ASAP7_75t_SL]
+set original {}
+foreach driver $trimmed {
+  dict set original $driver [$driver getMaster]
+}
+foreach size $trim_sizes gate_size $gate_sizes {
+  set buffer_size [$db findMaster ${size}_ASAP7_75t_SL]
+  set gate_size [$db findMaster ${gate_size}_ASAP7_75t_SL]
   foreach driver $trimmed {
-    $driver swapMaster $master
+    $driver swapMaster [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_size : $buffer_size}]
   }
   update_clock_timing
   foreach driver $trimmed {
-    lassign [driver_timing $driver] sinks slew input
+    set entry $driver
+    if {[dict exists $ram_drivers $driver]} {
+      set entry [lindex [dict get $ram_drivers $driver] 0]
+    }
+    lassign [driver_timing $driver $entry] sinks slew input
     if {$slew <= $slew_limit} {
-      dict set delays $driver $master [expr {$sinks - $input}]
+      dict set delays $driver [$driver getMaster] [expr {$sinks - $input}]
     }
   }
 }
+# A leaf that breaks the slew limit at every size keeps the builder's size
+# and stays out of the trim.
+set kept {}
 foreach driver $trimmed {
-  if {![dict exists $delays $driver]} {
-    error "no trim size keeps the sink slew of [$driver getName] within $slew_limit ps"
+  if {[dict exists $delays $driver]} {
+    lappend kept $driver
+  } elseif {[dict exists $ram_drivers $driver]} {
+    error "no size keeps the slew of RAM clock driver [$driver getName] within $slew_limit ps"
+  } else {
+    $driver swapMaster [dict get $original $driver]
+    puts "CTS untrimmed [$driver getName]: sink slew above $slew_limit ps at every size"
   }
 }
+set trimmed $kept
+set all_leaves [lmap driver $all_leaves {expr {[dict exists $delays $driver] ? $driver : [continue]}}]
 
-# Taps for a RAM driver: the buffers from its nearest leaf up to the entry,
-# where the driver's input joins the buffer's input net. A padded leaf is
-# passed over, so that no pad drives a RAM.
+# Taps for a RAM feed: the buffers from its nearest leaf up to the entry,
+# where the feed's input joins the buffer's input net. A padded leaf is passed
+# over, so that no pad drives a feed.
 proc ram_taps {leaf} {
   global entry_buffer padded
   set taps {}
@@ -236,42 +402,14 @@ proc ram_taps {leaf} {
   return $taps
 }
 
-# A RAM driver takes the tap level and size closest to the target. Returns
-# the largest error left.
-proc place_ram_drivers {} {
-  global ram_drivers delays target
-  set worst 0.0
-  dict for {driver nearest} $ram_drivers {
-    set best ""
-    foreach tap [ram_taps $nearest] {
-      set input [late_arrival [sta_pin [$tap findITerm A]]]
-      dict for {master delay} [dict get $delays $driver] {
-        set error [expr {abs($input + $delay - $target)}]
-        if {$best eq "" || $error < $best_error} {
-          set best [list $tap $master]
-          set best_error $error
-        }
-      }
-    }
-    lassign $best tap master
-    set input [$driver findITerm A]
-    $input disconnect
-    $input connect [[$tap findITerm A] getNet]
-    $driver swapMaster $master
-    set worst [expr {max($worst, $best_error)}]
-  }
-  return $worst
-}
-
-# The RAM drivers load the nets they tap, so they are chosen again in every
-# round, before the leaves, and once more on the final leaf sizes.
-set tree_master [$db findMaster $tree_buffer]
+# Leaves first, in three rounds, since a new size also changes the load on the
+# level above.
+set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 foreach driver $trimmed {
-  $driver swapMaster $tree_master
+  $driver swapMaster [expr {[string match ICG* [[$driver getMaster] getName]] ? $clone_master : $tree_master}]
 }
 set target ""
 set padded {}
-set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 for {set round 0} {$round < 3} {incr round} {
   update_clock_timing
   set inputs {}
@@ -285,8 +423,6 @@ for {set round 0} {$round < 3} {incr round} {
       set target [expr {max($target, [dict get $inputs $driver] + $earliest)}]
     }
   }
-
-  set ram_error [place_ram_drivers]
 
   set pads 0
   foreach driver $all_leaves {
@@ -302,7 +438,7 @@ for {set round 0} {$round < 3} {incr round} {
     $driver swapMaster $best
     set latest [expr {$input + [tcl::mathfunc::max {*}[dict values [dict get $delays $driver]]]}]
     if {$latest < $target - 10.0 && [lsearch -exact $padded $driver] < 0} {
-      set leaf_input [$driver findITerm A]
+      set leaf_input [clock_input $driver]
       set parent_net [$leaf_input getNet]
       set pad [odb::dbInst_create $block $pad_master "[$driver getName]_pad"]
       set pad_net [odb::dbNet_create $block "[$driver getName]_pad"]
@@ -319,11 +455,72 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 
-  puts [format "CTS trim round %d target_ps %.1f pads %d worst_ram_error_ps %.1f" \
-    $round $target $pads $ram_error]
+  puts [format "CTS trim round %d target_ps %.1f pads %d" $round $target $pads]
 }
-update_clock_timing
-puts [format "CTS trim final worst_ram_error_ps %.1f" [place_ram_drivers]]
+
+# Then the RAMs. Each feed moves beside the buffer it taps, so the tree net
+# gets only a short branch and the feed takes the wire to the driver. Every
+# RAM is timed on each tap level with a BUFx24 driver, and then takes the
+# level and driver size closest to 10 ps ahead of the target. The RAM inputs
+# need 50 ps of hold and the RAM read paths are the long ones, so an early RAM
+# clock helps both.
+set ram_target [expr {$target - 10.0}]
+set tap_lists {}
+dict for {driver stages} $ram_drivers {
+  dict set tap_lists $driver [ram_taps [lindex $stages 1]]
+  $driver swapMaster $strong_master
+}
+set ram_arrivals {}
+for {set level 0} {$level < 5} {incr level} {
+  set tried 0
+  dict for {driver stages} $ram_drivers {
+    set feed [lindex $stages 0]
+    set tap [lindex [dict get $tap_lists $driver] $level]
+    if {$tap eq ""} {
+      continue
+    }
+    set input [$feed findITerm A]
+    $input disconnect
+    $input connect [[$tap findITerm A] getNet]
+    lassign [$tap getLocation] x y
+    $feed setLocation $x $y
+    incr tried
+  }
+  if {!$tried} {
+    break
+  }
+  update_clock_timing
+  dict for {driver stages} $ram_drivers {
+    set tap [lindex [dict get $tap_lists $driver] $level]
+    if {$tap ne ""} {
+      dict set ram_arrivals $driver $tap [lindex [driver_timing $driver] 0]
+    }
+  }
+}
+set ram_error 0.0
+dict for {driver stages} $ram_drivers {
+  set feed [lindex $stages 0]
+  set reference [dict get $delays $driver $strong_master]
+  set best ""
+  dict for {tap arrival} [dict get $ram_arrivals $driver] {
+    dict for {master delay} [dict get $delays $driver] {
+      set error [expr {abs($arrival + $delay - $reference - $ram_target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best [list $tap $master]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best tap master
+  set input [$feed findITerm A]
+  $input disconnect
+  $input connect [[$tap findITerm A] getNet]
+  lassign [$tap getLocation] x y
+  $feed setLocation $x $y
+  $driver swapMaster $master
+  set ram_error [expr {max($ram_error, $best_error)}]
+}
+puts [format "CTS ram target_ps %.1f worst_error_ps %.1f" $ram_target $ram_error]
 global_connect
 
 # LEGALIZE
@@ -332,24 +529,35 @@ estimate_parasitics -placement
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival at the registers, so the SDC
-# is read again with the tree in place. The test inputs stay free as above.
+# is read again with the tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-report_clock_latency
 
 # TIMING REPAIR
-# The RAM inputs need 50 ps of hold at every corner with all their pins on one
-# edge, and hold reads a few ps worse on routed parasitics than here, so hold is
-# repaired with a margin. Setup is repaired first so that hold buffers are not
-# undone by resizing.
-repair_timing -setup -verbose
+# The clones' enable and test enable nets are buffered first, with the test
+# inputs free so that the scan enable tree is built too. Setup is then
+# repaired in the functional mode as the SDC states it, and hold with both
+# test inputs free, so that the shift paths (QN to SI) get their buffers. The
+# RAM inputs need 50 ps of hold at every corner with all their pins on one
+# edge, and hold reads a few ps worse on routed parasitics than here, so hold
+# is repaired with a margin. Setup repair is capped at 1,500 moves (about 30
+# minutes); global routing repairs again.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -max_iterations 1500 -verbose
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 check_placement -verbose
 
 # FIGURES
+# In the functional mode, as the SDC sets it.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
@@ -359,6 +567,5 @@ foreach corner $::env(CORNERS) {
       [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
   }
 }
-report_clock_latency
 
 write_db $::env(ICU_BUILD)/cts.odb

@@ -4,9 +4,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 
-set block [ord::get_db_block]
 set final $::env(ICU_BUILD)/final
-file mkdir $final
+set reports $::env(ICU_BUILD)/reports
+file mkdir $final $reports
 
 # FILLER
 # Decap cells carry M1 shapes that can break spacing to routed wires, so only
@@ -22,7 +22,7 @@ if {![design_is_routed -verbose]} {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-check_antennas -report_file $::env(ICU_BUILD)/reports/final_antennas.log
+check_antennas -report_file $reports/final_antennas.log
 report_design_area
 
 # DATABASE AND DEF
@@ -68,7 +68,7 @@ foreach corner $::env(CORNERS) {
       [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]]
   }
   report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1 \
-    > $::env(ICU_BUILD)/reports/final_setup_$corner.rpt
+    > $reports/final_setup_$corner.rpt
   report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1 \
-    > $::env(ICU_BUILD)/reports/final_hold_$corner.rpt
+    > $reports/final_hold_$corner.rpt
 }
