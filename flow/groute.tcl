@@ -33,13 +33,13 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_slack routed
 
-# TIMING REPAIR ON GLOBAL ROUTES
-# As after the tree, setup in the functional mode, capped at 800 moves, and
-# hold with both test inputs free. The routes of the touched nets are redone
-# incrementally.
+# HOLD REPAIR ON GLOBAL ROUTES
+# Hold is repaired with both test inputs free, and the routes of the touched
+# nets are redone incrementally. Setup is not repaired here: a run that did
+# (about 4,000 moves, -139.4 to -114.0 ps) ended its incremental reroute with
+# congestion (GRT-0116, run groute-1), so setup now stays as the tree's repair
+# left it.
 global_route -start_incremental
-repair_design
-repair_timing -setup -max_iterations 800 -verbose
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10 -verbose
@@ -47,7 +47,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
+  write_db $::env(ICU_BUILD)/groute_congested.odb
+  puts "GROUTE incremental route failed: $message"
+  exit 1
+}
 estimate_parasitics -global_routing
 report_slack repaired
 

@@ -69,3 +69,53 @@ clocks are ideal and the parasitics are placement estimates
      - not run
      - 122,013 cells after the tree
      - ``cts_1.rst``
+   * - place-3 repeated
+     - b4cf038
+     - placement
+     - -168.2
+     - not read
+     - not read
+     - not run
+     - not run
+     - 113,389 cells synthesized
+     - ``place_4_5.rst``
+   * - place-4
+     - 87274d4
+     - placement (outline from synthesis)
+     - -211.5
+     - not read
+     - not read
+     - not run
+     - not run
+     - 16,659 um2 cells and taps; 111,227 cells synthesized
+     - ``place_4_5.rst``
+   * - place-5
+     - 87274d4
+     - placement (frozen outline)
+     - -185.0
+     - not read
+     - not read
+     - not run
+     - not run
+     - 16,614 um2 cells and taps, 46.4% of the free area
+     - ``place_4_5.rst``
+   * - cts-2
+     - 87274d4
+     - clock tree; stopped in setup repair
+     - -129 (after 2,190 moves)
+     - -41.7
+     - not reached
+     - not run
+     - not run
+     - 
+     - ``cts_2.rst``
+   * - cts-3
+     - 87274d4
+     - clock tree with gate clones, repaired
+     - -92.9
+     - -34.7
+     - +10.0 (FF), +13.5 (SS)
+     - not run
+     - not run
+     - skew 43.0 ps, insertion 328.7 ps
+     - ``cts_2.rst``
