@@ -4,9 +4,25 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 
+set block [ord::get_db_block]
 set final $::env(ICU_BUILD)/final
 set reports $::env(ICU_BUILD)/reports
 file mkdir $final $reports
+
+# NET NAMES
+# The clock tree stage named the nets below its pads, split leaves and RAM
+# feeds after the cells that drive them, and a Verilog netlist cannot hold a
+# net and a cell of one name (the netlist reader stops there). Such nets take
+# a _net suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "FINISH nets renamed $renamed"
 
 # FILLER
 # Decap cells carry M1 shapes that can break spacing to routed wires, so only

@@ -1,6 +1,6 @@
 include = "signoff/pilaster_icu.limits.toml"
 design = "design.json"
-patience = 6
+patience = 8
 
 [files]
 synth = "build/pilaster_icu/synth.v"

@@ -9,32 +9,48 @@ correction), corrects positions and velocities, and streams the corrected
 positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
 nine SRAM macros: eight constraint banks and one atom RAM.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture shows the placed design of run `place-3` (cells coloured by
+The picture shows the routed design of run `route-1` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
+## RTL freeze
+
+The RTL is frozen at commit `87274d4` (the atom unit's negation moved into
+the multiplier's Booth digits, after run `place-3`). Later RTL changes need a
+reason from a report, a review or a failing test. The outline was fixed at
+the freeze from the placed cell area of that RTL (run `place-4`, 16,659 um2
+of cells and taps): a die of 235.008 x 187.920 um, 44,162.7 um2, width to
+height 1.2506, with a core of 230.688 x 183.600 um at 46.4% of the free area
+(`scripts/frozen_outline.py`, `make outline`; `flow/stages.mk` holds it).
+
 ## Status
 
-Figures are from the RTL of commit `b4cf038` (run `place-3` and the bench) unless a row says otherwise. Nothing is
-signed off: the design has not yet been routed, so sign-off has run only its
-function checks and its early constraint checks.
+Figures are from the frozen RTL (commit `87274d4`) and the flow of commit
+`c36382f` with the finish stage of the commit that adds `runs/route_1.rst`:
+runs `place-5` (frozen outline), `cts-3`, `groute-2`, `route-1` and
+`finish-2`, and the sign-off function checks. Nothing is signed off. The
+design is routed to GDS with no DRC violation from the router; the whole
+sign-off run on it was started and its results are not in this table yet.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| bench, all twelve runs, bit-exact against the model | pass | pass | met (sign-off `bench`) |
-| coverage, lines and branches | 90% | pass | met (sign-off `coverage`) |
-| mutants | 26 of 30, 14 of 20 control | pass, 3 survivors | met (sign-off `mutants`); survivors listed below |
+| bench, twelve runs, bit-exact against the model | pass | pass, 15 of 15 items | met (sign-off `bench`) |
+| coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (sign-off `coverage`, in CI) |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (sign-off `mutants`); two survivors, both unobservable (below) |
 | step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
-| cells at synthesis | about 52,000 | 113,389 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst` |
-| setup WNS, `func`, SS, placed, before the tree | -45 ps (placement gate) | -37.9 ps, TNS -0.72 ns | met at placement; sign-off slack needs the routed design |
-| clock period | 889 ps | 889 ps | constraints |
-| utilization of the free area | 46% | 46.0% | met; outline not frozen |
-| SLVT share of cells | at most 25% | 7.5% | met at placement |
-| scan chains | 8, within 10% | 2,090 to 2,091 flops | met at placement |
-| clock skew, insertion at SS | 40 ps, 350 ps | 234 ps, 418 ps (run `cts-1`, placement parasitics) | open: see `runs/cts_1.rst` |
-| routing, DRC, LVS, IR drop, hold at FF, power | sign-off | not run | open: the back-end stages are written but have not completed on this design |
+| cells at synthesis | about 52,000 | 111,227 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; sign-off `size` passes (at most 1.5 times 104,000) |
+| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 46.4% | met at placement (`make check`, 36 of 36) |
+| scan chains | 8, within 10% | 2,091 to 2,092 flops | met at placement |
+| SLVT share of cells | at most 25% | 11.49% (global route) | met (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 43.0 ps (flops alone 33.8 ps) | open: RAM pins up to 9 ps early (run `cts-3`, placement parasitics) |
+| clock insertion at SS | at most 350 ps | 328.7 ps | met (run `cts-3`, placement parasitics) |
+| setup, `func`, SS | 0 ps | -123.2 ps, TNS -63.2 ns (flow's extraction) | open: see `runs/route_1.rst`, `runs/cts_2.rst`, `runs/place_4_5.rst` |
+| hold, `func`, SS and FF | 0 ps | +1.0 ps SS, +0.6 ps FF (flow's extraction) | met in the flow; sign-off's figure pending |
+| global route overflow | none | 0, 25% of capacity | met (run `groute-2`) |
+| detailed route | no violation | 0 after 6 iterations | met (run `route-1`) |
+| DRC, LVS, IR drop, power, timing in both modes on sign-off's extraction | sign-off | running | open |
 
 ## Use
 
@@ -55,34 +71,44 @@ placed database.
 | `make place` | synthesis, floorplan, scan swap, power grid, placement |
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
-| `make cts route finish views` | back-end stages (written, not yet completed on this design) |
+| `make outline` | the frozen outline's computation from the placed database |
+| `make cts groute route finish views` | clock tree, global route, detailed route, fill and GDS, hand-off views |
+| `make clock_report` | clock skew and insertion at SS on the built tree |
 | `make signoff` | every stage, the sign-off run and the project's own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
 CI takes about 41 minutes from a clean clone (measured on commit `882d2a2`),
-against an aim of 20: synthesis of the 113,000-cell design takes about 10
+against an aim of 20: synthesis of the 111,000-cell design takes about 10
 minutes and timing-driven global placement about 15, and the sign-off
 function checks run beside them. `make signoff` runs every stage to GDS, the
 views, the whole sign-off run and the project's own checks (scan shift
 through every chain, four-state reset check on the final netlist, SLVT
-share, clock skew and insertion); it has not yet completed, and its first
-failure is the next work.
+share, clock skew and insertion). On eight to fourteen threads the clock
+tree with its repair takes about 35 minutes, global routing 15 and detailed
+routing over an hour, in up to 43 GB.
 
-Open items that are not in the table: the per-corner clock latency that the
-chip tree must allow for (integration notes) waits for the routed tree; the
-spare-bank write rule for fewer than eight lanes rests on reasoning and the
-bank's simulation assertion, since no bench run provokes a write collision;
-the atom multiplier's rounding tie is never reached by the bench (it was
-checked by a two-million-vector comparison outside the bench). Three mutants
-survive the bench (sign-off run on commit `1a23953`): the crossbar's bank
-select bit 2 of lane 5 stuck at 1, which no run shows because lane 5 never
-reads a neighbor in banks 0 to 3; lane 0's position-6 active bit stuck at 1,
-which lane 0 cannot show because it has a group at every position; and
-lane 3's class-tag capture bit 2 stuck at 0. The first and third need a
-better test (a cross-bank neighbor read by lane 5, a class capture that
-matters in lane 3); that is the next bench work.
+Open items that are not in the table:
+
+- The per-corner clock latency that the chip tree must allow for
+  (integration notes) waits for the routed tree.
+- The spare-bank write rule for fewer than eight lanes rests on reasoning
+  and the bank's simulation assertion, since no bench run provokes a write
+  collision.
+- Two mutants survive the bench, and neither can show at a port: lane 0's
+  issue_place bit 6 stuck at 1 (lane 0 has a group at every one of the 11
+  positions at six lanes), and lane 3's capture of the neighbor-2-absent
+  flag stuck at 0 (EXPAND cancels the product of an absent neighbor by its
+  own index compare, so the wrong A never leaves the lane). Both rest on
+  reasoning from the specification and the schedule.
+- The `crossbank` run took the place of `badpkt` with stalls, since the
+  bench allows twelve runs; `badpkt` still runs with gaps.
+- Place-3's WNS of -37.9 ps could not be reproduced with the tools on this
+  machine (the same RTL now places at -168.2 ps, `runs/place_4_5.rst`).
+- 42 clock gate clones drive flop groups too spread out for any size to keep
+  their sink slew under 60 ps at SS; they keep the tree builder's size. The
+  clone groups are split by count, not by diameter.
 
 ## Layout of the repository
 
