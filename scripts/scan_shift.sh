@@ -82,7 +82,7 @@ libraries=$(ls "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_TT_
   done
   echo "write_verilog -noattr $work/cells.v"
   echo "read_liberty -lib $cells/fakeram7_256x256.lib $cells/fakeregfile_128x64.lib"
-  echo "read_verilog -sv $root/tb/models/ICGx1_ASAP7_75t_R.sv"
+  echo "read_verilog -sv $root/tb/models/ICGx1_ASAP7_75t_R.sv $root/tb/models/ICG_ASAP7_75t_SL.sv"
   echo "read_verilog $work/physical_cells.v"
   echo "read_verilog $netlist"
   echo "hierarchy -check -top pilaster_icu"
@@ -114,7 +114,7 @@ elapsed trace
 # The build is kept while the netlist, the bench and the models are unchanged.
 # The C++ is compiled without optimization, because the compile takes minutes
 # and the shift itself only seconds.
-sources=("$work/cells.v" "$work/physical_cells.v" tb/models/ICGx1_ASAP7_75t_R.sv
+sources=("$work/cells.v" "$work/physical_cells.v" tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICG_ASAP7_75t_SL.sv
          tb/models/fakeram7_256x256.sv tb/models/fakeregfile_128x64.sv "$netlist" tb/scan_shift_tb.sv)
 key=$(cat "${sources[@]}" | sha256sum | cut -d' ' -f1)
 if [ "$(cat "$work/obj/key" 2>/dev/null)" != "$key" ]; then

@@ -35,6 +35,18 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and passes the four-flop synchronizer u_reset"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage1"]
+modes = ["shift"]
+reason = "in shift the same four-flop synchronizer u_reset takes rst_n; its first stage is never a chain end and feeds only the second stage"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a reserved test input of the interface; no logic of this design depends on it, so synthesis leaves it unread"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

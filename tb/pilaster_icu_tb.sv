@@ -125,6 +125,7 @@ module pilaster_icu_tb;
   int           reset_high_edge;                  // first edge that sampled rst_n high again
   int           quiet_since;
   bit           ready_seen;
+  bit           ports_defined;                    // the first reset has reached the ports
   bit           last_pos_valid;
   bit           last_pos_ready;
   logic [103:0] last_pos_data;
@@ -462,6 +463,7 @@ module pilaster_icu_tb;
       if (cycle == reset_low_edge + 3) begin
         model_reset();
         unmatched.delete();
+        ports_defined = 1'b1;
       end
     end else if (reset_phase == PHASE_LOW) begin
       reset_phase = PHASE_RELEASE;
@@ -572,10 +574,12 @@ module pilaster_icu_tb;
       track_reset();
       check_reset_window();
       check_position_hold();
-      if (force_valid && force_ready) begin
+      // Flops start from any value, so the ports mean nothing until the
+      // first reset has reached them, three edges after rst_n falls.
+      if (ports_defined && force_valid && force_ready) begin
         take_force();
       end
-      if (pos_valid && pos_ready) begin
+      if (ports_defined && pos_valid && pos_ready) begin
         take_position();
       end
       check_idle();
@@ -864,6 +868,7 @@ module pilaster_icu_tb;
     reset_high_edge = 0;
     quiet_since = 0;
     ready_seen = 1'b0;
+    ports_defined = 1'b0;
     last_pos_valid = 1'b0;
     last_pos_ready = 1'b0;
     last_pos_data = '0;
