@@ -4,13 +4,15 @@
 CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
 GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
-FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ROUTE_KEY))
+ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl,$(ROUTE_KEY))
+FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ECO_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
-.PHONY: cts groute route finish views clock_report
+.PHONY: cts groute route eco finish views clock_report
 cts:    $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 route:  $(STAMPS)/route.$(ROUTE_KEY)
+eco:    $(STAMPS)/eco.$(ECO_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 views:  $(STAMPS)/views.$(VIEWS_KEY)
 
@@ -30,7 +32,13 @@ $(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/groute.$(GROUTE_KEY)
 	$(call run_stage,route)
 	touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+# Repairs on the routed database, as a scripted stage
+$(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(ICU_BUILD)/eco.odb
+	$(call run_stage,eco)
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/finish.*
 	rm -rf $(ICU_BUILD)/final
 	$(call run_stage,finish)

@@ -119,3 +119,33 @@ clocks are ideal and the parasitics are placement estimates
      - not run
      - skew 43.0 ps, insertion 328.7 ps
      - ``cts_2.rst``
+   * - groute-1
+     - 87274d4
+     - global route, setup repair; failed in the incremental reroute
+     - -114.0 (after repair, global routes)
+     - not read
+     - not read
+     - 0 before repair, GRT-0116 after
+     - not run
+     - 
+     - ``route_1.rst``
+   * - groute-2, route-1, finish-2
+     - 87274d4
+     - GDS
+     - -123.2 (flow's extraction)
+     - -63.2
+     - +1.0 (SS), +0.6 (FF)
+     - 0, 25% of capacity
+     - 0 (router), drc pass
+     - 22,134 um2 of cells
+     - ``route_1.rst``
+   * - signoff-1
+     - 87274d4
+     - whole sign-off run
+     - -123.2
+     - -63.2
+     - +2.3 (FF)
+     - 
+     - drc 3 of 3, lvs 7 of 7
+     - 
+     - ``signoff_1.rst``

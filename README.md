@@ -27,30 +27,39 @@ height 1.2506, with a core of 230.688 x 183.600 um at 46.4% of the free area
 
 ## Status
 
-Figures are from the frozen RTL (commit `87274d4`) and the flow of commit
-`c36382f` with the finish stage of the commit that adds `runs/route_1.rst`:
-runs `place-5` (frozen outline), `cts-3`, `groute-2`, `route-1` and
-`finish-2`, and the sign-off function checks. Nothing is signed off. The
-design is routed to GDS with no DRC violation from the router; the whole
-sign-off run on it was started and its results are not in this table yet.
+Figures are from the frozen RTL (commit `87274d4`), runs `place-5` (frozen
+outline), `cts-3`, `groute-2`, `route-1`, `finish-2` and the whole sign-off
+run `signoff-1` on that GDS (flow of commit `0777950`, bench of commit
+`6d4d0ee`). Nothing is signed off: `signoff-1` fails `slack` (setup at SS),
+`electrical` (slew on one tie net), `rtl` (register pairing) and `gatesim`
+(the bench's preamble, since fixed), and had not finished `routing`, `ir`,
+`clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` when this
+was written. signoff/pending lists each miss.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| bench, twelve runs, bit-exact against the model | pass | pass, 15 of 15 items | met (sign-off `bench`) |
-| coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (sign-off `coverage`, in CI) |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (sign-off `mutants`); two survivors, both unobservable (below) |
+| bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
+| bench on the synthesized and final netlists | pass | 2 of 24 in `signoff-1`; the bench judged `pos_valid` before reset had reached it | fixed in the bench, not yet run again |
+| coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (`coverage`, in CI) |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (`mutants`); two survivors, both unobservable (below) |
+| equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`, gate clones proved as enables) |
+| final netlist against the RTL | proved | 3,538 registers unequal, 3,236 unpaired | open: pending row `rtl` |
+| structure, crossings | pass | pass after listing `test_mode` and the shift-mode reset crossing | met (run `fix-1`) |
 | step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
-| cells at synthesis | about 52,000 | 111,227 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; sign-off `size` passes (at most 1.5 times 104,000) |
+| cells at synthesis | about 52,000 | 111,227 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes (at most 1.5 times 104,000) |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 46.4% | met at placement (`make check`, 36 of 36) |
-| scan chains | 8, within 10% | 2,091 to 2,092 flops | met at placement |
+| scan chains | 8, within 10% | 2,091 to 2,092 flops | met; shift, capture and shift out pass on the final database (`scripts/scan_shift.sh`) |
+| control outputs after reset, four-state | no X | none | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
 | SLVT share of cells | at most 25% | 11.49% (global route) | met (`scripts/vt_share.py`) |
 | clock skew at SS, RAM pins included | at most 40 ps | 43.0 ps (flops alone 33.8 ps) | open: RAM pins up to 9 ps early (run `cts-3`, placement parasitics) |
 | clock insertion at SS | at most 350 ps | 328.7 ps | met (run `cts-3`, placement parasitics) |
-| setup, `func`, SS | 0 ps | -123.2 ps, TNS -63.2 ns (flow's extraction) | open: see `runs/route_1.rst`, `runs/cts_2.rst`, `runs/place_4_5.rst` |
-| hold, `func`, SS and FF | 0 ps | +1.0 ps SS, +0.6 ps FF (flow's extraction) | met in the flow; sign-off's figure pending |
+| setup, `func` | 0 ps | SS -123.2 ps (2,519 endpoints, TNS -63.2 ns), TT +95.1 ps, FF +140.0 ps | open: pending row `slack` |
+| hold, `func` | 0 ps | SS +5.6 ps, TT +6.3 ps, FF +2.3 ps | met (`slack`) |
+| setup and hold, `shift` | 0 ps | setup +532 ps at SS, hold +5.6 / +6.3 / +2.3 ps | met (`slack`) |
+| slew, capacitance | Liberty and SDC limits | 41 pins over at SS, all on one tie net | open: pending row `electrical`; eco stage written |
 | global route overflow | none | 0, 25% of capacity | met (run `groute-2`) |
-| detailed route | no violation | 0 after 6 iterations | met (run `route-1`) |
-| DRC, LVS, IR drop, power, timing in both modes on sign-off's extraction | sign-off | running | open |
+| detailed route, DRC, LVS | clean | 0 router violations; `drc` 3 of 3, `lvs` 7 of 7 | met |
+| placement, macros, grid, power, parasitics, corners | pass | pass | met |
 
 ## Use
 
