@@ -37,10 +37,20 @@ TT and FF. Patience 8.
      - fail, 7 of 13
      - one TIELOx1 drives 67 pins across the die (net ``scan_tie_7``), 4.49
        ns slew at ``g_lane[0].u_lane.late_mantissa_q[19]/D``
+   * - clocks
+     - fail, 8 of 10
+     - clock pin slew at TT 93.2 ps (60 allowed), 598 of 16,732 pins, below
+       gate clones whose flop groups are split by count and not by spread
+   * - sdc, constrained, exceptions
+     - pass
+     -
    * - slack
      - fail, 35 of 36
      - setup ``func`` SS -123.2 ps, 2,519 endpoints, from
        ``u_atom.mul_select`` into the merge-buffer entries
+
+Fix-1 ran ``--only gatesim,structure,crossings`` after the bench and
+configuration fixes: gatesim 24 of 24, structure 7 of 7, crossings 6 of 6.
 
 Worst slack by mode and corner (ns, from sign-off's reports)::
 

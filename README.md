@@ -32,14 +32,13 @@ outline), `cts-3`, `groute-2`, `route-1`, `finish-2` and the whole sign-off
 run `signoff-1` on that GDS (flow of commit `0777950`, bench of commit
 `6d4d0ee`). Nothing is signed off: `signoff-1` fails `slack` (setup at SS),
 `electrical` (slew on one tie net), `rtl` (register pairing) and `gatesim`
-(the bench's preamble, since fixed), and had not finished `routing`, `ir`,
-`clocks`, `sdc`, `constrained`, `exceptions`, `goals` and `record` when this
-was written. signoff/pending lists each miss.
+(the bench's preamble, fixed and passed in run `fix-1`) and `clocks` (clock
+pin slew at TT). signoff/pending lists each miss.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
-| bench on the synthesized and final netlists | pass | 2 of 24 in `signoff-1`; the bench judged `pos_valid` before reset had reached it | fixed in the bench, not yet run again |
+| bench on the synthesized and final netlists | pass | 24 of 24 (run `fix-1`); 2 of 24 in `signoff-1`, where the bench judged `pos_valid` before reset had reached it | met after the bench fix (`gatesim`) |
 | coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (`coverage`, in CI) |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (`mutants`); two survivors, both unobservable (below) |
 | equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`, gate clones proved as enables) |
@@ -56,10 +55,11 @@ was written. signoff/pending lists each miss.
 | setup, `func` | 0 ps | SS -123.2 ps (2,519 endpoints, TNS -63.2 ns), TT +95.1 ps, FF +140.0 ps | open: pending row `slack` |
 | hold, `func` | 0 ps | SS +5.6 ps, TT +6.3 ps, FF +2.3 ps | met (`slack`) |
 | setup and hold, `shift` | 0 ps | setup +532 ps at SS, hold +5.6 / +6.3 / +2.3 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 93.2 ps, 598 of 16,732 pins over | open: pending row `clocks`; clone groups need a diameter bound |
 | slew, capacitance | Liberty and SDC limits | 41 pins over at SS, all on one tie net | open: pending row `electrical`; eco stage written |
 | global route overflow | none | 0, 25% of capacity | met (run `groute-2`) |
 | detailed route, DRC, LVS | clean | 0 router violations; `drc` 3 of 3, `lvs` 7 of 7 | met |
-| placement, macros, grid, power, parasitics, corners | pass | pass | met |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
 ## Use
 
