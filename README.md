@@ -33,7 +33,13 @@ run `signoff-1` on that GDS (flow of commit `0777950`, bench of commit
 `6d4d0ee`). Nothing is signed off: `signoff-1` fails `slack` (setup at SS),
 `electrical` (slew on one tie net), `rtl` (register pairing) and `gatesim`
 (the bench's preamble, fixed and passed in run `fix-1`) and `clocks` (clock
-pin slew at TT). signoff/pending lists each miss.
+pin slew at TT). signoff/pending lists each miss. Its `routing`, `goals` and
+`record` checks were still running when this was written, so there is no
+`runs/signoff.csv` yet; the first strips that `routing` had checked already
+held spacing markers (end-of-line keep-out, metal and corner spacing) that the
+router's own count of zero did not show. The eco stage (`flow/eco.tcl`, tie
+cells per load) is written but has not completed a run, and the finish stage
+now reads its database.
 
 | target | limit | measured | state |
 |---|---|---|---|
