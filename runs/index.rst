@@ -149,3 +149,23 @@ clocks are ideal and the parasitics are placement estimates
      - drc 3 of 3, lvs 7 of 7
      - 
      - ``signoff_1.rst``
+   * - eco-1
+     - 87274d4
+     - tie cells per load on the routed database; stopped in detailed route
+     - 
+     - 
+     - 
+     - 
+     - DRT-1231 on an untouched SE pin
+     - 
+     - ``signoff_2.rst``
+   * - finish-3, signoff-2
+     - 87274d4
+     - whole sign-off run, recorded (``runs/signoff.csv``), verdict OPEN
+     - -123.2
+     - -63.2
+     - +2.3 (FF)
+     - 
+     - routing 6 of 6, drc 3 of 3, lvs 7 of 7
+     - 16,924 um2 of cells (sign-off)
+     - ``signoff_2.rst``

@@ -28,18 +28,15 @@ height 1.2506, with a core of 230.688 x 183.600 um at 46.4% of the free area
 ## Status
 
 Figures are from the frozen RTL (commit `87274d4`), runs `place-5` (frozen
-outline), `cts-3`, `groute-2`, `route-1`, `finish-2` and the whole sign-off
-run `signoff-1` on that GDS (flow of commit `0777950`, bench of commit
-`6d4d0ee`). Nothing is signed off: `signoff-1` fails `slack` (setup at SS),
-`electrical` (slew on one tie net), `rtl` (register pairing) and `gatesim`
-(the bench's preamble, fixed and passed in run `fix-1`) and `clocks` (clock
-pin slew at TT). signoff/pending lists each miss. Its `routing`, `goals` and
-`record` checks were still running when this was written, so there is no
-`runs/signoff.csv` yet; the first strips that `routing` had checked already
-held spacing markers (end-of-line keep-out, metal and corner spacing) that the
-router's own count of zero did not show. The eco stage (`flow/eco.tcl`, tie
-cells per load) is written but has not completed a run, and the finish stage
-now reads its database.
+outline), `cts-3`, `groute-2`, `route-1`, `finish-3` and the whole recorded
+sign-off run `signoff-2` on that GDS (`runs/signoff_2.rst`,
+`runs/signoff.csv`; flow of commit `0777950`, bench of commit `6d4d0ee`).
+Nothing is signed off: the verdict is `SIGNOFF OPEN`, with `slack` (setup at
+SS), `electrical` (slew on one tie net), `rtl` (register pairing), `clocks`
+(clock pin slew at TT) and `goals` (step cycles) open, and signoff/pending
+lists each miss. The eco stage (tie cells per load on the routed database)
+stopped in detailed route with DRT-1231 on a pin it had not touched, so
+`finish-3` read the routed database unchanged.
 
 | target | limit | measured | state |
 |---|---|---|---|
