@@ -39,10 +39,13 @@ if {[dict size $ram_pins] != 9 || $ram_pin_count != 17} {
 # into ICGx4 gates that each drive up to 32 flops directly, found by halving
 # the gate's flops along the longer side of their box. The clones share the
 # gate's enable and test enable, and the tree treats them as its sinks.
+# Groups are also halved until their box is at most 30 um round, since 42
+# clones of run cts-3 spread over wider boxes broke the 60 ps clock pin slew.
 set gate_limit 32
+set gate_span [expr {30 * $dbu}]
 set clone_master [$db findMaster ICGx4_ASAP7_75t_SL]
-proc halve {iterms limit} {
-  if {[llength $iterms] <= $limit} {
+proc halve {iterms limit span} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set keyed {}
@@ -56,11 +59,14 @@ proc halve {iterms limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span} {
+    return [list $iterms]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
   set half [expr {[llength $sorted] / 2}]
   set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 2}]
   set second [lmap entry [lrange $sorted $half end] {lindex $entry 2}]
-  return [concat [halve $first $limit] [halve $second $limit]]
+  return [concat [halve $first $limit $span] [halve $second $limit $span]]
 }
 
 set gates {}
@@ -79,7 +85,7 @@ foreach gate $gates {
     }
   }
   set index 0
-  foreach group [halve $sinks $gate_limit] {
+  foreach group [halve $sinks $gate_limit $gate_span] {
     if {$index == 0} {
       set clone $gate
       set net $gated_net
@@ -89,7 +95,7 @@ foreach gate $gates {
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_${index}_net"]
       [$clone findITerm GCLK] connect $net
       foreach iterm $group {
         $iterm disconnect
@@ -260,8 +266,8 @@ dict for {inst iterms} $ram_pins {
   set name "[$inst getName]_clock"
   set driver [odb::dbInst_create $block $strong_master "${name}_driver"]
   set feed [odb::dbInst_create $block $feed_master "${name}_feed"]
-  set output_net [odb::dbNet_create $block $name]
-  set feed_net [odb::dbNet_create $block "${name}_feed"]
+  set output_net [odb::dbNet_create $block "${name}_net"]
+  set feed_net [odb::dbNet_create $block "${name}_feed_net"]
   $output_net setSigType CLOCK
   $feed_net setSigType CLOCK
   [$driver findITerm Y] connect $output_net
@@ -317,7 +323,7 @@ foreach leaf [tree_leaves $entry_net 1] {
     incr sum_y $y
   }
   set split [odb::dbInst_create $block $tree_master "[$leaf getName]_flops"]
-  set split_net [odb::dbNet_create $block "[$leaf getName]_flops"]
+  set split_net [odb::dbNet_create $block "[$leaf getName]_flops_net"]
   $split_net setSigType CLOCK
   [$split findITerm A] connect $net
   [$split findITerm Y] connect $split_net
@@ -441,7 +447,7 @@ for {set round 0} {$round < 3} {incr round} {
       set leaf_input [clock_input $driver]
       set parent_net [$leaf_input getNet]
       set pad [odb::dbInst_create $block $pad_master "[$driver getName]_pad"]
-      set pad_net [odb::dbNet_create $block "[$driver getName]_pad"]
+      set pad_net [odb::dbNet_create $block "[$driver getName]_pad_net"]
       $pad_net setSigType CLOCK
       $leaf_input disconnect
       $leaf_input connect $pad_net
@@ -461,10 +467,10 @@ for {set round 0} {$round < 3} {incr round} {
 # Then the RAMs. Each feed moves beside the buffer it taps, so the tree net
 # gets only a short branch and the feed takes the wire to the driver. Every
 # RAM is timed on each tap level with a BUFx24 driver, and then takes the
-# level and driver size closest to 10 ps ahead of the target. The RAM inputs
-# need 50 ps of hold and the RAM read paths are the long ones, so an early RAM
-# clock helps both.
-set ram_target [expr {$target - 10.0}]
+# level and driver size closest to the target. Run cts-3 aimed them 10 ps
+# early for hold at the RAM inputs, and that alone took skew with the RAM pins
+# to 43 ps against 40.
+set ram_target $target
 set tap_lists {}
 dict for {driver stages} $ram_drivers {
   dict set tap_lists $driver [ram_taps [lindex $stages 1]]

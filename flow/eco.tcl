@@ -59,8 +59,12 @@ puts "ECO tie nets before $before after [llength $nets]"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1
-check_antennas -report_file $reports/eco_antennas.log
-puts "ECO drc_violations [drt::detailed_route_num_drvs]"
+# Placement already gives each constant pin its own tie cell, and then there
+# is nothing to route again.
+if {[llength $nets] != $before} {
+  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1
+  check_antennas -report_file $reports/eco_antennas.log
+  puts "ECO drc_violations [drt::detailed_route_num_drvs]"
+}
 
 write_db $::env(ICU_BUILD)/eco.odb

@@ -184,6 +184,17 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 buffer_ports
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each polarity for all constant pins, and
+# the scan stitch adds the pins that the scan outputs left (run signoff-1: one
+# TIELOx1 drove 67 pins across the die with 4.5 ns of slew). Each constant pin
+# gets a tie cell of its own beside it.
+foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($variable) cell port
+  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -169,3 +169,23 @@ clocks are ideal and the parasitics are placement estimates
      - routing 6 of 6, drc 3 of 3, lvs 7 of 7
      - 16,924 um2 of cells (sign-off)
      - ``signoff_2.rst``
+   * - place-6, cts-4
+     - 87274d4
+     - clock tree (tie cells per pin, clones within 30 um, RAMs on target)
+     - -185.0 placed, -102.3 after the tree
+     - -119.4 placed, -41.4 after the tree
+     - +27.1 (SS), +9.9 (FF)
+     - 
+     - 
+     - 46.4% of the free area; skew 39.7 ps, insertion 323.9 ps
+     - ``synth_modules.rst``
+   * - place-7, cts-5
+     - 87274d4
+     - clock tree, netlist mapped by module
+     - -195.8 placed, -119.9 after the tree
+     - -79.1 placed, -15.8 after the tree
+     - +32.5 (SS), +9.9 (FF)
+     - 
+     - 
+     - 126,359 cells, 48.8% of the free area; skew 42.8 ps
+     - ``synth_modules.rst``
