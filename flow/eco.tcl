@@ -29,39 +29,51 @@ proc tie_nets {} {
   return $nets
 }
 
-set before [llength [tie_nets]]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only a tie net with more than one load is repaired, since
+# repair_tie_fanout replaces every tie cell, shared or not.
+proc shared_ties {} {
+  set shared 0
+  foreach net [tie_nets] {
+    if {[llength [$net getITerms]] > 2} {
+      incr shared
+    }
   }
+  return $shared
 }
-global_route -start_incremental
-foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
-  lassign $::env($variable) cell port
-  set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
-  repair_tie_fanout -separation 1 $library/$cell/$port
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-set nets [tie_nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO tie nets before $before after [llength $nets]"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# DETAILED ROUTE
-# Placement already gives each constant pin its own tie cell, and then there
-# is nothing to route again.
-if {[llength $nets] != $before} {
+set shared [shared_ties]
+puts "ECO shared tie nets $shared"
+if {$shared} {
+  set before [llength [tie_nets]]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach {variable} {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+    lassign $::env($variable) cell port
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set nets [tie_nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO tie nets before $before after [llength $nets]"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+  # DETAILED ROUTE
   detailed_route -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1
   check_antennas -report_file $reports/eco_antennas.log
   puts "ECO drc_violations [drt::detailed_route_num_drvs]"

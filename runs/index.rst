@@ -189,3 +189,13 @@ clocks are ideal and the parasitics are placement estimates
      - 
      - 126,359 cells, 48.8% of the free area; skew 42.8 ps
      - ``synth_modules.rst``
+   * - groute-3, route-2, eco-2, finish-4
+     - 87274d4
+     - GDS
+     - -116.4 (flow's extraction)
+     - -68.6
+     - -2.6 (SS), -2.3 (FF)
+     - 0, 25.1% of capacity
+     - 0 (router)
+     - 
+     - ``route_2.rst``
