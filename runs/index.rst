@@ -199,3 +199,13 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router)
      - 
      - ``route_2.rst``
+   * - signoff-3
+     - 87274d4
+     - whole sign-off run on route-2, recorded (``runs/signoff.csv``), verdict FAIL
+     - -116.4
+     - -68.6
+     - -2.3 (FF)
+     - 
+     - routing 6 of 6, drc 3 of 3, lvs 7 of 7
+     - 17,053 um2 of cells (sign-off)
+     - ``signoff_3.rst``

@@ -11,7 +11,7 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `route-1` (cells coloured by
+The picture shows the routed design of run `route-2` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
@@ -27,42 +27,43 @@ height 1.2506, with a core of 230.688 x 183.600 um at 46.4% of the free area
 
 ## Status
 
-Figures are from the frozen RTL (commit `87274d4`), runs `place-5` (frozen
-outline), `cts-3`, `groute-2`, `route-1`, `finish-3` and the whole recorded
-sign-off run `signoff-2` on that GDS (`runs/signoff_2.rst`,
-`runs/signoff.csv`; flow of commit `0777950`, bench of commit `6d4d0ee`).
-Nothing is signed off: the verdict is `SIGNOFF OPEN`, with `slack` (setup at
-SS), `electrical` (slew on one tie net), `rtl` (register pairing), `clocks`
-(clock pin slew at TT) and `goals` (step cycles) open, and signoff/pending
-lists each miss. The eco stage (tie cells per load on the routed database)
-stopped in detailed route with DRT-1231 on a pin it had not touched, so
-`finish-3` read the routed database unchanged.
+Figures are from the frozen RTL (commit `87274d4`), runs `place-6` (frozen
+outline), `cts-4`, `groute-3`, `route-2`, `finish-4` and the whole recorded
+sign-off run `signoff-3` on that GDS (`runs/signoff_3.rst`,
+`runs/signoff.csv`; flow of commit `9ae9278`). Nothing is signed off. The
+verdict of `signoff-3` is `SIGNOFF FAIL`, since hold at FF failed on four
+RAM inputs that were not yet on the pending list. With them listed, every
+failing check is on signoff/pending: `slack` (setup at SS, hold at FF),
+`electrical` (slew on the scan enable), `rtl` (register pairing), `clocks`
+(clock pin slew at TT on 9 pins) and `goals` (step cycles). The earlier run
+`signoff-2` (route-1) ended `SIGNOFF OPEN` with the tie net, 598 clock pins
+over the slew limit and a clock skew of 43 ps as its further misses.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
-| bench on the synthesized and final netlists | pass | 24 of 24 (run `fix-1`); 2 of 24 in `signoff-1`, where the bench judged `pos_valid` before reset had reached it | met after the bench fix (`gatesim`) |
+| bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
 | coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (`coverage`, in CI) |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (`mutants`); two survivors, both unobservable (below) |
 | equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`, gate clones proved as enables) |
-| final netlist against the RTL | proved | 3,538 registers unequal, 3,236 unpaired | open: pending row `rtl` |
-| structure, crossings | pass | pass after listing `test_mode` and the shift-mode reset crossing | met (run `fix-1`) |
+| final netlist against the RTL | proved | 3,570 registers unequal, 431 unpaired | open: pending row `rtl` (synthesis turns the product and lane register arrays into memories) |
+| structure, crossings | pass | pass | met |
 | step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
-| cells at synthesis | about 52,000 | 111,227 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes (at most 1.5 times 104,000) |
-| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 46.4% | met at placement (`make check`, 36 of 36) |
+| cells at synthesis | about 52,000 | 111,218 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes (at most 1.5 times 104,000) |
+| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 46.4% | met at placement (`make check`, 36 of 36, run `place-6`) |
 | scan chains | 8, within 10% | 2,091 to 2,092 flops | met; shift, capture and shift out pass on the final database (`scripts/scan_shift.sh`) |
 | control outputs after reset, four-state | no X | none | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 11.49% (global route) | met (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 43.0 ps (flops alone 33.8 ps) | open: RAM pins up to 9 ps early (run `cts-3`, placement parasitics) |
-| clock insertion at SS | at most 350 ps | 328.7 ps | met (run `cts-3`, placement parasitics) |
-| setup, `func` | 0 ps | SS -123.2 ps (2,519 endpoints, TNS -63.2 ns), TT +95.1 ps, FF +140.0 ps | open: pending row `slack` |
-| hold, `func` | 0 ps | SS +5.6 ps, TT +6.3 ps, FF +2.3 ps | met (`slack`) |
-| setup and hold, `shift` | 0 ps | setup +532 ps at SS, hold +5.6 / +6.3 / +2.3 ps | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 93.2 ps, 598 of 16,732 pins over | open: pending row `clocks`; clone groups need a diameter bound |
-| slew, capacitance | Liberty and SDC limits | 41 pins over at SS, all on one tie net | open: pending row `electrical`; eco stage written |
-| global route overflow | none | 0, 25% of capacity | met (run `groute-2`) |
-| detailed route, DRC, LVS | clean | 0 router violations; `drc` 3 of 3, `lvs` 7 of 7 | met |
-| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
+| SLVT share of cells | at most 25% | 11.54% | met on the final database (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 39.7 ps | met (run `cts-4`, placement parasitics) |
+| clock insertion at SS | at most 350 ps | 323.9 ps | met (run `cts-4`, placement parasitics) |
+| setup, `func` | 0 ps | SS -116.4 ps (2,604 endpoints, TNS -68.6 ns), TT and FF met | open: pending row `slack` |
+| hold, `func` and `shift` | 0 ps | FF -2.3 ps at 4 RAM inputs, SS and TT met | open: pending rows `slack` (margin at global route too small) |
+| setup, `shift` | 0 ps | met at every corner | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 65.9 ps, 9 of 16,732 pins over | open: pending row `clocks` (598 pins in `signoff-2`) |
+| slew, capacitance | Liberty and SDC limits | 166 pins over at SS, all on the scan enable's clock gate pins | open: pending row `electrical`; the tie net of `signoff-2` is gone |
+| global route overflow | none | 0, 25.1% of capacity | met (run `groute-3`) |
+| detailed route, DRC, LVS | clean | 0 router violations; `routing`, `drc`, `lvs` pass | met |
+| placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
 ## Use
 
@@ -91,15 +92,15 @@ placed database.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI takes about 41 minutes from a clean clone (measured on commit `882d2a2`),
-against an aim of 20: synthesis of the 111,000-cell design takes about 10
-minutes and timing-driven global placement about 15, and the sign-off
-function checks run beside them. `make signoff` runs every stage to GDS, the
+CI took 1,353 s (about 23 minutes) on commit `5ca5cf9`, against an aim of
+20: synthesis of the 111,000-cell design takes about 7 minutes and
+timing-driven global placement about 15, and the sign-off function checks
+run beside them. `make signoff` runs every stage to GDS, the
 views, the whole sign-off run and the project's own checks (scan shift
 through every chain, four-state reset check on the final netlist, SLVT
 share, clock skew and insertion). On eight to fourteen threads the clock
-tree with its repair takes about 35 minutes, global routing 15 and detailed
-routing over an hour, in up to 43 GB.
+tree with its repair takes about 40 minutes, global routing 15 and detailed
+routing about an hour, in up to 43 GB.
 
 Open items that are not in the table:
 
@@ -118,9 +119,16 @@ Open items that are not in the table:
   bench allows twelve runs; `badpkt` still runs with gaps.
 - Place-3's WNS of -37.9 ps could not be reproduced with the tools on this
   machine (the same RTL now places at -168.2 ps, `runs/place_4_5.rst`).
-- 42 clock gate clones drive flop groups too spread out for any size to keep
-  their sink slew under 60 ps at SS; they keep the tree builder's size. The
-  clone groups are split by count, not by diameter.
+- Synthesis maps the flat design in one ABC run, which gives back the slack
+  of every cone up to the deepest one, so the merge-buffer sum's carry comes
+  out as chains. Mapping each module on its own (`flow/synth_modules.tcl`,
+  runs `place-7` and `cts-5`, `runs/synth_modules.rst`) cut the total
+  negative slack after the tree from -41.4 to -15.8 ns, but left -119.9 ps on
+  three fanout flops of the atom unit and needs 7% more cell area, 48.8% of
+  the frozen outline's free area. It is not in the flow.
+- Hold after detailed routing is 12 to 33 ps below its value at global
+  route, where it is repaired with a 10 ps margin; there is no hold repair
+  on the routed database yet.
 
 ## Layout of the repository
 
