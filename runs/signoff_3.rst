@@ -10,7 +10,9 @@ and net names apart from cell names.
 
 The verdict is ``SIGNOFF FAIL``: hold at FF missed on four RAM inputs, which
 were not on signoff/pending when the run started. They are listed now, and
-every other failing check was already open.
+every other failing check was already open. A run of the slack check alone
+on the same database after the listing (``--only slack``, not a sign-off
+run) reported it ``OPEN``, with all three misses on their rows.
 
 .. list-table::
    :header-rows: 1

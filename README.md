@@ -105,7 +105,7 @@ routing about an hour, in up to 43 GB.
 Open items that are not in the table:
 
 - The per-corner clock latency that the chip tree must allow for
-  (integration notes) waits for the routed tree.
+  (integration notes) is not yet written from the routed tree.
 - The spare-bank write rule for fewer than eight lanes rests on reasoning
   and the bank's simulation assertion, since no bench run provokes a write
   collision.
@@ -125,7 +125,9 @@ Open items that are not in the table:
   runs `place-7` and `cts-5`, `runs/synth_modules.rst`) cut the total
   negative slack after the tree from -41.4 to -15.8 ns, but left -119.9 ps on
   three fanout flops of the atom unit and needs 7% more cell area, 48.8% of
-  the frozen outline's free area. It is not in the flow.
+  the frozen outline's free area. It is not in the flow. Duplicating those
+  flops in the RTL does not survive synthesis as it stands: Yosys merged two
+  equal registers in a probe even with a keep attribute on each variable.
 - Hold after detailed routing is 12 to 33 ps below its value at global
   route, where it is repaired with a 10 ps margin; there is no hold repair
   on the routed database yet.
