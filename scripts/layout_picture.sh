@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: scripts/layout_picture.sh DATABASE PICTURE.png [WIDTH]
+# Usage: [LAYOUT_MARK=INSTANCES] scripts/layout_picture.sh DATABASE PICTURE.png [WIDTH]
 set -euo pipefail
 database=$1
 picture=$2

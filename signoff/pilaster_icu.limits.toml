@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 104000                       # twice the planned 52,000 instances
+cells = 104000                       # ceiling: twice the 52,000-instance estimate
 
 [limits]
 ir_drop_pct = 3.0
@@ -53,7 +53,16 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 # THROUGHPUT
+# 6,144 cycles with eight lanes. At six lanes the lane-bound passes (1,392 of
+# the eight-lane step) lengthen by 8/6, which adds 464 cycles.
 
 [[goal]]
 figure = "bench_step_cycles"
-max = 6144
+max = 6608
+
+# OUTLINE
+# Frozen at RTL freeze: 235.008 x 187.920 um (1.25:1, 46% of the free area).
+
+[[goal]]
+figure = "die_area_um2"
+max = 44163
