@@ -12,6 +12,8 @@
     "rtl/icu_lane_wb.sv",
     "rtl/icu_lane.sv",
     "rtl/icu_atom_mul.sv",
+    "rtl/icu_fanout_reg.sv",
+    "rtl/icu_atom_slice.sv",
     "rtl/icu_pos_fifo.sv",
     "rtl/icu_atom.sv",
     "rtl/icu_step_seq.sv",

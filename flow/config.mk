@@ -37,6 +37,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export SYNTH_MEMORY_MAX_BITS = 8192
+export SYNTH_SCRIPT       = $(PROJECT_ROOT)/flow/synth.tcl
+# Mapped on their own before the design is flattened (flow/synth.tcl)
+export ICU_MAPPED_APART   = icu_fanout_reg icu_atom_slice
 
 # OWN STAGES
 # Settings of the project's own stages live apart, so that changing one does

@@ -81,8 +81,8 @@ module icu_atom
   // MASS TABLE
   // Mass classes keep their contents through a reset, so the table keeps a
   // load enable behind its gate.
-  logic [17:0] kick_table [16];
-  logic [19:0] inv_table [16];
+  logic [15:0][17:0] kick_table;
+  logic [15:0][19:0] inv_table;
   logic        mass_clk;
 
   icu_clock_gate u_mass_gate (
@@ -108,8 +108,8 @@ module icu_atom
   // atom a of a pair. The merge buffer is empty outside SCATTER.
   logic [ENTRIES-1:0] ent_valid;
   logic [ENTRIES-1:0] ent_ready;       // read data has arrived
-  logic [7:0]         ent_atom [ENTRIES];
-  logic [2:0]         ent_pending [ENTRIES];   // corrections queued or in the multiplier
+  logic [ENTRIES-1:0][7:0] ent_atom;
+  logic [ENTRIES-1:0][2:0] ent_pending;   // corrections queued or in the multiplier
   logic [95:0]        ent_pos [ENTRIES];
   logic [95:0]        ent_vel [ENTRIES];
   logic [3:0]         ent_class [ENTRIES];
@@ -248,6 +248,18 @@ module icu_atom
     rdata <= ram_rdata[195:0];
     kick_factor <= kick_of(ram_rdata[195:192]);
   end
+
+  // Stage 2 reads positions and velocities from a copy of its own, so that
+  // the sums do not share the load of the entry fills.
+  logic [191:0] rdata_sum;
+
+  icu_fanout_reg #(
+    .WIDTH (192)
+  ) u_rdata_copy (
+    .clk (read_clk),
+    .d   (ram_rdata[191:0]),
+    .q   (rdata_sum)
+  );
 
   // PACKET PAYLOAD
   // A kick needs its force three cycles after the next packet may have
@@ -695,23 +707,38 @@ module icu_atom
   // MULTIPLIER STAGE 1
   // Both products are f*k (kick) or 4u*w (scatter), so both round at bit 20:
   // rne(w*u, 18) equals rne(4*w*u, 20).
-  logic               mul_in_kick;
-  logic               operand_neg;     // scatter of atom a: the multiplier forms -4u*w
-  logic               mul_neg;
-  logic [ENTRIES-1:0] mul_select;      // one-hot scatter entry, zero for a kick
-  logic [51:0]        product_sum [3];
-  logic [51:0]        product_carry [3];
-  logic [2:0]         product_tie;     // exact tie with an odd round-half-up result
-  logic               mul_clk;
+  logic                       mul_in_kick;
+  logic [2:0]                 operand_neg;     // scatter of atom a: the multiplier forms -4u*w
+  logic [2:0][51:0]           product_sum;
+  logic [2:0][51:0]           product_carry;
+  logic [2:0]                 product_tie;     // exact tie with an odd round-half-up result
+  logic                       mul_clk;
 
-  // The kick select fans out to every operand bit, so it comes from its own
-  // flop, which follows tag2 as tag3 does, instead of a decode of tag3.
+  // CONTROL COPIES
+  // The kick, entry select and sign of stage 2 and the kick select of stage 1
+  // each drive a whole slice of the datapath. Every 16 to 32 bits get a flop
+  // of their own from icu_fanout_reg, which synthesis keeps apart, so no
+  // buffer tree stands between the control and the sum. Each copy loads as
+  // the flop it stands for.
+  localparam int KICK_COPIES = 6;              // a coordinate's pos, vel and w halves
+  localparam int SELECT_COPIES = 4 * ENTRIES;  // a coordinate's pos and vel halves, by entry
+  localparam int NEG_COPIES = 2;               // halves of a coordinate's rounding constant
+  localparam int TIE_COPIES = 3;               // thirds of a coordinate's high rows
+
+  logic [2:0][1:0]                  in_kick_copy;   // operand a and operand b
+  logic [2:0][KICK_COPIES-1:0]      kick_copy;
+  logic [2:0][SELECT_COPIES-1:0]    select_copy;
+  logic [2:0][NEG_COPIES-1:0]       neg_copy;
+  logic [2:0][TIE_COPIES-1:0]       tie_high_copy;  // tie of a product that is not negated
+  logic [2:0][TIE_COPIES-1:0]       tie_high_next;
+  logic                             in_kick_next;
+  logic [ENTRIES-1:0]               select_next;
+  logic                             neg_next;
+
+  assign in_kick_next = ~rst & (tag2 == TAG_KICK);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      mul_in_kick <= 1'b0;
-    end else begin
-      mul_in_kick <= tag2 == TAG_KICK;
-    end
+    mul_in_kick <= in_kick_next;
   end
 
   always_ff @(posedge clk) begin
@@ -724,6 +751,14 @@ module icu_atom
     end
   end
 
+  icu_fanout_reg #(
+    .WIDTH (3 * (2 + KICK_COPIES))
+  ) u_kick_copies (
+    .clk (clk),
+    .d   ({{6{in_kick_next}}, {3*KICK_COPIES{~rst & mul_in_kick}}}),
+    .q   ({in_kick_copy, kick_copy})
+  );
+
   icu_clock_gate u_mul_gate (
     .clk         (clk),
     .enable      (mul_in_kick | a0_valid | rst),
@@ -731,11 +766,26 @@ module icu_atom
     .gated_clk   (mul_clk)
   );
 
+  logic [SELECT_COPIES-1:0]         select_spread;  // four copies of each entry's bit
+
+  assign select_next = mul_in_kick ? '0 : ENTRIES'(1) << a0_entry;
+  assign neg_next = ~mul_in_kick & a0_neg;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_select_spread
+    assign select_spread[4*e +: 4] = {4{select_next[e]}};
+  end
+
+  icu_fanout_reg #(
+    .WIDTH (3 * (SELECT_COPIES + NEG_COPIES + TIE_COPIES))
+  ) u_select_copies (
+    .clk (mul_clk),
+    .d   ({{3{select_spread}}, {3*NEG_COPIES{neg_next}}, tie_high_next}),
+    .q   ({select_copy, neg_copy, tie_high_copy})
+  );
+
   // The sign of a scatter correction enters the Booth digits in stage 1,
   // so stage 2 sees the negated product and needs the sign only in its
-  // rounding constant (place-3 had mul_neg on 312 XOR gates in stage 2).
-  assign operand_neg = ~mul_in_kick & a0_neg;
-
+  // rounding constant (place-3 had the sign on 312 XOR gates in stage 2).
   for (genvar c = 0; c < 3; c++) begin : g_mul
     logic signed [31:0] operand_a;
     logic [18:0]        operand_b;
@@ -747,14 +797,15 @@ module icu_atom
     logic               above_a;
     logic               above_b;
 
-    assign operand_a = mul_in_kick ? payload_b[32*c +: 32]
-                                   : {{10{a0_u[20*c+19]}}, a0_u[20*c +: 20], 2'b00};
-    assign operand_b = mul_in_kick ? {1'b0, kick_factor} : a0_w;
+    assign operand_a = in_kick_copy[c][0] ? payload_b[32*c +: 32]
+                                          : {{10{a0_u[20*c+19]}}, a0_u[20*c +: 20], 2'b00};
+    assign operand_b = in_kick_copy[c][1] ? {1'b0, kick_factor} : a0_w;
+    assign operand_neg[c] = ~in_kick_copy[c][1] & a0_neg;
 
     icu_atom_mul u_mul (
       .multiplicand (operand_a),
       .multiplier   (operand_b),
-      .negate       (operand_neg),
+      .negate       (operand_neg[c]),
       .sum          (sum),
       .carry        (carry)
     );
@@ -782,6 +833,8 @@ module icu_atom
       end
     end
 
+    assign tie_high_next[c] = {TIE_COPIES{tie & ~(above_a ^ above_b) & ~operand_neg[c]}};
+
     always_ff @(posedge mul_clk) begin
       product_sum[c] <= sum;
       product_carry[c] <= carry;
@@ -791,8 +844,6 @@ module icu_atom
 
   always_ff @(posedge mul_clk) begin
     mul_entry <= mul_in_kick ? 2'd0 : a0_entry;
-    mul_select <= mul_in_kick ? '0 : ENTRIES'(1) << a0_entry;
-    mul_neg <= operand_neg;
     mul_atom <= info3[7:0];
   end
 
@@ -800,69 +851,39 @@ module icu_atom
   // Kick: v + q, x + v + q. Scatter: vel + delta, pos + delta, with
   // delta = -q for atom a. Each result is one carry-save sum over bits 51:0
   // with the base at bit 20, so the carry out of the rounded bits moves
-  // through the final adder instead of ahead of it.
-  // Rounding adds half and then takes one back on an exact tie with an odd
-  // result. A negated product -p enters with half less one, and the floor
-  // of -p - 1 + half is already the negated round-half-up value, so the tie
-  // then adds one instead.
-  logic [95:0] base_pos;
-  logic [95:0] base_vel;
+  // through the final adder instead of ahead of it. Synthesis maps each
+  // coordinate's slice on its own.
   logic [95:0] sum_first;              // velocity result
   logic [95:0] sum_second;             // position result
-
-  always_comb begin
-    base_pos = rdata[95:0] & {96{mul_kick}};
-    base_vel = rdata[191:96] & {96{mul_kick}};
-    for (int e = 0; e < ENTRIES; e++) begin
-      base_pos |= ent_pos[e] & {96{mul_select[e]}};
-      base_vel |= ent_vel[e] & {96{mul_select[e]}};
-    end
-  end
+  logic [59:0] difference;
 
   for (genvar c = 0; c < 3; c++) begin : g_accumulate
-    logic        take_back;
-    logic [51:0] term_sum;
-    logic [51:0] term_carry;
-    logic [51:0] constant;
-    logic [51:0] adjust;
-    logic [51:0] base_v;
-    logic [51:0] base_x;
-    logic [51:0] base_w;
-    logic [51:0] row_a;
-    logic [51:0] row_b;
-    logic [51:0] first_a;
-    logic [51:0] first_b;
-    logic [51:0] second_a;
-    logic [51:0] second_b;
-    logic [51:0] second_c;
-    logic [51:0] second_d;
-    logic [51:0] total_first;
-    logic [51:0] total_second;
+    logic [32*ENTRIES-1:0] entry_pos;
+    logic [32*ENTRIES-1:0] entry_vel;
 
-    assign take_back = product_tie[c];
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      assign entry_pos[32*e +: 32] = ent_pos[e][32*c +: 32];
+      assign entry_vel[32*e +: 32] = ent_vel[e][32*c +: 32];
+    end
 
-    assign term_sum = product_sum[c];
-    assign term_carry = product_carry[c];
-    assign constant = {32'd0, ~mul_neg, {19{mul_neg}}};
-    assign adjust = {{31{take_back & ~mul_neg}}, take_back, 20'd0};
-    assign base_v = {base_vel[32*c +: 32], 20'd0};
-    assign base_x = {base_pos[32*c +: 32], 20'd0};
-    assign base_w = {rdata[96+32*c +: 32] & {32{mul_kick}}, 20'd0};
-
-    // Shared row: product terms, half and the tie adjust
-    assign {row_b, row_a} = compress(term_sum, term_carry, constant | adjust);
-
-    // Velocity
-    assign {first_b, first_a} = compress(row_a, row_b, base_v);
-    assign total_first = first_a + first_b;
-
-    // Position
-    assign {second_b, second_a} = compress(row_a, row_b, base_x);
-    assign {second_d, second_c} = compress(second_a, second_b, base_w);
-    assign total_second = second_c + second_d;
-
-    assign sum_first[32*c +: 32] = total_first[51:20];
-    assign sum_second[32*c +: 32] = total_second[51:20];
+    icu_atom_slice #(
+      .ENTRIES (ENTRIES)
+    ) u_slice (
+      .term_sum   (product_sum[c]),
+      .term_carry (product_carry[c]),
+      .take_back  (product_tie[c]),
+      .take_high  (tie_high_copy[c]),
+      .neg        (neg_copy[c]),
+      .kick       (kick_copy[c]),
+      .select     (select_copy[c]),
+      .read_pos   (rdata_sum[32*c +: 32]),
+      .read_vel   (rdata_sum[96+32*c +: 32]),
+      .entry_pos  (entry_pos),
+      .entry_vel  (entry_vel),
+      .sum_first  (sum_first[32*c +: 32]),
+      .sum_second (sum_second[32*c +: 32]),
+      .difference (difference[20*c +: 20])
+    );
   end
 
   // ENTRY DATA
@@ -921,15 +942,7 @@ module icu_atom
   end
 
   // PAIR DIFFERENCES
-  logic [59:0] difference;
   logic        dx_clk;
-
-  for (genvar c = 0; c < 3; c++) begin : g_difference
-    logic [31:0] full;
-
-    assign full = ent_pos[0][32*c +: 32] - rdata[32*c +: 32];
-    assign difference[20*c +: 20] = sat20(full);
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1007,9 +1020,11 @@ module icu_atom
   endfunction
 
   function automatic logic [18:0] inv_of(input logic [3:0] mass_class_in);
+    logic [19:0] entry;
     inv_of = '0;
     for (int c = 0; c < 16; c++) begin
-      inv_of |= inv_table[c][18:0] & {19{mass_class_in == 4'(c)}};
+      entry = inv_table[c];
+      inv_of |= entry[18:0] & {19{mass_class_in == 4'(c)}};
     end
   endfunction
 
@@ -1068,15 +1083,6 @@ module icu_atom
     end
   endfunction
 
-  function automatic logic [103:0] compress(input logic [51:0] x, input logic [51:0] y,
-                                            input logic [51:0] z);
-    logic [51:0] sum;
-    logic [51:0] carry;
-    sum = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
-    return {carry, sum};
-  endfunction
-
   function automatic logic [31:0] lowest_one32(input logic [31:0] value);
     logic [31:0] below;
     below = value << 1;
@@ -1086,13 +1092,6 @@ module icu_atom
     return value & ~below;
   endfunction
 
-  function automatic logic [19:0] sat20(input logic [31:0] value);
-    if (value[31:19] == {13{value[31]}}) begin
-      sat20 = value[19:0];
-    end else begin
-      sat20 = value[31] ? 20'h80000 : 20'h7ffff;
-    end
-  endfunction
 
 `ifndef SYNTHESIS
   // One engine at a time on the port, and one entry per atom.
@@ -1106,11 +1105,17 @@ module icu_atom
       assert (~corr_valid | (corr_atom == pick_atom(scat_atoms_a, scat_atoms_b, scat_pick)));
       assert (mul_in_kick == (tag3 == TAG_KICK));
       for (int c = 0; c < 3; c++) begin
+        logic [51:0] term_sum;
+        logic [51:0] term_carry;
+        logic [1:0]  neg;
         logic [20:0] low;
-        low = {1'b0, product_sum[c][19:0]} + {1'b0, product_carry[c][19:0]};
+        term_sum = product_sum[c];
+        term_carry = product_carry[c];
+        neg = neg_copy[c];
+        low = {1'b0, term_sum[19:0]} + {1'b0, term_carry[19:0]};
         // A negated product has the opposite parity at bit 20.
         assert (~(mul_kick | mul_scat) | (product_tie[c] == ((low[19:0] == 20'h80000)
-                & ~(product_sum[c][20] ^ product_carry[c][20] ^ low[20] ^ mul_neg))));
+                & ~(term_sum[20] ^ term_carry[20] ^ low[20] ^ neg[0]))));
       end
       for (int e = 0; e < ENTRIES; e++) begin
         for (int f = e + 1; f < ENTRIES; f++) begin

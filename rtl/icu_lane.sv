@@ -453,21 +453,21 @@ module icu_lane
   // class_tag the classes (and the COUPLE flags) in compute, exponent E.
   // Static per thread, because ports or pair differences need them: V holds
   // pair differences, u and temporaries, atom_tag the atoms in compute.
-  logic [19:0] f0_q [4];
-  logic [19:0] f1_q [4];
-  logic [19:0] f2_q [4];
-  logic [19:0] f3_q [4];
-  logic [19:0] t0_q [4];
-  logic [19:0] t1_q [4];
-  logic [19:0] t2_q [4];
-  logic [19:0] t3_q [4];
-  logic [31:0] gather_tag_q [4];
-  logic [17:0] class_tag_q [4];
-  logic [6:0]  exponent_q [4];
-  logic [19:0] v0_q [4];
-  logic [19:0] v1_q [4];
-  logic [19:0] v2_q [4];
-  logic [15:0] atom_tag_q [4];
+  logic [3:0][19:0] f0_q;
+  logic [3:0][19:0] f1_q;
+  logic [3:0][19:0] f2_q;
+  logic [3:0][19:0] f3_q;
+  logic [3:0][19:0] t0_q;
+  logic [3:0][19:0] t1_q;
+  logic [3:0][19:0] t2_q;
+  logic [3:0][19:0] t3_q;
+  logic [3:0][31:0] gather_tag_q;
+  logic [3:0][17:0] class_tag_q;
+  logic [3:0][6:0]  exponent_q;
+  logic [3:0][19:0] v0_q;
+  logic [3:0][19:0] v1_q;
+  logic [3:0][19:0] v2_q;
+  logic [3:0][15:0] atom_tag_q;
 
   // SLOT PASS READS
   logic       read_run_q;
@@ -675,7 +675,7 @@ module icu_lane
   end
 
   logic [2:0] capture_valid_q;
-  logic [3:0] capture_kind_q [3];
+  logic [2:0][3:0] capture_kind_q;
   logic       capture;
   logic [3:0] capture_kind;
 
@@ -1192,7 +1192,7 @@ module icu_lane
   // ring_q[2] holds the sum of the thread whose product is being added, from
   // its previous op four cycles earlier.
   logic [43:0] acc_q;
-  logic [43:0] ring_q [3];
+  logic [2:0][43:0] ring_q;
   logic [43:0] acc_base;
 
   always_comb begin
@@ -1607,9 +1607,8 @@ module icu_lane
   // HAND-OFF PORTS
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      pair_a[8*t +: 8]   = atom_tag_q[t][7:0];
-      pair_b[8*t +: 8]   = atom_tag_q[t][15:8];
-      scat_u[60*t +: 60] = {v2_q[t], v1_q[t], v0_q[t]};
+      {pair_b[8*t +: 8], pair_a[8*t +: 8]} = atom_tag_q[t];
+      scat_u[60*t +: 60]                   = {v2_q[t], v1_q[t], v0_q[t]};
     end
   end
 

@@ -31,6 +31,7 @@ module icu_step_seq
   output logic [8:0]           n_cons,
 
   output logic                 pass_start,
+  output logic [NUM_LANES-1:0] lane_pass_start,   // a copy of pass_start for each lane
   output logic [2:0]           pass_id,
   output logic                 round_start,
   output logic                 scat_flush,
@@ -388,6 +389,17 @@ module icu_step_seq
 
   assign step_begin = start_step;
   assign step_end = pass_end & (pass_number == LAST_PASS);
+
+  // PASS START COPIES
+  // pass_start reaches every lane across the die. Each lane loads its own
+  // copy, which follows pass_start exactly.
+  icu_fanout_reg #(
+    .WIDTH (NUM_LANES)
+  ) u_pass_copies (
+    .clk (clk),
+    .d   ({NUM_LANES{~rst & (step_begin | (~step_end & pass_end))}}),
+    .q   (lane_pass_start)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin

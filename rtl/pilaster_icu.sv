@@ -58,6 +58,7 @@ module pilaster_icu #(
   logic [8:0]   n_atoms;
   logic [8:0]   n_cons;
   logic         pass_start;
+  logic [NL-1:0] lane_pass_start;
   logic [2:0]   pass_id;
   logic         round_start;
   logic         scat_flush;
@@ -129,6 +130,7 @@ module pilaster_icu #(
     .n_atoms      (n_atoms),
     .n_cons       (n_cons),
     .pass_start   (pass_start),
+    .lane_pass_start (lane_pass_start),
     .pass_id      (pass_id),
     .round_start  (round_start),
     .scat_flush   (scat_flush),
@@ -197,7 +199,7 @@ module pilaster_icu #(
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
-      .pass_start  (pass_start),
+      .pass_start  (lane_pass_start[k]),
       .pass_id     (pass_id),
       .n_cons      (n_cons),
       .lane_idle   (lane_idle[k]),
