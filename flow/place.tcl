@@ -196,10 +196,19 @@ foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
 }
 
 # REPAIR AND LEGALIZATION
+# Setup is repaired here in the functional mode, since the cells that
+# synthesis chose for the merge-buffer sum are sized for no wire (run place-8:
+# -92.3 ps before this repair, -0.7 ps after it).
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -max_iterations 1500 -verbose
 detailed_placement
 global_connect
 check_placement -verbose
+
+estimate_parasitics -placement
+puts "PLACE setup worst_slack_ps [sta::format_time [sta::worst_slack_cmd max] 1] tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 
 write_db $::env(ICU_BUILD)/placed.odb
