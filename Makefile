@@ -50,9 +50,16 @@ ci:
 
 # SIGN-OFF
 # Every stage to GDS and the views, then the sign-off run and the project's own
-# checks on the final layout and netlist.
-signoff: views clock_report
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	scripts/scan_shift.sh $(ICU_BUILD)/final/final.odb
-	scripts/reset_xcheck.sh --netlist $(ICU_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_final
-	$(PYTHON) scripts/vt_share.py $(ICU_BUILD)/final/final.odb
+# checks on the final layout and netlist. Each check runs even when one before
+# it failed, and the target fails if any did.
+signoff: views
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory clock_report || failed="$$failed clock_report"; \
+	$(MAKE) --no-print-directory check_floorplan || failed="$$failed check_floorplan"; \
+	scripts/scan_shift.sh $(ICU_BUILD)/final/final.odb || failed="$$failed scan_shift"; \
+	scripts/reset_xcheck.sh --netlist $(ICU_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_final \
+	  || failed="$$failed reset_xcheck"; \
+	$(PYTHON) scripts/vt_share.py $(ICU_BUILD)/final/final.odb || failed="$$failed vt_share"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF TARGET: sign-off run and own checks passed"

@@ -59,7 +59,9 @@ $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 	touch $@
 
 # CLOCK TREE TARGETS
-# Skew and insertion at SS on the built tree, with the slow corner alone.
-clock_report: cts
-	env ICU_CLOCK_INPUT=$(ICU_BUILD)/cts.odb $(ORFS_RUN) CORNERS=slow run \
+# Skew and insertion at SS on the routed tree, with the slow corner alone and
+# the parasitics that the finish stage extracted.
+clock_report: finish
+	env ICU_CLOCK_INPUT=$(ICU_BUILD)/final/final.odb ICU_CLOCK_SPEF=$(ICU_BUILD)/final/final.spef \
+	  $(ORFS_RUN) CORNERS=slow run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report

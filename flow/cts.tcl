@@ -116,14 +116,117 @@ foreach gate $gates {
   }
 }
 puts "CTS clock gates [llength $gates] clones $clone_count"
+
+# SCAN ENABLE TREE
+# The clones hang on the SE nets of their gates, so the buffers that placement
+# put on scan_en end up driving clock gate pins all over the die (one BUFx16f
+# drove 118 of them at 0.46 ns). That tree is taken out and scan_en is built
+# again by region. Each clone and the flops it gates form one group, the free
+# flops are halved as the clones are, and every group gets a buffer at its
+# centroid. Trunk levels of up to 16 buffers are halved the same way. The
+# nets stay plain signal nets, so repair_design and repair_timing size them.
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_loads {}
+set old_buffers {}
+set queue [list $scan_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      if {[[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    } else {
+      lappend scan_loads $iterm
+    }
+  }
+}
+foreach buffer $old_buffers {
+  set net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set gate_groups {}
+set free_loads {}
+foreach iterm $scan_loads {
+  set inst [$iterm getInst]
+  set gate ""
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+  } elseif {[set clock_pin [$inst findITerm CLK]] ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+    }
+  }
+  if {$gate eq ""} {
+    lappend free_loads $iterm
+  } else {
+    dict lappend gate_groups $gate $iterm
+  }
+}
+set scan_groups [dict values $gate_groups]
+if {[llength $free_loads]} {
+  lappend scan_groups {*}[halve $free_loads $gate_limit $gate_span]
+}
+
+set scan_leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set scan_trunk_master [$db findMaster BUFx8_ASAP7_75t_R]
+set scan_fanout 16
+set scan_level 0
+set scan_buffers 0
+while {1} {
+  set inputs {}
+  set index 0
+  foreach group $scan_groups {
+    set master [expr {$scan_level ? $scan_trunk_master : $scan_leaf_master}]
+    set buffer [odb::dbInst_create $block $master "scan_enable_${scan_level}_$index"]
+    set net [odb::dbNet_create $block "scan_enable_${scan_level}_${index}_net"]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  incr scan_buffers $index
+  puts "CTS scan enable level $scan_level buffers $index"
+  if {[llength $inputs] == 1} {
+    [lindex $inputs 0] connect $scan_net
+    break
+  }
+  set scan_groups [halve $inputs $scan_fanout [expr {1 << 30}]]
+  incr scan_level
+}
+puts "CTS scan enable loads [llength $scan_loads] removed [llength $old_buffers] buffers [expr {$scan_level + 1}] levels $scan_buffers buffers"
 detailed_placement
 
 # TREE
 # The clock gates and the free flops are the sinks of one tree on clk, built
 # with SLVT buffers to stay inside the insertion target. A BUFx12 leaf drives
-# a cluster of up to 40 SDFH clock pins (0.43 fF each) within 40 um, about
-# 27 fF with the wire. Only clk is listed, so the clones drive their flops
-# with no buffer between.
+# a cluster of up to 30 SDFH clock pins (0.43 fF each) within 30 um, the
+# bounds of the clone groups. Clusters of 40 within 40 um routed to 65.9 ps
+# of clock pin slew at TT in the crossbar (run route-2), where the estimate
+# had 52.7 ps at SS. Only clk is listed, so the clones drive their flops with
+# no buffer between.
 set tree_buffer BUFx12_ASAP7_75t_SL
 set strong_buffer BUFx24_ASAP7_75t_SL
 clock_tree_synthesis \
@@ -131,8 +234,8 @@ clock_tree_synthesis \
   -root_buf $strong_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 40 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # CLOCK ENTRY
@@ -389,17 +492,18 @@ set trimmed $kept
 set all_leaves [lmap driver $all_leaves {expr {[dict exists $delays $driver] ? $driver : [continue]}}]
 
 # Taps for a RAM feed: the buffers from its nearest leaf up to the entry,
-# where the feed's input joins the buffer's input net. A padded leaf is passed
-# over, so that no pad drives a feed.
+# where the feed's input joins the buffer's input net. A padded leaf and a pad
+# below another pad are passed over, so that no pad drives a feed.
 proc ram_taps {leaf} {
-  global entry_buffer padded
+  global entry_buffer padded pad_cells
   set taps {}
   set buffer $leaf
   while {[string match BUF* [[$buffer getMaster] getName]] && $buffer ne $entry_buffer} {
-    if {[lsearch -exact $padded $buffer] < 0} {
+    set upstream [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {[lsearch -exact $padded $buffer] < 0
+        && ($upstream eq "NULL" || [lsearch -exact $pad_cells [$upstream getInst]] < 0)} {
       lappend taps $buffer
     }
-    set upstream [[[$buffer findITerm A] getNet] getFirstOutput]
     if {$upstream eq "NULL"} {
       break
     }
@@ -408,15 +512,18 @@ proc ram_taps {leaf} {
   return $taps
 }
 
-# Leaves first, in three rounds, since a new size also changes the load on the
-# level above.
+# Leaves first, in four rounds, since a new size also changes the load on the
+# level above. A leaf that is still early after its pad gets one more in the
+# next round. Clones of one or two flops stayed 30 ps early behind a single
+# pad in run cts-4 and set the skew.
 set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 foreach driver $trimmed {
   $driver swapMaster [expr {[string match ICG* [[$driver getMaster] getName]] ? $clone_master : $tree_master}]
 }
 set target ""
 set padded {}
-for {set round 0} {$round < 3} {incr round} {
+set pad_cells {}
+for {set round 0} {$round < 4} {incr round} {
   update_clock_timing
   set inputs {}
   foreach driver $all_leaves {
@@ -443,11 +550,15 @@ for {set round 0} {$round < 3} {incr round} {
     }
     $driver swapMaster $best
     set latest [expr {$input + [tcl::mathfunc::max {*}[dict values [dict get $delays $driver]]]}]
-    if {$latest < $target - 10.0 && [lsearch -exact $padded $driver] < 0} {
+    if {$latest < $target - 10.0} {
       set leaf_input [clock_input $driver]
       set parent_net [$leaf_input getNet]
-      set pad [odb::dbInst_create $block $pad_master "[$driver getName]_pad"]
-      set pad_net [odb::dbNet_create $block "[$driver getName]_pad_net"]
+      set pad_name "[$driver getName]_pad"
+      if {[lsearch -exact $padded $driver] >= 0} {
+        append pad_name "_$round"
+      }
+      set pad [odb::dbInst_create $block $pad_master $pad_name]
+      set pad_net [odb::dbNet_create $block "${pad_name}_net"]
       $pad_net setSigType CLOCK
       $leaf_input disconnect
       $leaf_input connect $pad_net
@@ -456,7 +567,10 @@ for {set round 0} {$round < 3} {incr round} {
       lassign [$driver getLocation] x y
       $pad setLocation $x $y
       $pad setPlacementStatus PLACED
-      lappend padded $driver
+      if {[lsearch -exact $padded $driver] < 0} {
+        lappend padded $driver
+      }
+      lappend pad_cells $pad
       incr pads
     }
   }
@@ -540,8 +654,8 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 # TIMING REPAIR
-# The clones' enable and test enable nets are buffered first, with the test
-# inputs free so that the scan enable tree is built too. Setup is then
+# The clones' enable nets are buffered first, with the test inputs free so
+# that the scan enable tree is checked and sized too. Setup is then
 # repaired in the functional mode as the SDC states it, and hold with both
 # test inputs free, so that the shift paths (QN to SI) get their buffers. The
 # RAM inputs need 50 ps of hold at every corner with all their pins on one

@@ -42,7 +42,9 @@ report_slack routed
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 10 -verbose
+# Detailed routing took up to 16.5 ps (99.9th percentile 13.7 ps) from endpoints repaired to 10 ps at FF
+# (scripts/hold_shift.tcl, route-2); 18 ps covers that, and the eco stage mends the rarer larger losses.
+repair_timing -hold -hold_margin 18 -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
