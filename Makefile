@@ -1,6 +1,7 @@
 # Pilaster-ICU build. Every result lands under build/, which may be a link.
 SIGNOFF_CONFIG := signoff/pilaster_icu.toml
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 PYTHON         ?= python3
 .DEFAULT_GOAL  := help
 
@@ -54,7 +55,7 @@ ci:
 # it failed, and the target fails if any did.
 signoff: views
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory clock_report || failed="$$failed clock_report"; \
 	$(MAKE) --no-print-directory check_floorplan || failed="$$failed check_floorplan"; \
 	scripts/scan_shift.sh $(ICU_BUILD)/final/final.odb || failed="$$failed scan_shift"; \

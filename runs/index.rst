@@ -209,3 +209,63 @@ clocks are ideal and the parasitics are placement estimates
      - routing 6 of 6, drc 3 of 3, lvs 7 of 7
      - 17,053 um2 of cells (sign-off)
      - ``signoff_3.rst``
+   * - synth-9, synth-10
+     - 7dd54d8 (first cut)
+     - synthesis, stage-2 slices and control copies mapped apart (synth-10: lanes too)
+     - +90.8 / +71.7 no wire
+     - 0
+     - not run
+     - 
+     - 
+     - 19,619 / 20,266 um2
+     - ``setup_closure.rst``
+   * - synth-11, place-8
+     - 7dd54d8
+     - placement without setup repair
+     - -92.3
+     - not kept
+     - 
+     - 
+     - 
+     - 114,088 cells, 45.8% of the free area
+     - ``setup_closure.rst``
+   * - place-9, cts-7
+     - 7dd54d8
+     - clock tree (regional scan-enable tree, clusters of 30 within 30 um)
+     - -7.2 placed, -12.2 after the tree
+     - -0.15 placed, -0.06 after the tree
+     - +32.6 (SS), +9.8 (FF)
+     - 
+     - 
+     - 45.8%; skew 26.8 ps, insertion 323.3 ps
+     - ``scan_enable_clock.rst``
+   * - groute-4
+     - 7dd54d8
+     - global route, hold repair to 18 ps (3,002 buffers)
+     - -55.0
+     - -16.7
+     - +44.2 (SS), +16.2 (FF)
+     - 0, 25.3% of capacity
+     - 
+     - 
+     - ``hold_repair.rst``
+   * - cts-6
+     - 87274d4
+     - trial of the regional scan-enable tree and the 30-sink clusters on place-6
+     - -122.8 after the tree
+     - -51.6
+     - +13.4 (SS), +10.0 (FF)
+     - 
+     - 
+     - skew 29.0 ps, insertion 325.0 ps
+     - ``scan_enable_clock.rst``
+   * - eco-3, eco-4
+     - 87274d4
+     - repair on route-2 with extracted parasitics (eco-3 stopped at 42.4 GB)
+     - -115.5
+     - -68.1
+     - +12.0 (SS), +5.2 (FF)
+     - 
+     - 0 (router), 26 slew misses
+     - 
+     - ``hold_repair.rst``
