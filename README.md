@@ -17,27 +17,52 @@ their own colours, gates that lost their unit name in flat synthesis grey).
 
 ## RTL freeze
 
-The RTL is frozen at commit `87274d4` (the atom unit's negation moved into
+The RTL was frozen at commit `87274d4` (the atom unit's negation moved into
 the multiplier's Booth digits, after run `place-3`). Later RTL changes need a
-reason from a report, a review or a failing test. The outline was fixed at
-the freeze from the placed cell area of that RTL (run `place-4`, 16,659 um2
-of cells and taps): a die of 235.008 x 187.920 um, 44,162.7 um2, width to
-height 1.2506, with a core of 230.688 x 183.600 um at 46.4% of the free area
+reason from a report, a review or a failing test. One change followed, at
+commit `7dd54d8`, for the setup misses of sign-off run `signoff-3`
+(`runs/signoff_3_setup.rst`) and its failed `rtl` check: register copies of
+the atom unit's stage-2 controls, its tie flag and read data and of the
+lanes' pass start, the atom unit's stage 2 in a module of its own for each
+coordinate, and packed register arrays (`runs/setup_closure.rst`,
+`runs/rtl_check.rst`). Schedule, pipeline depth and the bench's step count
+(6,534 cycles) are unchanged. The outline was fixed at the freeze from the
+placed cell area of that RTL (run `place-4`, 16,659 um2 of cells and taps):
+a die of 235.008 x 187.920 um, 44,162.7 um2, width to height 1.2506, with a
+core of 230.688 x 183.600 um at 46% of the free area
 (`scripts/frozen_outline.py`, `make outline`; `flow/stages.mk` holds it).
+The die area is a locked goal (at most 44,163 um2).
 
 ## Status
 
-Figures are from the frozen RTL (commit `87274d4`), runs `place-6` (frozen
-outline), `cts-4`, `groute-3`, `route-2`, `finish-4` and the whole recorded
-sign-off run `signoff-3` on that GDS (`runs/signoff_3.rst`,
-`runs/signoff.csv`; flow of commit `9ae9278`). Nothing is signed off. The
-verdict of `signoff-3` is `SIGNOFF FAIL`, since hold at FF failed on four
-RAM inputs that were not yet on the pending list. With them listed, every
-failing check is on signoff/pending: `slack` (setup at SS, hold at FF),
-`electrical` (slew on the scan enable), `rtl` (register pairing), `clocks`
-(clock pin slew at TT on 9 pins) and `goals` (step cycles). The earlier run
-`signoff-2` (route-1) ended `SIGNOFF OPEN` with the tie net, 598 clock pins
-over the slew limit and a clock skew of 43 ps as its further misses.
+Nothing is signed off. A full run of RTL `7dd54d8` with the flow of commit
+`4796490` is in progress and has reached the eco stage; its sign-off run
+(`signoff-4`) has not yet run. Its figures so far, at SS with 5% derates and
+27 ps of setup uncertainty:
+
+| run | stage | setup WNS / TNS | hold SS / FF | other |
+|---|---|---|---|---|
+| `synth-11` | synthesis | +94.8 ps, no wires | | 114,088 cells, 19,738 um2 |
+| `place-9` | placement with setup repair | -7.2 ps / -0.15 ns | | 45.8% of the free area; -92.3 ps before the repair (`place-8`) |
+| `cts-7` | clock tree and repair | -12.2 ps / -0.06 ns | +32.6 / +9.8 ps | skew 26.8 ps, insertion 323.3 ps, clock pin slew at TT 43.6 ps (placement parasitics) |
+| `groute-4` | global route, hold repair to 18 ps | -55.0 ps / -16.7 ns | +44.2 / +16.2 ps | overflow 0, 25.3% of capacity |
+| `route-3` | detailed route, extracted | -45.2 ps / -4.98 ns | +23.3 / +5.2 ps | 0 router violations, 108 slew misses at SS |
+| `eco-5` | repair on the routed database | +0.0 ps by the repair's estimate | | 224 cells changed, 729 nets routed again |
+
+`rtl` and `equiv` of sign-off pass on the placed netlist of the new RTL
+(`runs/rtl_check.rst`). The table below gives the last whole sign-off run,
+`signoff-3`, on the frozen RTL.
+
+The figures of that table are from the frozen RTL (commit `87274d4`), runs
+`place-6` (frozen outline), `cts-4`, `groute-3`, `route-2`, `finish-4` and the
+whole recorded sign-off run `signoff-3` on that GDS (`runs/signoff_3.rst`,
+`runs/signoff.csv`; flow of commit `9ae9278`). The verdict of `signoff-3` is
+`SIGNOFF FAIL`, since hold at FF failed on four RAM inputs that were not yet
+on the pending list. With them listed, every failing check was on
+signoff/pending: `slack` (setup at SS, hold at FF), `electrical` (slew on the
+scan enable), `rtl` (register pairing), `clocks` (clock pin slew at TT on 9
+pins) and `goals` (step cycles, since then within the new locked limit of
+6,608).
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -85,8 +110,8 @@ placed database.
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make outline` | the frozen outline's computation from the placed database |
-| `make cts groute route finish views` | clock tree, global route, detailed route, fill and GDS, hand-off views |
-| `make clock_report` | clock skew and insertion at SS on the built tree |
+| `make cts groute route eco finish views` | clock tree, global route, detailed route, repair on the routed database, fill and GDS, hand-off views |
+| `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make signoff` | every stage, the sign-off run and the project's own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
@@ -119,18 +144,22 @@ Open items that are not in the table:
   bench allows twelve runs; `badpkt` still runs with gaps.
 - Place-3's WNS of -37.9 ps could not be reproduced with the tools on this
   machine (the same RTL now places at -168.2 ps, `runs/place_4_5.rst`).
-- Synthesis maps the flat design in one ABC run, which gives back the slack
-  of every cone up to the deepest one, so the merge-buffer sum's carry comes
-  out as chains. Mapping each module on its own (`flow/synth_modules.tcl`,
-  runs `place-7` and `cts-5`, `runs/synth_modules.rst`) cut the total
-  negative slack after the tree from -41.4 to -15.8 ns, but left -119.9 ps on
-  three fanout flops of the atom unit and needs 7% more cell area, 48.8% of
-  the frozen outline's free area. It is not in the flow. Duplicating those
-  flops in the RTL does not survive synthesis as it stands: Yosys merged two
-  equal registers in a probe even with a keep attribute on each variable.
-- Hold after detailed routing is 12 to 33 ps below its value at global
-  route, where it is repaired with a 10 ps margin; there is no hold repair
-  on the routed database yet.
+- Synthesis maps the atom unit's stage-2 slices and the register copies on
+  their own and the rest of the design flat (`flow/synth.tcl`). ABC relaxes
+  every cone of a module up to the depth of its deepest one, so the cells it
+  picks are sized for no wire and the placement stage repairs setup
+  (`runs/setup_closure.rst`).
+- Clock skew on the routed design with extracted parasitics, as
+  `make clock_report` now measures it, was 52.7 ps on the tree of `cts-4`
+  (route-2), against 39.7 ps estimated at placement: small clone groups
+  arrive early and heavy ones late once routed. The tree of `cts-7` is not
+  yet measured routed (`runs/scan_enable_clock.rst`).
+- The Liberty models of the hand-off views carry no derate on input arcs and
+  give only the late clock-to-output, so a top-level timer would be
+  optimistic at every input and for hold at every output
+  (`scripts/check_views.sh`, `runs/views_check.rst`, views of `finish-4`).
+- The mutant run on the new RTL left one survivor (lane 0's issue_place bit
+  6 stuck at 1, above).
 
 ## Layout of the repository
 
