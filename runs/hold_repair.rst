@@ -118,3 +118,53 @@ scan-enable tree of the clock-tree stage replaces that tree
 
 Not checked in eco-4: the automatic retry after DRT-1231 end to end (the
 resume was run by hand), the TT corner, and KLayout's DRC.
+
+Full run (groute-4, route-3, eco-5)
+-----------------------------------
+
+The new RTL went through the stage with the 18 ps margin at global route and
+the eco stage as above, with a setup repair added between the slew and hold
+repairs. Figures at SS and FF, ``func`` and with the test inputs free, from
+the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold SS
+     - hold FF
+     - setup SS
+     - slew misses at SS
+   * - groute-4, before its repair
+     - +18.8 ps
+     - -3.0 ps
+     - -55.0 ps
+     - not counted
+   * - groute-4, after its repair (3,002 buffers)
+     - +44.2 ps
+     - +16.2 ps
+     - -55.0 ps
+     - not counted
+   * - route-3, extracted
+     - +23.3 ps
+     - +5.2 ps
+     - -45.2 ps
+     - 108
+   * - eco-5, extracted
+     - +23.3 ps
+     - +5.2 ps
+     - -43.0 ps (TNS -1.31 ns)
+     - 0
+
+From global route to detailed routing the worst hold at FF fell by 11 ps
+(16.2 to 5.2 ps), inside the 18 ps margin, so the eco stage found no hold
+violation. Its slew repair mended 6 nets (7 buffers). Its setup repair read
++0.03 ps at the end on the resizer's own estimates for the 729 touched nets
+(EST-0027), and the extraction after routing read -43.0 ps, so one round
+with those estimates does not close setup.
+
+The route session stopped twice with DRT-1231 on nets that the ECO had not
+touched (``scan_enable_0_235_net`` and ``_078415_``, the D pin of
+``g_lane[0].u_lane.wr_data[19]``), after 13.2 and 44.3 minutes, and the
+third session routed clean in 44.5 minutes. Each stop costs a whole route
+session, since the router's first passes cover the whole die.

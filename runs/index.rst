@@ -269,3 +269,13 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), 26 slew misses
      - 
      - ``hold_repair.rst``
+   * - route-3, eco-5, finish-5
+     - 7dd54d8
+     - GDS (eco route in three sessions after two DRT-1231 stops)
+     - -45.2 routed, -43.0 after the eco stage
+     - -4.98 routed, -1.31 after
+     - +23.3 (SS), +5.2 (FF)
+     - 
+     - 0 (router), 0 slew misses
+     - skew 46.7 ps, insertion 322.0 ps (extracted)
+     - ``hold_repair.rst``

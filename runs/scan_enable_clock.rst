@@ -84,3 +84,14 @@ in a clone group of two flops, latest 325.9 ps at
 ``g_lane[3].u_lane.v1_q[1][7]`` in a group of 31. On routed wires the small
 groups come early and the heavy groups late, against the placement estimate
 that the trim balances on.
+
+The tree of cts-7, routed (route-3, eco-5, finish-5), reads 46.7 ps of skew
+and 322.0 ps of insertion with ``make clock_report``, against 26.8 ps and
+323.3 ps estimated at placement. The skew target (40 ps) is missed. The
+earliest sinks are free flops on buffer leaves (275.3 ps at
+``u_seq.skid_data[26]``); every gated group starts at 289 ps or later, and
+the latest are heavy clone groups of 30 and 31 flops (322.0 ps at
+``g_lane[4].u_lane.scat_u[156]``). The trim balances the leaves on
+placement estimates with the RC of M5, which leaves the routed spread at
+47 ps. A trim of the leaves on extracted parasitics in the eco stage is the
+next step; it has not been written into the flow.

@@ -11,7 +11,7 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `route-2` (cells coloured by
+The picture shows the routed design of run `finish-5` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
