@@ -279,3 +279,13 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), 0 slew misses
      - skew 46.7 ps, insertion 322.0 ps (extracted)
      - ``hold_repair.rst``
+   * - signoff-4
+     - 7dd54d8
+     - whole sign-off run on finish-5, recorded (``runs/signoff.csv``), verdict FAIL (setup, and six fixed pending rows)
+     - -43.0
+     - -1.38
+     - +7.7 (FF)
+     - 
+     - routing, drc 3 of 3, lvs 7 of 7
+     - 17,046 um2 of cells (sign-off)
+     - ``signoff_4.rst``

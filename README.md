@@ -35,60 +35,50 @@ The die area is a locked goal (at most 44,163 um2).
 
 ## Status
 
-Nothing is signed off. A full run of RTL `7dd54d8` with the flow of commit
-`4796490` is in progress and has reached the eco stage; its sign-off run
-(`signoff-4`) has not yet run. Its figures so far, at SS with 5% derates and
-27 ps of setup uncertainty:
+Nothing is signed off. The last whole sign-off run, `signoff-4`, ran on the
+GDS of RTL `7dd54d8` with the flow of commit `4796490` (runs `synth-11`,
+`place-9`, `cts-7`, `groute-4`, `route-3`, `eco-5`, `finish-5`; recorded in
+`runs/signoff.csv`). Its verdict is `SIGNOFF FAIL`: setup at SS misses by
+43.0 ps, and four checks failed only on rows of signoff/pending whose misses
+are now fixed (`rtl`, `electrical`, `clocks`, hold in `slack`). Those rows
+are gone, so signoff/pending holds the setup row alone, and with it the same
+run reads `SIGNOFF OPEN`. Own check still missed: clock skew on the routed
+design, 46.7 ps against 40 ps.
 
-| run | stage | setup WNS / TNS | hold SS / FF | other |
-|---|---|---|---|---|
-| `synth-11` | synthesis | +94.8 ps, no wires | | 114,088 cells, 19,738 um2 |
-| `place-9` | placement with setup repair | -7.2 ps / -0.15 ns | | 45.8% of the free area; -92.3 ps before the repair (`place-8`) |
-| `cts-7` | clock tree and repair | -12.2 ps / -0.06 ns | +32.6 / +9.8 ps | skew 26.8 ps, insertion 323.3 ps, clock pin slew at TT 43.6 ps (placement parasitics) |
-| `groute-4` | global route, hold repair to 18 ps | -55.0 ps / -16.7 ns | +44.2 / +16.2 ps | overflow 0, 25.3% of capacity |
-| `route-3` | detailed route, extracted | -45.2 ps / -4.98 ns | +23.3 / +5.2 ps | 0 router violations, 108 slew misses at SS |
-| `eco-5` | repair on the routed database | +0.0 ps by the repair's estimate | | 224 cells changed, 729 nets routed again |
-
-`rtl` and `equiv` of sign-off pass on the placed netlist of the new RTL
-(`runs/rtl_check.rst`). The table below gives the last whole sign-off run,
-`signoff-3`, on the frozen RTL.
-
-The figures of that table are from the frozen RTL (commit `87274d4`), runs
-`place-6` (frozen outline), `cts-4`, `groute-3`, `route-2`, `finish-4` and the
-whole recorded sign-off run `signoff-3` on that GDS (`runs/signoff_3.rst`,
-`runs/signoff.csv`; flow of commit `9ae9278`). The verdict of `signoff-3` is
-`SIGNOFF FAIL`, since hold at FF failed on four RAM inputs that were not yet
-on the pending list. With them listed, every failing check was on
-signoff/pending: `slack` (setup at SS, hold at FF), `electrical` (slew on the
-scan enable), `rtl` (register pairing), `clocks` (clock pin slew at TT on 9
-pins) and `goals` (step cycles, since then within the new locked limit of
-6,608).
-
-| target | limit | measured | state |
+| target | limit | measured (`signoff-4` unless named) | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
-| coverage, lines and branches | 90% | 98.98% lines, 98.69% branches | met (`coverage`, in CI) |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | met (`mutants`); two survivors, both unobservable (below) |
-| equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`, gate clones proved as enables) |
-| final netlist against the RTL | proved | 3,570 registers unequal, 431 unpaired | open: pending row `rtl` (synthesis turns the product and lane register arrays into memories) |
+| coverage, lines and branches | 90% | 3 of 3 items | met (`coverage`, in CI) |
+| mutants | 26 of 30, 14 of 20 control | 2 of 2 items, one survivor | met (`mutants`); survivor below |
+| equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`) |
+| final netlist against the RTL | proved | all 7 items; 17 of 53,905 points on random cycles | met (`rtl`), since the register arrays are packed (`runs/rtl_check.rst`) |
 | structure, crossings | pass | pass | met |
-| step cycles, workload run | 6,144 for eight lanes; 6,608 restated for six | 6,534 | pending row: the locked figure is the eight-lane limit |
-| cells at synthesis | about 52,000 | 111,218 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes (at most 1.5 times 104,000) |
-| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 46.4% | met at placement (`make check`, 36 of 36, run `place-6`) |
-| scan chains | 8, within 10% | 2,091 to 2,092 flops | met; shift, capture and shift out pass on the final database (`scripts/scan_shift.sh`) |
-| control outputs after reset, four-state | no X | none | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 11.54% | met on the final database (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 39.7 ps | met (run `cts-4`, placement parasitics) |
-| clock insertion at SS | at most 350 ps | 323.9 ps | met (run `cts-4`, placement parasitics) |
-| setup, `func` | 0 ps | SS -116.4 ps (2,604 endpoints, TNS -68.6 ns), TT and FF met | open: pending row `slack` |
-| hold, `func` and `shift` | 0 ps | FF -2.3 ps at 4 RAM inputs, SS and TT met | open: pending rows `slack` (margin at global route too small) |
-| setup, `shift` | 0 ps | met at every corner | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 65.9 ps, 9 of 16,732 pins over | open: pending row `clocks` (598 pins in `signoff-2`) |
-| slew, capacitance | Liberty and SDC limits | 166 pins over at SS, all on the scan enable's clock gate pins | open: pending row `electrical`; the tie net of `signoff-2` is gone |
-| global route overflow | none | 0, 25.1% of capacity | met (run `groute-3`) |
-| detailed route, DRC, LVS | clean | 0 router violations; `routing`, `drc`, `lvs` pass | met |
+| step cycles, workload run | at most 6,608 | 6,534 | met (`goals`) |
+| die area | at most 44,163 um2 | 44,162.7 um2 | met (`goals`) |
+| cells at synthesis | about 52,000 | 114,079 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
+| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
+| scan chains | 8, within 10% | 2,126 to 2,127 flops | met |
+| control outputs after reset, four-state | no X | see below | own check, final netlist |
+| SLVT share of cells | at most 25% | see below | own check, final database |
+| clock skew at SS, RAM pins included | at most 40 ps | 46.7 ps routed and extracted (26.8 ps at placement, `cts-7`) | open: the trim balances on placement estimates (`runs/scan_enable_clock.rst`) |
+| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
+| setup, `func` | 0 ps | SS -43.0 ps (132 of 36,149 endpoints, TNS -1.38 ns); TT +78.3, FF +127.1 ps | open: pending row `slack` |
+| hold, `func` and `shift` | 0 ps | SS +28.5, TT +16.3, FF +7.7 ps | met (`slack`) |
+| setup, `shift` | 0 ps | SS +529.8 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 57.6 ps, 0 of 17,012 pins over | met (`clocks`) |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.279 ns at SS | met (`electrical`) |
+| global route overflow | none | 0, 25.3% of capacity | met (run `groute-4`) |
+| detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | met |
 | placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
+
+The setup misses of `signoff-4`: 89 in the atom unit (worst -43.0 ps, from a
+stage-2 select copy through an INVx1 that the repair cloned onto 8 loads),
+22 in the step sequencer from the `force_data` inputs (-17.3 ps) and 21 in
+the lanes (-10.9 ps). The eco stage's setup repair read +0.03 ps on the
+resizer's own estimates for the nets it touched and -43.0 ps once they were
+routed and extracted (`runs/hold_repair.rst`). Signoff-3 missed by 116.4 ps
+at 2,604 endpoints (`runs/signoff_3_setup.rst`, `runs/setup_closure.rst`).
 
 ## Use
 
@@ -117,15 +107,18 @@ placed database.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 1,353 s (about 23 minutes) on commit `5ca5cf9`, against an aim of
-20: synthesis of the 111,000-cell design takes about 7 minutes and
-timing-driven global placement about 15, and the sign-off function checks
-run beside them. `make signoff` runs every stage to GDS, the
-views, the whole sign-off run and the project's own checks (scan shift
-through every chain, four-state reset check on the final netlist, SLVT
-share, clock skew and insertion). On eight to fourteen threads the clock
-tree with its repair takes about 40 minutes, global routing 15 and detailed
-routing about an hour, in up to 43 GB.
+CI took 1,376 s (about 23 minutes, against an aim of 20) on commit
+`edcbdb7`. It has not been run on the present flow, whose synthesis script
+and placement-stage setup repair are new. Synthesis of the 114,000-cell
+design takes about 7 minutes and timing-driven global placement about 15,
+and the sign-off function checks run beside them. `make signoff` runs every
+stage to GDS, the views, the whole sign-off run and the project's own checks
+(clock skew and insertion on the routed design, floorplan and scan targets,
+scan shift through every chain, four-state reset check on the final netlist,
+SLVT share), and fails if any of them fails. On eight threads the clock tree
+with its repair takes about 40 minutes, global routing 40 with its hold
+repair, detailed routing 1 hour 40 minutes and the eco stage 1 to 2 hours,
+in up to 42 GB; the sign-off run takes about 45 minutes on twelve.
 
 Open items that are not in the table:
 
@@ -160,6 +153,11 @@ Open items that are not in the table:
   (`scripts/check_views.sh`, `runs/views_check.rst`, views of `finish-4`).
 - The mutant run on the new RTL left one survivor (lane 0's issue_place bit
   6 stuck at 1, above).
+- The eco stage's route session stopped twice with DRT-1231 on nets that
+  the ECO had not touched (run `eco-5`), and each stop cost a whole route
+  session (13 and 44 minutes). Its setup repair works on the resizer's own
+  estimates for the touched nets, which read 43 ps better than the routed
+  result.
 
 ## Layout of the repository
 
