@@ -58,9 +58,9 @@ design, 46.7 ps against 40 ps.
 | die area | at most 44,163 um2 | 44,162.7 um2 | met (`goals`) |
 | cells at synthesis | about 52,000 | 114,079 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
-| scan chains | 8, within 10% | 2,126 to 2,127 flops | met |
-| control outputs after reset, four-state | no X | see below | own check, final netlist |
-| SLVT share of cells | at most 25% | see below | own check, final database |
+| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database (`scripts/scan_shift.sh`) |
+| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
+| SLVT share of cells | at most 25% | 17.75% | met on the final database (`scripts/vt_share.py`) |
 | clock skew at SS, RAM pins included | at most 40 ps | 46.7 ps routed and extracted (26.8 ps at placement, `cts-7`) | open: the trim balances on placement estimates (`runs/scan_enable_clock.rst`) |
 | clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
 | setup, `func` | 0 ps | SS -43.0 ps (132 of 36,149 endpoints, TNS -1.38 ns); TT +78.3, FF +127.1 ps | open: pending row `slack` |
