@@ -31,6 +31,10 @@ which sign-off asks to remove:
     fail pending/slew/*: nothing fails under the pending row pilaster_icu:clocks:slew/*: remove the row
 
 Those six rows are removed, and signoff/pending holds the setup row alone.
+``signoff run --only electrical,clocks,slack`` on the same GDS with that list
+read ``PASS electrical 13 of 13`` and ``OPEN slack 35 of 36``; the rerun of
+``clocks`` had not ended when this record was written, and ``rtl`` was not
+rerun.
 
 Figures against signoff-3
 -------------------------
