@@ -32,9 +32,8 @@ which sign-off asks to remove:
 
 Those six rows are removed, and signoff/pending holds the setup row alone.
 ``signoff run --only electrical,clocks,slack`` on the same GDS with that list
-read ``PASS electrical 13 of 13`` and ``OPEN slack 35 of 36``; the rerun of
-``clocks`` had not ended when this record was written, and ``rtl`` was not
-rerun.
+read ``PASS electrical 13 of 13``, ``PASS clocks 10 of 10`` and ``OPEN slack
+35 of 36``; ``rtl`` was not rerun.
 
 Figures against signoff-3
 -------------------------

@@ -42,9 +42,9 @@ GDS of RTL `7dd54d8` with the flow of commit `4796490` (runs `synth-11`,
 43.0 ps, and four checks failed only on rows of signoff/pending whose misses
 are now fixed (`rtl`, `electrical`, `clocks`, hold in `slack`). Those rows
 are gone, so signoff/pending holds the setup row alone. A rerun of
-`electrical` and `slack` on the same GDS with that list read `PASS` and
-`OPEN`; `rtl` and `clocks` passed every item of their own in `signoff-4` and
-were not rerun, so no whole run has yet shown `SIGNOFF OPEN`. Own check still missed: clock skew on the routed
+`electrical`, `clocks` and `slack` on the same GDS with that list read
+`PASS`, `PASS` and `OPEN`; `rtl` passed every item of its own in `signoff-4`
+and was not rerun, so no whole run has yet shown `SIGNOFF OPEN`. Own check still missed: clock skew on the routed
 design, 46.7 ps against 40 ps.
 
 | target | limit | measured (`signoff-4` unless named) | state |
