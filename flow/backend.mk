@@ -4,7 +4,7 @@
 CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
 GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
-ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl,$(ROUTE_KEY))
+ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ECO_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 

@@ -1,9 +1,11 @@
 # SESSIONS
-# The stage runs this script four times in new sessions (ICU_ECO_PHASE):
+# A round runs this script four times in new sessions (ICU_ECO_PHASE):
 # extract, repair, route and report. Extraction drops the router's patches
 # from the wires in memory, so the database that the ECO edits is never
 # extracted. The router runs alone, since with the timer and both corners'
-# parasitics beside it the session passed 42 GB (run eco-3).
+# parasitics beside it the session passed 42 GB (run eco-3). A second round
+# starts from the first one's database when its report still shows a setup
+# or hold miss.
 set eco_script [file normalize [info script]]
 set reports $::env(ICU_BUILD)/reports
 file mkdir $reports
@@ -29,14 +31,7 @@ proc eco_session {phase threads} {
   error "ECO phase $phase failed: $message"
 }
 
-# ICU_ECO_FROM = route (or report) resumes a stopped round from that phase,
-# on the files that the earlier phases left.
-if {$phase eq "stage"} {
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  set phases {extract repair route report}
-  if {[info exists ::env(ICU_ECO_FROM)]} {
-    set phases [lrange $phases [lsearch $phases $::env(ICU_ECO_FROM)] end]
-  }
+proc eco_round {threads phases} {
   foreach step $phases {
     if {$step eq "route"} {
       for {set attempt 1} {[eco_session route $threads] == 3} {incr attempt} {
@@ -48,11 +43,34 @@ if {$phase eq "stage"} {
       eco_session $step [expr {$step eq "extract" ? 1 : $threads}]
     }
   }
+}
+
+# The report session leaves the worst setup and hold slack in eco_missed,
+# one line, when either is negative.
+# ICU_ECO_FROM = route (or report) resumes a stopped first round from that
+# phase, on the files that the earlier phases left.
+set max_rounds 2
+if {$phase eq "stage"} {
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set phases {extract repair route report}
+  if {[info exists ::env(ICU_ECO_FROM)]} {
+    set phases [lrange $phases [lsearch $phases $::env(ICU_ECO_FROM)] end]
+  }
+  set ::env(ICU_ECO_INPUT) route.odb
+  eco_round $threads $phases
+  for {set round 2} {$round <= $max_rounds && [file exists $reports/eco_missed]} {incr round} {
+    set missed [open $reports/eco_missed]
+    puts "ECO round $round after [string trim [read $missed]]"
+    close $missed
+    file copy -force $::env(ICU_BUILD)/eco.odb $::env(ICU_BUILD)/eco_round[expr {$round - 1}].odb
+    set ::env(ICU_ECO_INPUT) eco_round[expr {$round - 1}].odb
+    eco_round $threads {extract repair route report}
+  }
   exit
 }
 
 if {$phase eq "extract"} {
-  read_db $::env(ICU_BUILD)/route.odb
+  read_db $::env(ICU_BUILD)/$::env(ICU_ECO_INPUT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/eco_route.spef
@@ -138,13 +156,24 @@ if {$phase eq "route"} {
 
 # TIMING SESSIONS (repair, report)
 source [file join [file dirname $eco_script] libraries.tcl]
-read_db $::env(ICU_BUILD)/[expr {$phase eq "repair" ? "route.odb" : "eco.odb"}]
+read_db $::env(ICU_BUILD)/[expr {$phase eq "repair" ? $::env(ICU_ECO_INPUT) : "eco.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# PARASITICS OF THE REPAIR
+# Every net is first estimated from its global route, and the extraction then
+# replaces the estimate wherever a net is routed. A net that the repairs touch
+# is routed again in the incremental global route and estimated from that.
+# Without the estimate such a net had no wire at all (EST-0027), and the
+# repair of run eco-5 read +0.03 ps where the routed result was -43.0 ps.
+if {$phase eq "repair"} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 
 if {$phase eq "report"} {
   # eco.odb is written; extraction may now rewrite the wires in memory.
@@ -200,6 +229,21 @@ proc eco_report {stage} {
 
 if {$phase eq "report"} {
   eco_report after
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set hold {}
+  foreach free {0 1} {
+    test_inputs_free $free
+    foreach corner $::env(CORNERS) {
+      lappend hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    }
+  }
+  set hold [tcl::mathfunc::min {*}$hold]
+  file delete $reports/eco_missed
+  if {$setup < 0 || $hold < 0} {
+    set out [open $reports/eco_missed w]
+    puts $out [format "setup %.1f ps hold %.1f ps" $setup $hold]
+    close $out
+  }
   exit
 }
 
@@ -267,14 +311,20 @@ proc net_state {} {
 set insts_before [inst_state]
 set nets_before [net_state]
 
+# CLOCK TREE
+# Trimmed to 34 ps on the extracted parasitics, so that 6 ps of the 40 ps
+# skew limit are left for the reroute of the nets that the trim changes.
+source [file join [file dirname $eco_script] clock_trim.tcl]
+clock_trim 34
+
 # REPAIRS
-# Parasitics of the nets that the repairs touch are the resizer's own
-# (EST-0027 warns that none are estimated); the rest keep the extracted ones.
 # Slew and cap are repaired with both test inputs free, then setup in the
 # functional mode, then hold with the test inputs free again as in
 # groute.tcl, so that the scan-enable net and the shift paths are covered.
-# The margins leave room for the reroute of the touched nets.
-global_route -start_incremental
+# The margins leave room for the reroute of the touched nets. The scan flops
+# may change size and threshold here: the worst misses of eco-5 started at
+# an SDFHx1 whose clock-to-output was 109 ps at SS.
+unset_dont_use [get_lib_cells */SDFH*]
 set shared [shared_ties]
 puts "ECO shared tie nets $shared"
 if {$shared} {
@@ -289,7 +339,7 @@ if {$shared} {
 test_inputs_free 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 test_inputs_free 0
-repair_timing -setup -max_iterations 1500 -verbose
+repair_timing -setup -setup_margin 5 -max_iterations 1500 -verbose
 test_inputs_free 1
 repair_timing -hold -hold_margin 5 -verbose
 test_inputs_free 0
