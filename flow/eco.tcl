@@ -164,17 +164,6 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# PARASITICS OF THE REPAIR
-# Every net is first estimated from its global route, and the extraction then
-# replaces the estimate wherever a net is routed. A net that the repairs touch
-# is routed again in the incremental global route and estimated from that.
-# Without the estimate such a net had no wire at all (EST-0027), and the
-# repair of run eco-5 read +0.03 ps where the routed result was -43.0 ps.
-if {$phase eq "repair"} {
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-}
-
 if {$phase eq "report"} {
   # eco.odb is written; extraction may now rewrite the wires in memory.
   define_process_corner -ext_model_index 0 X
@@ -316,6 +305,20 @@ set nets_before [net_state]
 # skew limit are left for the reroute of the nets that the trim changes.
 source [file join [file dirname $eco_script] clock_trim.tcl]
 clock_trim 34
+
+# PARASITICS OF THE REPAIR
+# Every net is estimated from its global route, and the extraction then
+# replaces the estimate wherever a net is routed. A net that the repairs touch
+# is routed again in the incremental global route and estimated from that.
+# Without the estimate such a net had no wire at all (EST-0027), and the
+# repair of run eco-5 read +0.03 ps where the routed result was -43.0 ps. The
+# estimate follows the trim, whose size changes the estimator would not track
+# (EST-0104).
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 
 # REPAIRS
 # Slew and cap are repaired with both test inputs free, then setup in the
