@@ -52,9 +52,9 @@
       "+case=reset_kick +seed=5",
       "+case=reset_out +stall +seed=6",
       "+case=reset_cfg +seed=7",
-      "+case=partial +stall +seed=8",
+      "+case=meet +gaps +stall +seed=13",
       "+case=crossbank +gaps +stall +seed=9",
-      "+case=reset_kick +gaps +stall +seed=10"
+      "+case=reset_pass +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

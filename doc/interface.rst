@@ -201,38 +201,126 @@ every missing force with no time-out; only a reset ends such a step.
 Packets that meet
 -----------------
 
+The unit decides a packet in the cycle after its transfer, or later when the
+packet before it is still held at the head. A step runs from the decision on
+its first force packet to the edge that transfers its last position packet.
+``status_idle`` rises at the next edge. A packet transferred in the same edge
+as the last position packet is still decided inside the step, and a packet
+transferred at any later edge is decided outside it, so the host need not
+wait for ``status_idle`` before it sends the next packet.
+
+The table gives the outcome wherever packets meet a step, a reset or each
+other at the force port. The last column names the testbench cases
+(``tests/cases``) that compare the outcome with the model.
+
 .. list-table::
    :header-rows: 1
+   :widths: 36 44 20
 
    * - case
      - outcome
-   * - force packet with index >= N_A
-     - dropped, ``status_error[1]``; it starts no step
+     - testbench case
+   * - force packet with index >= N_A, at any time
+     - dropped at once, ``status_error[1]``. It starts no step and is not
+       held, also during a step whose forces are complete.
+     - badpkt, meet
    * - second force packet for one atom in a step
      - dropped, ``status_error[1]``
+     - badpkt, meet
    * - force packet while locked or loading
      - dropped, ``status_error[1]``
+     - badpkt, reset_kick
    * - force packet of the next step while a step runs
-     - held at the port (``force_ready`` 0) until that step has ended; it
-       then starts the next step
-   * - any non-force packet while a step runs
-     - dropped, ``status_error[1]``
+     - held at the port (``force_ready`` 0) until that step has ended. It
+       then starts the next step.
+     - workload, meet
+   * - non-force packet behind a held force packet
+     - waits behind it and is decided inside the step that the force packet
+       starts, so it is dropped with ``status_error[1]``
+     - meet
+   * - any non-force packet while a step runs, up to and including the edge
+       of its last position packet
+     - dropped, ``status_error[1]``. The step works with the tables, sizes
+       and atom state it started with.
+     - badpkt, meet
+   * - ATOM packet for an atom whose position packet the running step has
+       not yet sent
+     - dropped, ``status_error[1]``. The position packet carries the step's
+       result.
+     - meet
+   * - ATOM, CONSTRAINT, MASS, SIZES, ATOM_FIELD or ERR_CLEAR while
+       configured and idle, from the edge after the last position packet on
+     - taken as during loading. The unit stays configured and the next step
+       uses the new contents.
+     - meet
+   * - configuration packet followed at once by the force packet that starts
+       a step
+     - the write completes before DIR reads, so the step uses it
+     - meet
    * - any packet other than CFG_START while locked
      - dropped, ``status_error[1]``
+     - badpkt, reset_cfg
    * - ATOM with index >= N_A, CONSTRAINT with index >= N_C
      - dropped, ``status_error[1]``
+     - badpkt
    * - unknown opcode, ATOM_FIELD 3, SIZES out of range, MASS with bit 51
        set, CFG_DONE without CFG_START
      - dropped, ``status_error[1]``
+     - badpkt, reset_kick
+   * - packet transferred after ``rst_n`` falls and before ``force_ready``
+       falls (the first three edges that sample ``rst_n`` low)
+     - accepted and then abandoned by the reset. A write it started may or
+       may not land, and the state it touches is not trusted until a new
+       configuration completes.
+     - reset_pass
+
+Inside the unit, requests meet on bank words, on bank write ports, on atoms
+and on the status bits. The outcomes below hold in every step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - case
+     - outcome
+     - testbench case
+   * - two lanes read the same word of one bank in one cycle
+     - each lane gets the word, with no flag
+     - crossbank, meet
    * - two lanes read different words of one bank in one cycle
      - the lowest-numbered lane's address is read, every lane that asked gets
        that word, ``status_error[0]``
+     - collision
    * - a bank word written while it is read
-     - the read returns the old word; the design never reads bits in the
-       cycle they are written
-   * - several corrections to one atom
-     - all are added, in any order, with the same result (wrapping 32-bit
-       sums)
+     - the read returns the old word. The word layout keeps every field a
+       pass reads apart from the fields it writes, so no step reads bits in
+       the cycle they are written.
+     - none provokes it
+   * - two lanes write one spare bank in one cycle
+     - does not occur, because spare-bank writes are held to their round
+       windows. The bank's simulation assertion checks it.
+     - none provokes it
+   * - configuration write and lane write to one bank in one cycle
+     - does not occur, because configuration packets are dropped during a
+       step. The bank's simulation assertion checks it.
+     - badpkt, meet
+   * - several corrections to one atom, from both roles in one hand-off or
+       from several lanes in one round
+     - all are added in the merge buffer, in any order, with the same result
+       (wrapping 32-bit sums). No atom has two read-modify-writes in flight.
+     - workload, crossbank, meet
+   * - position read and a write of the same atom
+     - does not occur. OUT follows the last SCATTER, and ATOM packets and the
+       next step's forces wait until the step has ended.
+     - meet
+   * - bank collision and ERR_CLEAR in one cycle
+     - does not occur, because collisions arise only in COUPLE and EXPAND,
+       when ERR_CLEAR is dropped
+     - collision, badpkt
+   * - reset with the position FIFO full and ``pos_ready`` low
+     - the FIFO is emptied. No packet of the cut step appears after the
+       reset, even with ``pos_ready`` at 1 in the first cycle.
+     - reset_out, reset_pass
 
 ``status_error`` bits stay set until ERR_CLEAR (taken when configured and
 idle or loading) or a reset.

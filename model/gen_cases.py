@@ -302,9 +302,12 @@ class Stream:
         self.unit.reset()
         self.discard()
 
-    def cut(self, count, packets, out=False):
-        """Reset after the count-th packet (or count-th position with out)."""
-        self.lines.append("K %d%s" % (count, " out" if out else ""))
+    def cut(self, count, packets, out=False, delay=0):
+        """Reset after the count-th packet (or count-th position with out).
+        With a delay, rst_n falls that many cycles later and packets keep
+        flowing until the port closes. The reset discards what they did, so
+        the model stops at the count."""
+        self.lines.append("K %d%s%s" % (count, " out" if out else "", " +%d" % delay if delay else ""))
         before = len(self.unit.outputs)
         for number, data in enumerate(packets):
             self.lines.append("P %027x" % data)
@@ -315,6 +318,17 @@ class Stream:
         self.lines.append("J")
         self.unit.reset()
         self.discard()
+
+    def wait(self, positions):
+        """Holds the stream until this many position packets of the running
+        step have left; every packet of the step ends it."""
+        self.lines.append("W %d" % positions)
+        if positions >= self.unit.num_atoms:
+            self.unit.barrier()
+
+    def same_edge(self):
+        """The next packet goes in the same edge as the next position packet."""
+        self.lines.append("S")
 
     def write(self, folder):
         path = os.path.join(folder, self.name)
@@ -570,6 +584,36 @@ def crossbank_box(lanes, seed=7):
     return box
 
 
+def meet_box(lanes, seed=8):
+    """A hub atom shared by four constraints that four lanes take at one
+    position and thread, so their neighbor reads share bank words and their
+    corrections meet in the merge buffer in one round. The hub is atom a of
+    two arms and atom b of the others. A star fills one group of the last
+    own bank, and water and short chains the rest."""
+    rng = random.Random(seed)
+    box = Box()
+
+    # Atom 0 is in no bond: the unused constraint slots name it.
+    box.add_atom(grid_centre(40), (0, 0, 0), OXYGEN)
+
+    position = next(p for p in range(num_positions(lanes))
+                    if all(lane_slot(k, p, lanes) == (k, lane_slot(k, p, lanes)[1]) for k in range(4)))
+    thread = 1
+    arms = [(32 * k + 4 * lane_slot(k, position, lanes)[1] + thread, cls, k % 2 == 0)
+            for k, cls in zip(range(4), (OXYGEN, HYDROGEN, NITROGEN, CARBON))]
+    bridge(box, rng, grid_centre(0), CARBON, arms)
+    box.hub = [arm[0] for arm in arms]
+
+    last = lanes - 1
+    box.next_in_bank[last] = 8
+    star(box, rng, last, grid_centre(1), NITROGEN, HYDROGEN)
+    for bank in range(lanes):
+        box.next_in_bank[bank] = 0
+        water(box, rng, bank, grid_centre(2 + 2 * bank))
+        chain(box, rng, bank, grid_centre(3 + 2 * bank), [CARBON, OXYGEN, HYDROGEN])
+    return box
+
+
 def tie_forces(rng, box, turn=0):
     """Random forces with one component of each atom on a kick tie, odd
     multipliers 1, 3, -1, -3 in turn, so that ties round both ways; an odd
@@ -767,6 +811,115 @@ def case_crossbank(lanes):
     return stream
 
 
+def restart(stream, rng, box, packets):
+    """CFG_START in the first cycle after a reset and the configuration with
+    no ERR_CLEAR, so the barrier's status check shows any packet that the
+    reset should have abandoned; then one step."""
+    stream.label("restart without ERR_CLEAR")
+    stream.send_all(packets)
+    stream.barrier()
+    run_steps(stream, rng, box, 1)
+    stream.barrier()
+
+
+def case_reset_pass(lanes):
+    rng = random.Random(20)
+    box = workload_box()
+    stream = Stream("reset_pass", lanes, "reset under configuration packets and in every pass of a step; "
+                    "CFG_START in the first cycle after each reset, then a reload and a whole step")
+    packets = configure(stream, box)
+
+    # Configuration packets in flight: ATOM read-modify-writes, MASS writes
+    # and bank writes still flow while rst_n falls
+    first_atom = next(k for k, data in enumerate(packets) if data >> 104 == 1)
+    first_constraint = next(k for k, data in enumerate(packets) if data >> 104 == 2)
+    for label, count in (("ATOM writes", first_atom + 40), ("MASS writes", 2),
+                         ("bank writes", first_constraint + 9)):
+        stream.label("reset among %s" % label)
+        stream.cut(count, packets[:count + 8], delay=1)
+        restart(stream, rng, box, packets)
+
+    # Resets fall this many cycles after the first force (DIR) or the last
+    # force. In the workload run on the six-lane RTL, without gaps, the passes
+    # after the last force start at: RHS 47, EXPAND 605, SCATTER 1557, ROT
+    # 2392, EXPAND 3234, SCATTER 4186 and OUT 5021. The bench cannot see the
+    # passes, so a schedule change moves these resets without a failure.
+    for label, count, delay in (("DIR", 1, 300), ("KICK", 150, 2), ("RHS", 256, 300),
+                                ("first EXPAND term", 256, 700), ("third EXPAND term", 256, 1200),
+                                ("SCATTER", 256, 1900), ("ROT", 256, 2800), ("second series", 256, 3600),
+                                ("second SCATTER", 256, 4600)):
+        # In DIR the second force waits in the skid buffer behind the first,
+        # and in KICK forces are still in flight when rst_n falls.
+        forces = step_packets(rng, random_forces(rng, box.num_atoms))
+        extra = {"DIR": 1, "KICK": 10}.get(label, 0)
+        stream.label("reset in %s" % label)
+        stream.cut(count, forces[:count + extra], delay=delay)
+        restart(stream, rng, box, packets)
+
+    stream.label("reset in OUT with the position FIFO full and pos_ready low")
+    stream.cut(100, step_packets(rng, random_forces(rng, box.num_atoms)), out=True, delay=24)
+    restart(stream, rng, box, packets)
+    record_sizes(stream, box)
+    return stream
+
+
+def case_meet(lanes):
+    rng = random.Random(21)
+    box = meet_box(lanes)
+    count = box.num_atoms
+    hub_arm = box.hub[1]
+    stream = Stream("meet", lanes, "packets that meet a step: during KICK, the solve and OUT, with the last "
+                    "position packet, in the first edge after it, and behind a held force; a hub "
+                    "shared by four lanes in one round")
+    configure(stream, box)
+
+    first_mass = box.configuration()[2]
+    sizes = control_packet(SIZES, sizes_operand(box.num_atoms, box.num_constraints))
+    heavier = control_packet(MASS + CARBON, mass_operand(kick_factor(CLASS_INVERSE[CARBON]) + 777,
+                                                         CLASS_INVERSE[CARBON] + 4099))
+    words = box.words(hub_arm)
+    moved_sd = constraint_packet(hub_arm, 3, words[3] + (1000 << 36))
+    far = pack3((1 << 20, -(1 << 20), 3 << 18))
+
+    stream.label("step 0: configuration packets during KICK, the solve and OUT, and with the last position")
+    forces = step_packets(rng, random_forces(rng, count))
+    stream.send_all(forces[:10])
+    stream.send_all([heavier, moved_sd, control_packet(ATOM_FIELD, FIELD_VELOCITY), atom_packet(3, far),
+                     sizes, control_packet(0x07)])
+    stream.send_all(forces[10:])
+    stream.send_all([heavier, moved_sd, atom_packet(count - 1, far)])
+    stream.wait(10)
+    stream.send_all([atom_packet(count - 1, far), heavier, moved_sd])
+    stream.wait(count - 1)
+    stream.same_edge()
+    stream.send(atom_packet(count - 1, far))
+    stream.barrier()
+
+    stream.label("step 1: ERR_CLEAR and configuration in the first edge after the step, then step 2 at once")
+    stream.send(control_packet(ERR_CLEAR))
+    forces = step_packets(rng, random_forces(rng, count))
+    stream.send_all(forces[:5])
+    stream.send(forces[2])
+    stream.send_all(forces[5:])
+    stream.wait(count)
+    stream.send_all([control_packet(ERR_CLEAR), control_packet(ATOM_FIELD, FIELD_POSITION),
+                     atom_packet(count - 1, far), heavier, sizes, moved_sd])
+    run_steps(stream, rng, box, 1)
+    stream.barrier()
+
+    stream.label("step 3: a force out of range after its last force, then step 4 with a packet behind its first force")
+    forces = step_packets(rng, random_forces(rng, count))
+    stream.send_all(forces)
+    stream.send(force_packet(count + 3, (1, 2, 3)))
+    forces = step_packets(rng, random_forces(rng, count))
+    stream.send(forces[0])
+    stream.send(first_mass)
+    stream.send_all(forces[1:])
+    stream.barrier()
+    record_sizes(stream, box)
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "partial": case_partial,
@@ -777,6 +930,8 @@ CASES = {
     "reset_out": case_reset_out,
     "reset_cfg": case_reset_cfg,
     "crossbank": case_crossbank,
+    "reset_pass": case_reset_pass,
+    "meet": case_meet,
 }
 
 

@@ -721,7 +721,17 @@ def replay_stream(path, lanes=DESIGN_LANES, trace=None):
             unit.reset()
             unit.outputs = []
         elif kind == "K":
-            cut = [int(words[1]), len(words) > 2 and words[2] == "out"]
+            cut = [int(words[1]), "out" in words[2:]]
+        elif kind == "W":
+            # The step ends, as the ports see it, with its last position
+            # packet. Waiting for fewer leaves it running.
+            if int(words[1]) >= unit.num_atoms:
+                if unit.step_forces is not None:
+                    problems.append("line %d: W inside a step that waits for forces" % number)
+                else:
+                    unit.busy = False
+        elif kind == "S":
+            pass
         elif kind == "J":
             # Positions of a step cut by the reset are discarded.
             if cut is not None and cut[1]:

@@ -571,6 +571,133 @@ class CrossBankTest(unittest.TestCase):
             self.assertEqual(unit.status_error, 0, lanes)
 
 
+# PACKETS AND READS THAT MEET
+
+def position_of(constraint, lanes):
+    group = (constraint >> 5, (constraint >> 2) & 7)
+    return next(position for position in range(num_positions(lanes)) for lane in range(lanes)
+                if lane_slot(lane, position, lanes) == group)
+
+
+class ShareCounter(Unit):
+    """Counts slots in which two or more lanes read one bank word."""
+
+    def slot_pass(self, slots, request, finish):
+        readers = {}
+
+        def noted(constraint, thread, cycle, received):
+            name = request(constraint, thread, cycle, received)
+            if name is not None:
+                key = (position_of(constraint, self.num_lanes), cycle, name)
+                readers.setdefault(key, set()).add(lane_of(constraint, self.num_lanes))
+            return name
+
+        Unit.slot_pass(self, slots, noted, finish)
+        self.shared += sum(1 for lanes in readers.values() if len(lanes) > 1)
+
+
+class TakesPacketsInSteps(Unit):
+    """A decoder that takes MASS, CONSTRAINT and ATOM packets during a step."""
+
+    def send(self, data):
+        if self.busy and field_of(data, 104, 2) != 0 and field_of(data, 96, 8) != ERR_CLEAR:
+            self.busy = False
+            Unit.send(self, data)
+            self.busy = True
+            return
+        Unit.send(self, data)
+
+
+class EndsStepsLate(Unit):
+    """A step that ends one packet late: the first packet after it is dropped."""
+
+    def run_step(self, forces):
+        Unit.run_step(self, forces)
+        self.late = True
+
+    def send(self, data):
+        if getattr(self, "late", False):
+            self.late = False
+            if field_of(data, 104, 2) != 0:
+                self.drop(data, "step not yet ended")
+                return
+        Unit.send(self, data)
+
+
+def field_of(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+def replay_with(unit_class, name):
+    with mock.patch.object(icu_model, "Unit", unit_class):
+        return replay_stream(os.path.join(CASE_FOLDER, name, "stream.txt"))
+
+
+class MeetTest(unittest.TestCase):
+
+    def test_hub_arms_share_one_position_and_thread(self):
+        box = cases.meet_box(DESIGN_LANES)
+        self.assertEqual(sorted(lane_of(arm, DESIGN_LANES) for arm in box.hub), [0, 1, 2, 3])
+        self.assertEqual(len({position_of(arm, DESIGN_LANES) for arm in box.hub}), 1)
+        self.assertEqual(len({arm & 3 for arm in box.hub}), 1)
+        hub = {box.bonds[arm][0] for arm in box.hub} & {box.bonds[arm][1] for arm in box.hub}
+        self.assertEqual(len(hub), 1)
+
+    def test_hub_reads_share_words_without_collision(self):
+        box = cases.meet_box(DESIGN_LANES)
+        unit = ShareCounter(DESIGN_LANES)
+        unit.shared = 0
+        for data in box.configuration():
+            unit.send(data)
+        for atom in range(box.num_atoms):
+            unit.send(force_packet(atom, (0, 0, 0)))
+        self.assertGreater(unit.shared, 0)
+        self.assertEqual(unit.collisions, [])
+
+    def test_share_count_fails_on_a_box_without_shared_reads(self):
+        unit = ShareCounter(DESIGN_LANES)
+        unit.shared = 0
+        box = cases.small_box()
+        for data in box.configuration():
+            unit.send(data)
+        for atom in range(box.num_atoms):
+            unit.send(force_packet(atom, (0, 0, 0)))
+        self.assertEqual(unit.shared, 0)
+
+    def test_meet_fails_when_packets_are_taken_during_a_step(self):
+        self.assertEqual(replay_with(Unit, "meet"), [])
+        self.assertNotEqual(replay_with(TakesPacketsInSteps, "meet"), [])
+
+    def test_meet_fails_when_a_step_ends_late(self):
+        problems = replay_with(EndsStepsLate, "meet")
+        self.assertTrue(any("status_error" in problem for problem in problems), problems)
+
+    def test_wait_inside_a_step_that_waits_for_forces_is_reported(self):
+        box = cases.small_box()
+        lines = ["P %027x" % data for data in box.configuration()]
+        lines += ["B", "P %027x" % force_packet(0, (0, 0, 0)), "W %d" % box.num_atoms, "O %026x" % 0]
+        path = os.path.join(os.environ.get("TMPDIR", "/tmp"), "icu_wait_stream.txt")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        try:
+            self.assertTrue(any("W inside a step" in problem for problem in replay_stream(path)))
+        finally:
+            os.remove(path)
+
+
+class ResetPassTest(unittest.TestCase):
+
+    def test_every_cut_is_followed_by_a_whole_step(self):
+        with open(os.path.join(CASE_FOLDER, "reset_pass", "stream.txt")) as handle:
+            kinds = [line.split()[0] for line in handle if line.strip() and not line.startswith("#")]
+        joins = [k for k, kind in enumerate(kinds) if kind == "J"]
+        self.assertEqual(len(joins), 13)
+        for start, end in zip(joins, joins[1:] + [len(kinds)]):
+            tail = kinds[start + 1:end]
+            self.assertIn("O", tail)
+            self.assertIn("B", tail[tail.index("O"):])
+
+
 # ROUNDING TIES IN THE ATOM UNIT
 
 def count_ties(name):

@@ -58,3 +58,14 @@ reason = "flops are swapped to scan flops and stitched into eight chains after s
 [power]
 mode = "func"
 workload = "case=workload,workload"
+
+# MORE BENCH RUNS
+# design.json holds the twelve runs a bench may have. These further runs of
+# the same bench count for mutants and coverage: a second seed of the packet
+# meetings, and two runs that gave their places in design.json to the resets
+# in every pass and to the meetings with gaps and stalls.
+
+[[extra_bench]]
+top = "pilaster_icu_tb"
+files = ["tb/pilaster_icu_tb.sv"]
+plusargs = ["+case=meet +seed=12", "+case=partial +stall +seed=8", "+case=reset_kick +gaps +stall +seed=10"]

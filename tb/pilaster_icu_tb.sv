@@ -19,6 +19,8 @@ module pilaster_icu_tb;
   localparam byte LINE_CUT      = "K";
   localparam byte LINE_JOIN     = "J";
   localparam byte LINE_LABEL    = "F";
+  localparam byte LINE_WAIT     = "W";
+  localparam byte LINE_SAME     = "S";
 
   // RESET PHASES SEEN AT THE PORTS
   localparam int PHASE_RUN     = 0;
@@ -76,6 +78,7 @@ module pilaster_icu_tb;
   int           line_argument[$];                 // output index, cut count, error value or label index
   bit           line_on_output[$];               // K counts position packets
   int           line_join[$];                     // K: index of its J
+  int           line_delay[$];                    // K: cycles from the count to the reset
   int           line_number[$];
   logic [103:0] expected[$];
   int           expected_line[$];
@@ -114,6 +117,14 @@ module pilaster_icu_tb;
   int           cut_count;
   int           cut_base;
   int           cut_join;
+  int           cut_delay;
+  bit           cut_waiting;                      // count reached, reset after cut_left cycles
+  int           cut_left;
+  bit           sink_hold;                        // pos_ready held low until rst_n rises
+  bit           closing;                          // rst_n is low and packets flow until the port closes
+  bit           same_edge;                        // next packet goes with the next position packet
+  bit           same_edge_shown;
+  bit           timed;                            // from a W line to the next barrier: no gaps
   int           drain_left;
   int           stall_left;
   int           stall_seen_positions;
@@ -139,6 +150,7 @@ module pilaster_icu_tb;
   bit           model_taken[256];
   logic [105:0] model_queue[$];
   int           idle_change_cycle;
+  int           step_end_cycle;                   // edge of the step's last position packet
   int           steps_started;
 
   // STEP INTERVAL FIGURE
@@ -219,6 +231,7 @@ module pilaster_icu_tb;
     line_argument.push_back(argument);
     line_on_output.push_back(on_output);
     line_join.push_back(-1);
+    line_delay.push_back(0);
     line_number.push_back(number);
   endfunction
 
@@ -227,6 +240,8 @@ module pilaster_icu_tb;
     string       word[4];
     int          count;
     int          cut;
+    int          delay;
+    bit          on_output;
     int          start;
     logic [107:0] value;
 
@@ -283,14 +298,25 @@ module pilaster_icu_tb;
       end
       add_line(LINE_ERROR, '0, int'(value[1:0]), 1'b0, number);
     end else if (word[0] == "K") begin
-      if (count < 2 || count > 3 || !parse_decimal(word[1], cut) || (count == 3 && word[2] != "out")) begin
+      on_output = 1'b0;
+      delay = 0;
+      if (count < 2 || count > 4 || !parse_decimal(word[1], cut)) begin
         return "bad K line";
+      end
+      for (int i = 2; i < count; i++) begin
+        if (i == 2 && word[i] == "out") begin
+          on_output = 1'b1;
+        end else if (i != count - 1 || word[i].len() < 2 || word[i][0] != "+"
+                     || !parse_decimal(word[i].substr(1, word[i].len() - 1), delay) || delay == 0) begin
+          return "bad K line";
+        end
       end
       if (open_cut >= 0) begin
         return "K inside another K";
       end
       open_cut = line_kind.size();
-      add_line(LINE_CUT, '0, cut, count == 3, number);
+      add_line(LINE_CUT, '0, cut, on_output, number);
+      line_delay[open_cut] = delay;
     end else if (word[0] == "J") begin
       if (count != 1 || open_cut < 0) begin
         return "J without K";
@@ -298,6 +324,16 @@ module pilaster_icu_tb;
       line_join[open_cut] = line_kind.size();
       open_cut = -1;
       add_line(LINE_JOIN, '0, 0, 1'b0, number);
+    end else if (word[0] == "W") begin
+      if (count != 2 || !parse_decimal(word[1], cut)) begin
+        return "bad W line";
+      end
+      add_line(LINE_WAIT, '0, cut, 1'b0, number);
+    end else if (word[0] == "S") begin
+      if (count != 1) begin
+        return "bad S line";
+      end
+      add_line(LINE_SAME, '0, 0, 1'b0, number);
     end else if (word[0] == "F") begin
       start = 1;
       while (start < body.len() && (body[start] == " " || body[start] == "\t")) begin
@@ -352,6 +388,12 @@ module pilaster_icu_tb;
     if (expected.size() == 0) begin
       fail_now({"no O line in ", path});
       return;
+    end
+    for (int i = 0; i < line_kind.size(); i++) begin
+      if (line_kind[i] == LINE_SAME && (i + 1 >= line_kind.size() || line_kind[i + 1] != LINE_PACKET)) begin
+        fail_now($sformatf("S on line %0d is not followed by a P line", line_number[i]));
+        return;
+      end
     end
     line_total = line_kind.size();
   endtask
@@ -547,6 +589,7 @@ module pilaster_icu_tb;
     if (model_positions == model_atoms) begin
       model_step = 1'b0;
       idle_change_cycle = cycle;
+      step_end_cycle = cycle;
       if (last_step_end >= 0 && interval_clean) begin
         intervals++;
         if (workload_on) begin
@@ -562,6 +605,23 @@ module pilaster_icu_tb;
     end
   endfunction
 
+  // status_idle rises at the edge after the last position packet, so a
+  // packet transferred at that edge is already decided outside the step.
+  function automatic void check_step_end();
+    if (step_end_cycle < 0 || reset_phase != PHASE_RUN || !rst_n) begin
+      step_end_cycle = -1;
+      return;
+    end
+    if (cycle == step_end_cycle + 1 && status_idle) begin
+      fail_now("status_idle rose in the edge of the last position packet");
+    end else if (cycle == step_end_cycle + 2) begin
+      if (!status_idle) begin
+        fail_now("status_idle did not rise at the edge after the last position packet");
+      end
+      step_end_cycle = -1;
+    end
+  endfunction
+
   function automatic void check_idle();
     if (reset_phase == PHASE_RUN && cycle - idle_change_cycle > IDLE_SLACK && status_idle != !model_step) begin
       fail_now($sformatf("status_idle %0b but a step is %0s", status_idle, model_step ? "running" : "not running"));
@@ -574,6 +634,12 @@ module pilaster_icu_tb;
       track_reset();
       check_reset_window();
       check_position_hold();
+      // A packet shown for S must go with a position packet in this edge.
+      if (same_edge_shown && !(force_valid && force_ready && pos_valid && pos_ready)) begin
+        fail_now($sformatf("S: force_ready %0b pos_valid %0b, the packet and a position did not meet",
+                           force_ready, pos_valid));
+      end
+      same_edge_shown = 1'b0;
       // Flops start from any value, so the ports mean nothing until the
       // first reset has reached them, three edges after rst_n falls.
       if (ports_defined && force_valid && force_ready) begin
@@ -582,6 +648,7 @@ module pilaster_icu_tb;
       if (ports_defined && pos_valid && pos_ready) begin
         take_position();
       end
+      check_step_end();
       check_idle();
       last_pos_valid = pos_valid;
       last_pos_ready = pos_ready;
@@ -595,18 +662,26 @@ module pilaster_icu_tb;
   end
 
   // RESET DRIVER
-  function automatic void start_reset();
+  // An open reset leaves the force source running until force_ready falls,
+  // so that packets are still in the skid buffer, the sequencer and the atom
+  // unit when the logic enters reset.
+  function automatic void start_reset(input bit open);
     if (matched < released) begin
       fail_now($sformatf("reset with %0d expected position packets not received", released - matched));
       return;
     end
     rst_n = 1'b0;
     reset_left = 4 + random_below(5);
-    present_hold = LOCK_HOLD;
     after_reset = 1'b1;
-    presenting = 1'b0;
-    force_valid = 1'b0;
+    closing = open;
+    if (!open) begin
+      present_hold = LOCK_HOLD;
+      presenting = 1'b0;
+      force_valid = 1'b0;
+    end
     cut_armed = 1'b0;
+    cut_waiting = 1'b0;
+    same_edge = 1'b0;
     interval_clean = 1'b0;
     progress_cycle = cycle;
   endfunction
@@ -616,6 +691,7 @@ module pilaster_icu_tb;
       reset_left--;
       if (reset_left == 0) begin
         rst_n = 1'b1;
+        sink_hold = 1'b0;
       end
     end
     if (present_hold > 0) begin
@@ -627,6 +703,10 @@ module pilaster_icu_tb;
   // Long stalls start at a position transfer or as the first packet of a
   // step appears, so that they fall inside the position stream.
   function automatic void drive_sink();
+    if (sink_hold || same_edge) begin
+      pos_ready = 1'b0;
+      return;
+    end
     if (!stall_on || workload_on) begin
       pos_ready = 1'b1;
       return;
@@ -695,11 +775,25 @@ module pilaster_icu_tb;
     end
     if (gap_index != stream_index) begin
       gap_index = stream_index;
-      gap_left = after_reset ? 0 : draw_gap();
+      gap_left = (after_reset || same_edge || timed) ? 0 : draw_gap();
     end
     if (gap_left > 0) begin
       gap_left--;
       return 1'b0;
+    end
+    // S: show the packet and raise pos_ready together, so both transfer at
+    // the next edge. Both flops hold until that edge.
+    if (same_edge) begin
+      if (!model_step) begin
+        fail_now("S: the step ended before its packet could meet a position packet");
+        return 1'b0;
+      end
+      if (!pos_valid || !force_ready) begin
+        return 1'b0;
+      end
+      pos_ready = 1'b1;
+      same_edge = 1'b0;
+      same_edge_shown = 1'b1;
     end
     force_valid = 1'b1;
     force_data = line_packet[stream_index];
@@ -736,13 +830,32 @@ module pilaster_icu_tb;
       stream_index++;
     end
 
-    // cut by reset
-    if (cut_armed) begin
+    // cut by reset, at once or cut_delay cycles after the count
+    if (cut_armed && !cut_waiting) begin
       if ((!cut_on_output && force_transfers - cut_base >= cut_count) ||
           (cut_on_output && position_transfers - cut_base >= cut_count)) begin
-        start_reset();
-        stream_index = cut_join + 1;
+        if (cut_delay == 0) begin
+          start_reset(1'b0);
+          stream_index = cut_join + 1;
+        end else begin
+          cut_waiting = 1'b1;
+          cut_left = cut_delay;
+          sink_hold = cut_on_output;
+        end
       end
+    end else if (cut_waiting) begin
+      cut_left--;
+      if (cut_left == 0) begin
+        start_reset(1'b1);
+      end
+    end
+
+    // The port closes at the third edge that samples rst_n low.
+    if (closing && reset_phase == PHASE_LOW && cycle >= reset_low_edge + 2) begin
+      closing = 1'b0;
+      presenting = 1'b0;
+      force_valid = 1'b0;
+      stream_index = cut_join + 1;
     end
 
     start_index = stream_index;
@@ -769,10 +882,11 @@ module pilaster_icu_tb;
           cut_count = line_argument[stream_index];
           cut_base = cut_on_output ? position_transfers : force_transfers;
           cut_join = line_join[stream_index];
+          cut_delay = line_delay[stream_index];
           stream_index++;
         end
         LINE_JOIN: begin
-          if (cut_armed && cut_on_output) begin
+          if ((cut_armed && (cut_on_output || cut_waiting)) || closing) begin
             blocked = 1'b1;
           end else if (cut_armed) begin
             fail_now($sformatf("K asks for %0d force transfers but only %0d were sent", cut_count,
@@ -782,11 +896,26 @@ module pilaster_icu_tb;
           end
         end
         LINE_RESET: begin
-          start_reset();
+          start_reset(1'b0);
+          stream_index++;
+        end
+        LINE_WAIT: begin
+          if (model_step && model_positions < line_argument[stream_index]) begin
+            blocked = 1'b1;
+          end else begin
+            timed = 1'b1;
+            stream_index++;
+          end
+        end
+        LINE_SAME: begin
+          // The sink has already moved in this cycle, so hold it here too.
+          same_edge = 1'b1;
+          pos_ready = 1'b0;
           stream_index++;
         end
         LINE_BARRIER: begin
           if (barrier_met()) begin
+            timed = 1'b0;
             stream_index++;
           end else begin
             blocked = 1'b1;
@@ -859,6 +988,14 @@ module pilaster_icu_tb;
     cut_count = 0;
     cut_base = 0;
     cut_join = 0;
+    cut_delay = 0;
+    cut_waiting = 1'b0;
+    cut_left = 0;
+    sink_hold = 1'b0;
+    closing = 1'b0;
+    same_edge = 1'b0;
+    same_edge_shown = 1'b0;
+    timed = 1'b0;
     drain_left = -1;
     stall_left = 0;
     stall_seen_positions = 0;
@@ -873,6 +1010,7 @@ module pilaster_icu_tb;
     last_pos_ready = 1'b0;
     last_pos_data = '0;
     steps_started = 0;
+    step_end_cycle = -1;
     interval_clean = 1'b0;
     longest_interval = 0;
     intervals = 0;

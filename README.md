@@ -129,12 +129,31 @@ Open items that are not in the table:
 - The spare-bank write rule for fewer than eight lanes rests on reasoning
   and the bank's simulation assertion, since no bench run provokes a write
   collision.
-- Two mutants survive the bench, and neither can show at a port: lane 0's
-  issue_place bit 6 stuck at 1 (lane 0 has a group at every one of the 11
-  positions at six lanes), and lane 3's capture of the neighbor-2-absent
-  flag stuck at 0 (EXPAND cancels the product of an absent neighbor by its
-  own index compare, so the wrong A never leaves the lane). Both rest on
-  reasoning from the specification and the schedule.
+- Two mutants rest on reasoning, since neither can show at a port. The
+  mutant check on RTL `7dd54d8` with fifteen bench runs (one `reset_pass`
+  and two `meet` runs among them) caught 29 of 30 and 20
+  of 20 control mutants, with one more of each proved equivalent, and left
+  lane 0's issue_place bit 6 stuck at 1. At six lanes lane 0 has a group at
+  every one of the 11 positions (eight of its own and spare groups 0, 6 and
+  12 at positions 0, 6 and 1), and the issue position stays below 11 while a
+  slot pass issues, so the bit is 1 wherever it is read and no input can
+  change that. The same fault forced into lane 4, which has no group at
+  positions 9 and 10, also passed every run in a scratch copy of the RTL.
+  The lane then issues ops for constraints 0 to 3 of bank 0, but its read
+  side makes no request for them and bank 0 takes writes from lane 0 only.
+  Lane 3's capture of the neighbor-2-absent flag stuck at 0 is not in the
+  present draw. Forced in a scratch copy, it passed every run while COUPLE
+  wrote a nonzero A_2 into word 1 of the eight O-H bonds of bank 3 in the
+  workload run, which have no third neighbor. EXPAND cancels that product by
+  its own compare of the neighbor index with the constraint's index, and
+  nothing else reads A_2. A port would show it only if the neighbor-2 field
+  differed between COUPLE and EXPAND of one step, which configuration
+  packets cannot cause because a step drops them, or if the banks could be
+  read back, which the interface does not allow. The `reset_pass` run and
+  the `meet` run with gaps and stalls took the places of the second
+  `reset_kick` and `partial` runs among the bench's twelve. Those two and a
+  second `meet` seed run as extra bench runs, which count for mutants and
+  coverage but not for the bench check.
 - The `crossbank` run took the place of `badpkt` with stalls, since the
   bench allows twelve runs; `badpkt` still runs with gaps.
 - Place-3's WNS of -37.9 ps could not be reproduced with the tools on this
@@ -153,8 +172,6 @@ Open items that are not in the table:
   give only the late clock-to-output, so a top-level timer would be
   optimistic at every input and for hold at every output
   (`scripts/check_views.sh`, `runs/views_check.rst`, views of `finish-4`).
-- The mutant run on the new RTL left one survivor (lane 0's issue_place bit
-  6 stuck at 1, above).
 - The eco stage's route session stopped twice with DRT-1231 on nets that
   the ECO had not touched (run `eco-5`), and each stop cost a whole route
   session (13 and 44 minutes). Its setup repair works on the resizer's own
