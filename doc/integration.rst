@@ -1,68 +1,438 @@
 Pilaster-ICU integration notes
 ==============================
 
-These notes are for the chip team that places 32 copies of Pilaster-ICU. The
-ports and packets are in the Pilaster-ICU interface specification; the
-algorithm, the floorplan and the power grid are in the Pilaster-ICU
-specification.
+Pilaster-ICU is a flat ASAP7 hard macro of 235.008 x 187.920 um with one
+clock (``clk``), nine SRAM macros and about 114,000 standard cells (114,079
+at synthesis). The accelerator places 32 copies. The ports, packets and
+configuration are defined in the Pilaster-ICU interface specification, and the
+floorplan, power grid and scan in the Pilaster-ICU specification.
+
+Each figure in these notes names the run that made it. The database figures
+come from run ``finish-5``, the routed and extracted block, and the sign-off
+figures from sign-off run ``signoff-4`` on its GDS. The block is not signed
+off yet. Signoff-4 misses setup at SS by 43.0 ps, and 22 of its 132 missing
+endpoints are fed from the force port (see Port timing). Figures that rest on
+the typical-only SRAM views are marked as estimates. A later closure run can
+replace the clock figures with one command (see Clock).
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/pilaster_icu/views``:
 the GDS, the abstract LEF, Liberty timing models at SS and FF (each written in
-a session with one corner loaded, from an SDC without driving cells), the
-final netlist, the SPEF of each corner and the SDC of each mode. Every figure
-that rests on the two SRAM models is an estimate, because their Liberty views
-are typical only and are derated by 10% at every corner.
+a session with one corner loaded), the final netlist, the SPEF of each corner
+and the SDC of each mode.
 
-Clock
------
+The Liberty models are being revised and are not used for any figure here.
+The models of finish-4 carried no derate on their input arcs and only the late
+clock-to-output on each output (run record Read-back of the hand-off views),
+so a top-level timer reading them is optimistic at the inputs and for hold at
+the outputs. The port timing below is taken from the SDC of each mode and
+from the block's timing in signoff-4.
 
-``clk`` is the only clock. Port budgets count from the mean arrival of the
-clock at the unit's registers, not from the ``clk`` pin. The chip clock tree
-must therefore deliver ``clk`` to the pin early by the unit's own insertion
-delay, so that the outside registers of the force array and of the
-halo-exchange block see the same edge as the mean register arrival inside the
-unit. This is a requirement on the chip tree. The insertion delay that the
-chip tree must allow for, measured at each corner on the routed unit, is in
-the table below; it is taken from the run named there.
+Pins
+----
+
+Signal pins sit on three edges at a pitch of 0.096 um, on M4 on the west and
+east edges and on M5 on the south edge. Each pin shape is 0.084 um deep and
+0.024 um wide. The bits of a bus are not in index order along the edge, so
+each pin's position must be taken from the abstract LEF. The spans below are
+those of the pin centres in the LEF of finish-5.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - mean insertion at the port registers
-     - run
-   * - SS
-     - not yet measured
-     - (no routed run yet)
-   * - FF
-     - not yet measured
-     - (no routed run yet)
+   * - pins
+     - edge
+     - layer
+     - count
+     - span along the edge (um)
+   * - ``force_valid``, ``force_data``, ``force_ready``
+     - west
+     - M4
+     - 108
+     - y = 88.236 to 98.508
+   * - ``pos_ready``, ``pos_valid``, ``pos_data``, ``status_error``,
+       ``status_idle``
+     - east
+     - M4
+     - 109
+     - y = 87.756 to 98.124
+   * - ``scan_in``, ``test_mode``
+     - south
+     - M5
+     - 9
+     - x = 37.452 to 38.220
+   * - ``scan_en``, ``scan_out``
+     - south
+     - M5
+     - 9
+     - x = 80.940 to 81.708
+   * - ``rst_n``, ``clk``
+     - south
+     - M5
+     - 2
+     - x = 139.692, 139.788
+   * - ``VDD``
+     - supply
+     - M9
+     - 11 straps
+     - x = 6.56 + 21.6 k to 8.16 + 21.6 k (k = 0 to 10)
+   * - ``VSS``
+     - supply
+     - M9
+     - 11 straps
+     - x = 3.36 + 21.6 k to 4.96 + 21.6 k (k = 0 to 10)
 
-Reset
+The supply straps are 1.6 um wide and run from y = 2.151 to 185.769 um.
+Signals are routed on M2 to M7, and M8 and M9 carry power only. The abstract
+obstructs M1 to M9 over the full width from y = 0 to 185.927 um, the pin
+shapes included. The band above it, 1.993 um along the north edge, is open on
+all layers in the abstract, and the GDS of finish-5 has no shape there other
+than the boundary (read with KLayout).
+
+The SDC drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
+with 10 fF, and the port timing below holds for that drive and load only.
+
+Clock
 -----
 
-``rst_n`` is asynchronous at the pin and is synchronized inside by four
-flops. Hold it low for at least four ``clk`` cycles with the clock running.
-The unit is then locked until a full configuration (CFG_START to CFG_DONE)
-has been loaded, so a force array that was not reset with the unit cannot
-start a step with stale packets.
+``clk`` runs at 889 ps in mode ``func`` and at 5 ns in mode ``shift``. The
+port budgets of both SDCs count from the mean clock arrival at the unit's
+registers, not from the ``clk`` pin. The chip clock tree must therefore
+deliver ``clk`` to the pin early by that mean insertion, so that the outside
+registers of the force array and of the halo-exchange block see the same edge
+as the registers behind the pins. The port registers' own arrival is
+measured below, next to that reference.
+
+The port registers are the 348 flops that capture an input or launch an
+output through combinational logic, found in the netlist by
+``scripts/port_insertion.tcl``. ``clk``, ``rst_n``, ``scan_en`` and
+``test_mode`` are left out. Each register's insertion is the midpoint of the
+early and the late arrival of the rising edge, which with the SDC's symmetric
+5% derates is close to the arrival without derates. ``make port_insertion``
+measures it on the routed database with the SPEF of the finish stage, in one
+session for each corner, and ``make port_insertion ICU_BUILD=<build folder>``
+gives the figures of a later run (run record Clock insertion at the port
+registers). Seven clock gates also capture port inputs (``pos_ready`` into
+the position FIFO's gate among them) and are not counted, because a gate
+receives its clock ahead of its flops.
+
+.. list-table:: Insertion at the port registers, run finish-5 (``make port_insertion``)
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - mean (ps)
+     - min (ps)
+     - max (ps)
+     - west, 215 registers (ps)
+     - east, 117 registers (ps)
+     - south, 16 registers (ps)
+   * - SS
+     - 348
+     - 267.5
+     - 257.3
+     - 299.1
+     - 260.8
+     - 277.5
+     - 284.2
+   * - FF
+     - 348
+     - 185.2
+     - 178.2
+     - 204.2
+     - 181.7
+     - 190.4
+     - 195.0
+
+The edge columns give the mean over the registers behind each edge. The
+earliest port registers are the force skid registers (``u_seq.skid_data``),
+and the latest are the scan chain ends in lane 5.
+
+The SDC's budgets count from the register nearest the mean of all 17,012
+flops (clock gates and RAM pins left out), which is 283.3 ps at SS and
+194.0 ps at FF in the same sessions. Signoff-4 read the same two means. The
+port registers arrive earlier than that reference, by 15.8 ps at SS and by
+8.8 ps at FF. The slacks in Port timing are timed against the reference. If
+the chip tree aligns the outside registers to the port registers' mean
+instead, the inputs gain that difference in setup and lose it in hold, and
+the outputs lose it in setup and gain it in hold. Derived from the
+figures below and not timed, the force inputs would then read about -1.5 ps
+of setup at SS, and ``scan_in`` about -1.1 ps of hold at FF.
+
+Signoff-4's clock check put the port registers within 26.0 ps of the mean at
+SS (at most 44.5 ps, 5% of the period), 20.0 ps at TT and 15.9 ps at FF.
+
+Port timing
+-----------
+
+The delays are those of ``constraints/func.sdc``, and ``constraints/shift.sdc``
+sets the same ones against its 5 ns clock. The setup uncertainty is 27 ps and
+the hold uncertainty 8 ps. Inside the unit the force port thus has
+889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The slacks
+are those of the block in sign-off run signoff-4, mode ``func``, as the worst
+endpoint whose worst path starts or ends at the port group. They count from
+the SDC's reference register (see Clock). In signoff-4 each group's TT slack
+lies between its SS and FF slacks.
+
+.. list-table:: Port budgets and slack, mode func, run signoff-4
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - delay max / min (ps)
+     - setup SS (ps)
+     - setup FF (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+   * - ``force_data`` in
+     - west
+     - 578 / 0
+     - **-17.3**
+     - +127.1
+     - +82.7
+     - +23.8
+   * - ``force_valid`` in
+     - west
+     - 578 / 0
+     - **-1.1**
+     - +137.8
+     - +89.3
+     - +31.3
+   * - ``force_ready`` out
+     - west
+     - 578 / 0
+     - +43.9
+     - +157.6
+     - +178.5
+     - +92.7
+   * - ``pos_ready`` in
+     - east
+     - 400 / 0
+     - +19.6
+     - +205.0
+     - +148.5
+     - +97.2
+   * - ``pos_valid`` out
+     - east
+     - 400 / 0
+     - +157.5
+     - +318.9
+     - +251.4
+     - +117.7
+   * - ``pos_data`` out
+     - east
+     - 400 / 0
+     - +187.1
+     - +338.6
+     - +129.3
+     - +57.7
+   * - ``status_error`` out
+     - east
+     - 400 / 0
+     - +92.9
+     - +254.5
+     - +281.4
+     - +137.9
+   * - ``status_idle`` out
+     - east
+     - 400 / 0
+     - +101.3
+     - +263.1
+     - +300.2
+     - +162.0
+   * - ``scan_in`` in
+     - south
+     - 445 / 0
+     - +111.3
+     - +220.5
+     - +28.5
+     - +7.7
+   * - ``scan_out`` out
+     - south
+     - 445 / 0
+     - +24.8
+     - +201.1
+     - +251.8
+     - +126.2
+
+Notes on the table:
+
+- The force inputs miss setup at SS (22 endpoints in the step sequencer, worst
+  ``force_data[56]`` into ``u_seq.skid_data[56]``). They are part of the
+  open setup miss of the block. Until it is closed, the force array must present
+  ``force_data`` and ``force_valid`` at most 560.7 ps after the reference
+  edge at SS, not 578 ps.
+- ``scan_in`` has the thinnest hold of the block, +7.7 ps at FF in both
+  modes.
+- ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` only
+  ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.7 ps
+  of setup at SS and +130.7 ps of hold at FF. ``test_mode`` is reserved and
+  unread in this netlist.
+- ``rst_n`` is asynchronous. Its only bound is a maximum delay of 889 ps to
+  the synchronizer without clock latency, met by +529.8 ps at SS, and it has
+  no hold check.
+
+Reset and configuration
+-----------------------
+
+``rst_n`` is synchronized inside by four flops. It must be held low for at
+least four ``clk`` cycles with the clock running. After it rises, the logic
+leaves reset after the third rising edge that samples it high and the port
+reset after the fourth, so ``force_ready`` rises within six edges. While the
+logic is in reset and for one cycle either side, ``force_ready`` and
+``pos_valid`` are 0.
+
+After a reset the unit is locked. It takes all packets and drops each
+one other than CFG_START with ``status_error[1]``. A force packet starts a
+step only after a full configuration has been sent on the force port in this
+order:
+
+1. CFG_START (CONTROL opcode 0x00)
+2. SIZES, with the atom count N_A and the constraint count N_C
+3. MASS for each mass class in use
+4. ATOM_FIELD and ATOM packets for the position, velocity and class of each
+   atom
+5. CONSTRAINT packets, four words for each constraint
+6. CFG_DONE (opcode 0x01)
+
+Steps 3 to 5 may come in any order after SIZES. The banks and the atom RAM
+keep their contents through a reset but are not trusted until a new
+configuration completes, so the host must send the whole configuration again
+after a reset. A CFG_DONE without a CFG_START since the reset is dropped with
+``status_error[1]``. The packet formats are in the Pilaster-ICU interface
+specification, sections Force packets and Configuration. ``status_error`` is
+cleared by ERR_CLEAR or a reset.
 
 Scan
 ----
 
-Eight chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by location and
-balanced within 10%. Shift with ``test_mode`` and ``scan_en`` at 1 at up to
-200 MHz. The scan flops (SDFHx1) have only an inverting output, so a chain
-may invert; ``scripts/scan_shift.sh`` derives each chain's parity from the
-netlist. Clock gates open with ``scan_en``.
+The unit has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, with all
+17,012 flops. Shift runs in mode ``shift`` at up to 200 MHz with ``scan_en``
+and ``test_mode`` at 1. The clock gates open with ``scan_en``. The scan flops
+(``SDFHx1``) have only an inverting output, so a chain with an odd number of
+inversions returns the complement of what was shifted in. The lengths and
+inversions below are from ``scripts/scan_shift.sh`` on the final database of
+finish-5, run with signoff-4, and the shift through all eight chains passed
+there.
+
+.. list-table:: Scan chains, run finish-5
+   :header-rows: 1
+
+   * - chain k
+     - flops
+     - ``scan_out[k]`` inverted
+     - first flop
+   * - 0
+     - 2,127
+     - yes
+     - ``u_seq.force_seen[174]``
+   * - 1
+     - 2,126
+     - no
+     - ``u_atom.kick_table[181]``
+   * - 2
+     - 2,127
+     - yes
+     - ``g_lane[0].u_lane.t1_q[68]``
+   * - 3
+     - 2,126
+     - no
+     - ``g_lane[1].u_lane.compute_state_q[1]``
+   * - 4
+     - 2,127
+     - yes
+     - ``g_lane[1].u_lane.scat_u[196]``
+   * - 5
+     - 2,126
+     - no
+     - ``g_lane[5].u_lane.scat_u[143]``
+   * - 6
+     - 2,127
+     - yes
+     - ``g_lane[3].u_lane.scat_u[141]``
+   * - 7
+     - 2,126
+     - no
+     - ``g_lane[2].u_lane.stage3_q[19]``
+
+A full load takes 2,127 shift cycles, 10.6 us at 200 MHz. The first stage of
+the reset synchronizer (``u_reset.stage1``) sits inside chain 5, not at an
+end.
 
 Power
 -----
 
-VDD and VSS are block pins on M9. M8 and M9 inside the unit carry power
-only. The static IR-drop limit of 3% per rail is the unit's own share; drop
-in the chip grid above the M9 pins adds to it and must be budgeted by the
-chip.
+``VDD`` and ``VSS`` enter on the M9 straps. Sign-off's figures are for the
+workload run of the testbench (27,703.9 ns) in mode ``func`` at 889 ps and the
+TT corner, with activity from a simulation without cell delays, so glitch
+power is left out. The SRAM power is what their typical Liberty views give
+plus the figures of the sign-off configuration at full activity (3.0 mW for
+the atom RAM, 1.2 mW per bank). The standard cells depend on those views too,
+through the RAM outputs' slews and activity, so all power and IR drop figures
+below are estimates.
+
+.. list-table:: Power, workload run, TT, run signoff-4 (estimates)
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - total
+     - 112.7
+   * - nine SRAM macros
+     - 65.5
+   * - standard cells
+     - 47.2
+   * - of which clock network
+     - 13.4
+   * - of which sequential
+     - 18.9
+   * - of which combinational
+     - 14.8
+   * - leakage, SRAM macros included
+     - 1.4
+
+The workload run used 3,120.9 nJ, and 32 copies draw about 3.6 W at TT.
+
+The static IR drop was computed by sign-off with ideal supplies on the 11
+M9 straps of each rail, at 0.7 V and the workload power above. The limit is 3% per rail, and it is the unit's own
+share. Drop in the chip grid above the M9 straps adds to it and must be
+budgeted by the chip.
+
+.. list-table:: Static IR drop, run signoff-4 (estimates)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - mean drop
+     - worst place
+     - limit
+   * - ``VDD``
+     - 11.3 mV, 1.61%
+     - 1.97 mV
+     - bank 0 macro, (87.934, 169.104) um
+     - 3%
+   * - ``VSS``
+     - 10.5 mV, 1.50%
+     - 1.65 mV
+     - bank 3 macro, (199.444, 168.720) um
+     - 3%
+
+Open and unchecked
+------------------
+
+- Setup at SS misses by 43.0 ps in signoff-4, and the force inputs are among
+  the misses (see Port timing).
+- The Liberty models are not yet usable at the top, and no figure here has
+  been compared with them.
+- The effect of aligning the chip tree to the port registers' mean rather
+  than to the SDC's reference is derived from the slacks above and has not
+  been timed.
+- The insertion is measured on the finish stage's SPEF of finish-5, while
+  sign-off extracts its own. The port registers were not measured at TT, and
+  not separately in mode ``shift``, whose tree is the same.
+- The abstract's obstruction covers the pin shapes. Pin access by the chip
+  router has not been tried.
+- Power and IR drop rest on the SRAM views and the sign-off configuration's
+  macro figures, and the chip grid's share of the drop is not known here.

@@ -8,7 +8,7 @@ ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ECO_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
-.PHONY: cts groute route eco finish views clock_report
+.PHONY: cts groute route eco finish views clock_report port_insertion
 cts:    $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 route:  $(STAMPS)/route.$(ROUTE_KEY)
@@ -65,3 +65,13 @@ clock_report: finish
 	env ICU_CLOCK_INPUT=$(ICU_BUILD)/final/final.odb ICU_CLOCK_SPEF=$(ICU_BUILD)/final/final.spef \
 	  $(ORFS_RUN) CORNERS=slow run \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
+# Mean clock arrival at the port registers, one session for each corner, both
+# on the parasitics that the finish stage extracted.
+port_stage = env ICU_PORT_CORNER=$(1) ICU_PORT_INPUT=$(ICU_BUILD)/final/final.odb \
+  ICU_PORT_SPEF=$(ICU_BUILD)/final/final.spef $(ORFS_RUN) CORNERS=$(1) run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/port_insertion.tcl RUN_LOG_NAME_STEM=port_insertion_$(1)
+
+port_insertion: finish
+	$(call port_stage,slow)
+	$(call port_stage,fast)
