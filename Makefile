@@ -62,5 +62,8 @@ signoff: views
 	scripts/reset_xcheck.sh --netlist $(ICU_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_final \
 	  || failed="$$failed reset_xcheck"; \
 	$(PYTHON) scripts/vt_share.py $(ICU_BUILD)/final/final.odb || failed="$$failed vt_share"; \
+	scripts/check_views.sh --work build/check_views --threads 4 $(ICU_BUILD)/views $(ICU_BUILD)/final/final.gds \
+	  || failed="$$failed check_views"; \
+	$(MAKE) --no-print-directory port_insertion || failed="$$failed port_insertion"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF TARGET: sign-off run and own checks passed"

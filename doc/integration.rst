@@ -19,16 +19,63 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/pilaster_icu/views``:
-the GDS, the abstract LEF, Liberty timing models at SS and FF (each written in
-a session with one corner loaded), the final netlist, the SPEF of each corner
-and the SDC of each mode.
+the abstract LEF, the Liberty timing models, the final netlist, the SPEF of
+each corner and the SDC of each mode. The GDS, with fill, is
+``build/pilaster_icu/final/final.gds``. Every figure that rests on the two
+SRAM models is an estimate, because their Liberty views are typical only and
+are derated by 10% at every corner.
 
-The Liberty models are being revised and are not used for any figure here.
-The models of finish-4 carried no derate on their input arcs and only the late
-clock-to-output on each output (run record Read-back of the hand-off views),
-so a top-level timer reading them is optimistic at the inputs and for hold at
-the outputs. The port timing below is taken from the SDC of each mode and
-from the block's timing in signoff-4.
+The timing models are of mode ``func``. Each corner has two files, one with
+the late clock-to-output for setup and one with the early clock-to-output for
+hold. Both carry the same setup and hold arcs at the inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - library
+     - corner
+     - clock-to-output
+   * - ``pilaster_icu_ss_max.lib``
+     - ``pilaster_icu_func_ss_max``
+     - SS
+     - late
+   * - ``pilaster_icu_ss_min.lib``
+     - ``pilaster_icu_func_ss_min``
+     - SS
+     - early
+   * - ``pilaster_icu_ff_max.lib``
+     - ``pilaster_icu_func_ff_max``
+     - FF
+     - late
+   * - ``pilaster_icu_ff_min.lib``
+     - ``pilaster_icu_func_ff_min``
+     - FF
+     - early
+
+Both files of a corner must be read into that corner, the late one with
+``-max`` and the early one with ``-min``::
+
+    read_liberty -corner slow -max pilaster_icu_ss_max.lib
+    read_liberty -corner slow -min pilaster_icu_ss_min.lib
+
+A timer that reads only the late file uses the late clock-to-output for hold
+too, which on the views of finish-5 is optimistic by 60 to 87 ps at SS and 35
+to 52 ps at FF (10 fF load). Every arc counts from the ``clk`` pin, so the
+unit's clock insertion and the 0.95/1.05 derates of its SDC
+(0.90/1.10 on the SRAMs) are inside the arcs. A chip-level derate must
+therefore leave the ``pilaster_icu`` cells out, for example with
+``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+``[get_lib_cells */pilaster_icu]``. The tables run over the transition at
+``clk`` and at the data pins (5 to 100 ps) and over the output load (1.44 to
+92.16 fF). The ``clk`` pin also carries the earliest and latest insertion to
+the unit's registers and SRAMs as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The ``rst_n`` arcs give the clocked setup of the
+reset synchronizer. The interface specification's maximum-delay bound on
+``rst_n`` is not in the models and must be applied at the top.
+
+The port timing below is taken from the SDC of each mode and from the
+block's own timing in signoff-4, not from the models.
 
 Pins
 ----
@@ -86,10 +133,7 @@ those of the pin centres in the LEF of finish-5.
 
 The supply straps are 1.6 um wide and run from y = 2.151 to 185.769 um.
 Signals are routed on M2 to M7, and M8 and M9 carry power only. The abstract
-obstructs M1 to M9 over the full width from y = 0 to 185.927 um, the pin
-shapes included. The band above it, 1.993 um along the north edge, is open on
-all layers in the abstract, and the GDS of finish-5 has no shape there other
-than the boundary (read with KLayout).
+obstructs M1 to M9 over the whole die, the pin shapes included.
 
 The SDC drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
 with 10 fF, and the port timing below holds for that drive and load only.

@@ -6,7 +6,7 @@ GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
 ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ECO_KEY))
-VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
+VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
 .PHONY: cts groute route eco finish views clock_report port_insertion
 cts:    $(STAMPS)/cts.$(CTS_KEY)
@@ -45,17 +45,19 @@ $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	touch $@
 
 # HAND-OFF VIEWS
-# One session for each corner, and one more for the shift mode's SDC, which
-# reads the slow corner's SPEF.
-view_stage = env ICU_VIEW_MODE=$(2) $(ORFS_RUN) CORNERS=$(1) run \
-  RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)
+# One session for each corner's SPEF and timing models, the slow one also
+# writing the abstract and the netlist. Each mode's SDC then gets a session of
+# its own on the slow corner's SPEF.
+view_stage = env ICU_VIEW_PART=$(2) ICU_VIEW_MODE=$(3) $(ORFS_RUN) CORNERS=$(1) run \
+  RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)_$(3)
 
 $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
 	rm -f $(STAMPS)/views.*
 	rm -rf $(ICU_BUILD)/views
-	$(call view_stage,slow,func)
-	$(call view_stage,fast,func)
-	$(call view_stage,slow,shift)
+	$(call view_stage,slow,model,func)
+	$(call view_stage,fast,model,func)
+	$(call view_stage,slow,sdc,func)
+	$(call view_stage,slow,sdc,shift)
 	touch $@
 
 # CLOCK TREE TARGETS

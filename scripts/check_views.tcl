@@ -7,6 +7,7 @@ set design pilaster_icu
 # under the hold uncertainty (8 ps), because an arc that is off by more can
 # hide a hold miss at the top.
 set tolerance 5.0
+set capacitance_tolerance 0.05  ;# fF
 
 set failures 0
 proc pass {check text} {
@@ -62,12 +63,12 @@ proc sdc_commands {path} {
   return [split $text \n]
 }
 
-# Figures of each port from the clk port's edge at 0 ps: input setup and hold
-# and output clock-to-output, late and early, by the data edge at the port.
-# Both sides are measured with zero port delays and no uncertainty, so a
-# figure is the period less the worst slack (setup, late output), the negated
-# slack (hold) or the slack itself (early output). A port without a
-# constrained path gets none.
+# Figures of each port from the clk port's edge at 0 ps: input setup and hold,
+# output clock-to-output late and early and the output transition late and
+# early, by the data edge at the port. Both sides are measured with zero port
+# delays and no uncertainty, so a figure is the period less the worst slack
+# (setup, late output), the negated slack (hold) or the slack itself (early
+# output). A port without a constrained path gets none.
 proc worst_slack {args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
@@ -100,37 +101,46 @@ proc write_figures {path period} {
   foreach port [all_outputs] {
     foreach {figure delay} {late max early min} {
       set values {}
+      set slews {}
       foreach edge {rise fall} {
         set slack [worst_slack -${edge}_to $port -path_delay $delay]
         if {$slack eq ""} {
           lappend values none
-        } elseif {$figure eq "late"} {
-          lappend values [format %.3f [expr {$period - $slack}]]
+          lappend slews none
         } else {
-          lappend values [format %.3f $slack]
+          if {$figure eq "late"} {
+            lappend values [format %.3f [expr {$period - $slack}]]
+          } else {
+            lappend values [format %.3f $slack]
+          }
+          lappend slews [format %.3f [get_property $port slew_${delay}_$edge]]
         }
       }
       puts $sink "[get_full_name $port] $figure $values"
+      puts $sink "[get_full_name $port] ${figure}_slew $slews"
     }
   }
   close $sink
 }
 
 # Model figures against block figures, by figure: arcs compared, largest
-# difference and where, and the misses. Ports untimed on both sides are
-# listed apart.
+# difference and where, and the misses. A figure on one side only is a miss.
+# Ports untimed on both sides are listed apart.
+set figure_names {setup hold late early late_slew early_slew}
 proc compare_figures {model_path block_path} {
   set block {}
   foreach line [read_lines $block_path] {
     dict set block [lrange $line 0 1] [lrange $line 2 3]
   }
   set result [dict create untimed {}]
-  foreach figure {setup hold late early} {
+  foreach figure [concat $::figure_names insertion_min insertion_max capacitance] {
     dict set result $figure [list 0 0.0 "" {}]
   }
+  set seen {}
   foreach line [read_lines $model_path] {
     set key [lrange $line 0 1]
     set figure [lindex $line 1]
+    dict set seen $key 1
     lassign [dict get $result $figure] count largest largest_at misses
     if {![dict exists $block $key]} {
       lappend misses "[join $key] (no block figure)"
@@ -149,19 +159,72 @@ proc compare_figures {model_path block_path} {
           set largest $difference
           set largest_at "[join $key] $edge"
         }
-        if {$difference > $::tolerance} {
+        if {$figure eq "capacitance" && $difference > $::capacitance_tolerance} {
+          lappend misses [format "%s: model %.3f, block %.3f fF" [join $key] $model $reference]
+        } elseif {$figure ne "capacitance" && $difference > $::tolerance} {
           lappend misses [format "%s %s: model %.1f, block %.1f ps" [join $key] $edge $model $reference]
         }
       }
     }
     dict set result $figure [list $count $largest $largest_at $misses]
   }
+  dict for {key values} $block {
+    if {![dict exists $seen $key]} {
+      set figure [lindex $key 1]
+      lassign [dict get $result $figure] count largest largest_at misses
+      lappend misses "[join $key] (no model figure)"
+      dict set result $figure [list $count $largest $largest_at $misses]
+    }
+  }
   return $result
 }
+
+# OPERATING POINTS
+# Transition at the clk pin and at every data input (ps), load on every output
+# (fF). The first is the interface specification's load with ideal edges, the
+# second lies between the model's grid points, so that its tables are read
+# between their entries.
+set operating_points {nominal {0 10} loaded {30 30}}
 
 proc zero_port_delays {} {
   set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
   set_output_delay 0 -clock core_clk [all_outputs]
+}
+
+# Earliest and latest clock arrival at the registers and SRAMs, for the
+# model's clock tree path arcs. The fall edge of core_clk is at half the period.
+proc write_insertion {path period} {
+  set sink [open $path a]
+  set pins [all_registers -edge_triggered -clock_pins]
+  foreach {figure side pick} {insertion_min min min insertion_max max max} {
+    set values {}
+    foreach edge {rise fall} {
+      set arrivals [lmap pin $pins {get_property $pin arrival_${side}_$edge}]
+      set edge_time [dict get [list rise 0 fall [expr {$period / 2.0}]] $edge]
+      lappend values [format %.3f [expr {[tcl::mathfunc::$pick {*}$arrivals] - $edge_time}]]
+    }
+    puts $sink "clk $figure $values"
+  }
+  close $sink
+}
+
+# Capacitance of each input's net, pins and wire, in fF. The timer returns
+# farads.
+proc write_capacitance {path} {
+  set sink [open $path a]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set farads [[get_nets $name] capacitance [sta::cmd_scene] max]
+    set value [format %.4f [expr {$farads * 1e15}]]
+    puts $sink "$name capacitance $value $value"
+  }
+  close $sink
+}
+
+proc apply_point {point} {
+  lassign [dict get $::operating_points $point] transition load
+  set_input_transition $transition [all_inputs]
+  set_load $load [all_outputs]
 }
 
 # BLOCK TIMING
@@ -190,9 +253,6 @@ if {$part eq "block"} {
     read_verilog $netlist
     link_design $design
   }
-  reading spef_$tag {
-    read_spef $spef
-  }
 
   set kept {}
   set dropped 0
@@ -213,13 +273,24 @@ if {$part eq "block"} {
   unset_case_analysis [get_ports test_mode]
   set_clock_uncertainty 0 [get_clocks core_clk]
   zero_port_delays
-
   set period [get_property [get_clocks core_clk] period]
-  write_figures $work/block_$tag.txt $period
-  unset_timing_derate
-  write_figures $work/block_underated_$tag.txt $period
-  info_line block_$tag [format "figures of %d inputs and %d outputs, period %g ps, %d SDC lines left out" \
-    [llength [all_inputs]] [llength [all_outputs]] $period $dropped]
+
+  # This OpenSTA loses a port net's extracted parasitics when set_load changes
+  # after read_spef, so the SPEF is read after the loads of each point are set.
+  foreach point [dict keys $operating_points] {
+    apply_point $point
+    reading spef_${tag}_$point {
+      read_spef $spef
+    }
+    set figures $work/block_${tag}_$point.txt
+    write_figures $figures $period
+    write_insertion $figures $period
+    if {$point eq "nominal"} {
+      write_capacitance $figures
+    }
+  }
+  info_line block_$tag [format "figures of %d inputs and %d outputs at %d operating points, period %g ps, %d SDC lines left out" \
+    [llength [all_inputs]] [llength [all_outputs]] [dict size $operating_points] $period $dropped]
 
   # Port list of the netlist for the abstract and model checks.
   set sink [open $work/ports.txt w]
@@ -271,12 +342,17 @@ if {$part eq "sdc"} {
   finish
 }
 
-# PINS, EDGES AND LAYERS
+# PINS, EDGES, LAYERS AND OBSTRUCTIONS
 # The abstract is read into the database as a master, as a top-level floorplan
-# reads it, and both Liberty models are read by the timer.
+# reads it, and every Liberty model is read by the timer.
 if {$part eq "abstract"} {
   set lef $views/$design.lef
-  set libraries [list $views/${design}_ss.lib $views/${design}_ff.lib]
+  set libraries {}
+  foreach tag {ss ff} {
+    foreach side {max min} {
+      lappend libraries $views/${design}_${tag}_$side.lib
+    }
+  }
   foreach path [concat $work/ports.txt $lef $libraries] {
     need_file abstract $path
   }
@@ -438,23 +514,70 @@ if {$part eq "abstract"} {
     pass lef_access "west and east pins on horizontal layers, south pins on vertical layers"
   }
 
-  # Liberty pins
+  # Obstructions
+  # Every metal layer must be blocked over the whole die, so that no chip
+  # wire is routed inside the block's outline.
+  set covered {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      continue
+    }
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+      dict set covered [$layer getName] full
+    } elseif {![dict exists $covered [$layer getName]]} {
+      dict set covered [$layer getName] [format "to %.3f,%.3f" \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+  set open_layers {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    if {![dict exists $covered $layer]} {
+      lappend open_layers "$layer (none)"
+    } elseif {[dict get $covered $layer] ne "full"} {
+      lappend open_layers "$layer ([dict get $covered $layer])"
+    }
+  }
+  if {[llength $open_layers]} {
+    fail lef_obstructions "[llength $open_layers] metal layers without an obstruction over the whole die\
+      [format "(0 0 %.3f %.3f)" [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]: $open_layers"
+  } else {
+    pass lef_obstructions [format "M1 to M9 obstructed over the whole die (0 0 %.3f %.3f)" \
+      [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  }
+
+  # Liberty pins, supplies, names and area
+  # The library name gives the mode, the corner and the side, as the flow
+  # writes it (pilaster_icu_func_ss_max).
   foreach library $libraries {
-    set tag [file rootname [file tail $library]]
-    reading $tag {
+    set file_tag [file rootname [file tail $library]]
+    set expected [regsub {^pilaster_icu_} $file_tag {pilaster_icu_func_}]
+    reading $file_tag {
       set status [catch {read_liberty $library} message]
     }
     if {$status} {
-      fail liberty_pins "$tag: read_liberty stopped: $message"
+      fail liberty_pins "$file_tag: read_liberty stopped: $message"
       continue
     }
-    set cell [get_lib_cells -quiet $tag/$design]
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp {library\s*\(\s*"?(\w+)"?\s*\)} $text -> library_name]} {
+      fail liberty_name "$file_tag: no library group in $library"
+      continue
+    }
+    if {$library_name ne $expected} {
+      fail liberty_name "$file_tag is library $library_name, expected $expected (mode, corner and side)"
+    } else {
+      pass liberty_name "$file_tag is library $expected"
+    }
+    set cell [get_lib_cells -quiet $library_name/$design]
     if {[llength $cell] != 1} {
-      fail liberty_pins "$tag has no cell $design"
+      fail liberty_pins "$file_tag: library $library_name has no cell $design"
       continue
     }
     set library_pins {}
-    foreach lib_pin [get_lib_pins -quiet $tag/$design/*] {
+    foreach lib_pin [get_lib_pins -quiet $library_name/$design/*] {
       set name [get_property $lib_pin name]
       if {![$lib_pin is_bus]} {
         dict set library_pins $name [get_property $lib_pin direction]
@@ -475,35 +598,113 @@ if {$part eq "abstract"} {
         lappend extra $name
       }
     }
-    set unexpected [lsearch -all -inline -not -regexp $extra {^(VDD|VSS)$}]
-    if {[llength $missing] || [llength $wrong_direction] || [llength $unexpected]} {
-      fail liberty_pins "$tag: [llength $missing] netlist ports missing ([lrange $missing 0 9]),\
+    if {[llength $missing] || [llength $wrong_direction] || [llength $extra]} {
+      fail liberty_pins "$file_tag: [llength $missing] netlist ports missing ([lrange $missing 0 9]),\
         [llength $wrong_direction] of another direction ([lrange $wrong_direction 0 9]),\
-        [llength $unexpected] pins not in the netlist ([lrange $unexpected 0 9])"
+        [llength $extra] signal pins not in the netlist ([lrange $extra 0 9])"
     } else {
-      pass liberty_pins "$tag: all [dict size $ports] netlist ports, directions equal"
+      pass liberty_pins "$file_tag: all [dict size $ports] netlist ports, directions equal, no other signal pin"
     }
-    foreach name $extra {
-      if {$name in {VDD VSS}} {
-        info_line liberty_pins "$tag: $name is a signal pin of direction [dict get $library_pins $name], not a pg_pin"
-      }
+
+    # The timer keeps pg_pin groups out of its pin list, so they are read from
+    # the text.
+    set supplies {}
+    foreach {whole name type} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^\}]*?pg_type\s*:\s*(\w+)\s*;} $text] {
+      lappend supplies "$name $type"
     }
-    info_line liberty_area [format "%s: cell area %.1f um2, abstract footprint %.1f um2" $tag \
-      [get_property $cell area] [expr {double($width) * $height / $dbu / $dbu}]]
+    if {[lsort $supplies] ne {{VDD primary_power} {VSS primary_ground}}} {
+      fail liberty_supply "$file_tag: pg_pins '$supplies', expected VDD primary_power and VSS primary_ground"
+    } else {
+      pass liberty_supply "$file_tag: VDD and VSS are pg_pins"
+    }
+
+    set footprint [expr {double($width) * $height / $dbu / $dbu}]
+    set area [get_property $cell area]
+    if {abs($area - $footprint) > 0.01} {
+      fail liberty_area [format "%s: cell area %.2f um2, abstract footprint %.2f um2" $file_tag $area $footprint]
+    } else {
+      pass liberty_area [format "%s: cell area %.2f um2 equals the abstract footprint" $file_tag $area]
+    }
   }
   finish
 }
 
+# Clock tree path arcs of the clk pin, read from the Liberty text because the
+# timer gives no access to them, at one clk transition. A table is read
+# linearly between its entries and extended linearly beyond them, and a
+# scalar is taken as it is.
+proc library_insertion {path bound transition} {
+  set channel [open $path]
+  set whole [read $channel]
+  close $channel
+  set pattern "timing_type\\s*:\\s*${bound}_clock_tree_path\\s*;"
+  if {![regexp -indices $pattern $whole found]} {
+    return ""
+  }
+  set text [string range $whole [lindex $found 1] end]
+  if {[regexp -indices {timing\s*\(\s*\)|pin\s*\(} $text next]} {
+    set text [string range $text 0 [lindex $next 0]]
+  }
+  set values {}
+  foreach edge {rise fall} {
+    set pattern cell_$edge
+    append pattern {\s*\((\w+)\)\s*\x7b([^\x7d]*)\x7d}
+    if {![regexp $pattern $text -> template group]
+        || ![regexp {values\s*\(\s*"([^"]*)"\s*\)} $group -> table]} {
+      return ""
+    }
+    set table [split [string map {" " ""} $table] ,]
+    if {[llength $table] == 1} {
+      lappend values [format %.3f [lindex $table 0]]
+      continue
+    }
+    set pattern {lu_table_template\s*\(}
+    append pattern $template {\)\s*\x7b[^\x7d]*index_1\s*\(\s*"([^"]*)"}
+    if {![regexp {index_1\s*\(\s*"([^"]*)"\s*\)} $group -> index]
+        && ![regexp $pattern $whole -> index]} {
+      return ""
+    }
+    set index [split [string map {" " ""} $index] ,]
+    if {[llength $table] != [llength $index]} {
+      return ""
+    }
+    set segment 0
+    while {$segment < [llength $index] - 2 && $transition > [lindex $index [expr {$segment + 1}]]} {
+      incr segment
+    }
+    lassign [lrange $index $segment $segment+1] x0 x1
+    lassign [lrange $table $segment $segment+1] y0 y1
+    lappend values [format %.3f [expr {$y0 + ($y1 - $y0) * ($transition - $x0) / ($x1 - $x0)}]]
+  }
+  return $values
+}
+
 # MODEL TIMING
 # A top that holds one instance of the model, read as a top-level timer reads
-# it: abstract LEF and the corner's Liberty, the block's clock and output
-# loads, no derates (the model carries them) and the same zero port delays and
-# uncertainty as the block part.
+# it: the abstract LEF (in OpenROAD), the corner's late library with -max and
+# its early library with -min, the block's clock, no derates (the model
+# carries them) and the same operating points, zero port delays and
+# uncertainty as the block part. The part also runs in the plain OpenSTA
+# binary.
+# The timer takes setup and late delays from the -max library and hold and
+# early delays from the -min one. With ICU_CHECK_MODE=swapped the two are read
+# the other way round, and the late and early figures of the top are compared
+# with the block's early and late ones, so that every arc of both files is
+# compared once.
 if {$part eq "model"} {
   set tag [corner_tag]
-  set library $views/${design}_$tag.lib
-  foreach path [list $work/ports.txt $work/block_$tag.txt $work/block_underated_$tag.txt $library $views/$design.lef $views/${design}_func.sdc] {
-    need_file model_$tag $path
+  set swapped [expr {$::env(ICU_CHECK_MODE) eq "swapped"}]
+  set session [expr {[namespace exists ::ord] ? "model_$tag" : "sta_model_$tag"}]
+  set late_library $views/${design}_${tag}_max.lib
+  set early_library $views/${design}_${tag}_min.lib
+  if {$swapped} {
+    append session _swapped
+    lassign [list $early_library $late_library] late_library early_library
+  }
+  set block_figures [lmap point [dict keys $operating_points] {format %s/block_%s_%s.txt $work $tag $point}]
+  foreach path [concat $work/ports.txt $block_figures $late_library $early_library $views/$design.lef \
+    $views/${design}_func.sdc] {
+    need_file $session $path
   }
 
   set buses {}
@@ -517,7 +718,7 @@ if {$part eq "model"} {
       dict set directions $name $direction
     }
   }
-  set top $work/model_top_$tag.v
+  set top $work/${session}_top.v
   set sink [open $top w]
   puts $sink "module model_top ([join [dict keys $buses] {, }]);"
   dict for {base indices} $buses {
@@ -528,21 +729,29 @@ if {$part eq "model"} {
   puts $sink "endmodule"
   close $sink
 
-  read_lef $::env(TECH_LEF)
-  read_lef $views/$design.lef
-  if {[catch {read_liberty $library} message]} {
-    fail model_$tag "read_liberty stopped: $message"
+  if {[namespace exists ::ord]} {
+    read_lef $::env(TECH_LEF)
+    read_lef $views/$design.lef
+  }
+  reading libraries_$session {
+    set status [catch {
+      read_liberty -max $late_library
+      read_liberty -min $early_library
+    } message]
+  }
+  if {$status} {
+    fail $session "read_liberty stopped: $message"
     finish
   }
-  reading model_top_$tag {
+  reading top_$session {
     read_verilog $top
     link_design model_top
   }
 
-  # The block's own clock and loads, and nothing else of its SDC.
+  # The block's own clock and nothing else of its SDC
   set applied 0
   foreach line [sdc_commands $views/${design}_func.sdc] {
-    if {[regexp {^\s*(create_clock|set_load)\s} $line]} {
+    if {[regexp {^\s*create_clock\s} $line]} {
       eval $line
       incr applied
     }
@@ -550,34 +759,66 @@ if {$part eq "model"} {
   set_propagated_clock [all_clocks]
   zero_port_delays
   set period [get_property [get_clocks core_clk] period]
-  write_figures $work/model_$tag.txt $period
-  info_line model_$tag [format "top timed with %d lines of the functional SDC, period %g ps" $applied $period]
+  info_line $session [format "top timed with %d line of the functional SDC, period %g ps" $applied $period]
 
-  set figures [compare_figures $work/model_$tag.txt $work/block_$tag.txt]
-  foreach figure {setup hold late early} {
-    lassign [dict get $figures $figure] count largest largest_at misses
-    set label [dict get {setup "input setup" hold "input hold" late "output late" early "output early"} $figure]
-    set text [format "%s: %d arcs, largest difference %.2f ps (%s)" $label $count $largest $largest_at]
-    if {[llength $misses]} {
-      fail model_$tag "$text, [llength $misses] off by more than $tolerance ps or on one side only:\
-        [join [lrange $misses 0 5] {; }]"
-    } elseif {$count == 0} {
-      fail model_$tag "$label: no arc compared"
-    } else {
-      pass model_$tag "$text, tolerance $tolerance ps"
+  set labels {
+    setup "input setup" hold "input hold" late "output late" early "output early"
+    late_slew "output transition late" early_slew "output transition early"
+    insertion_min "clock insertion early" insertion_max "clock insertion late"
+    capacitance "input capacitance"
+  }
+  foreach point [dict keys $operating_points] {
+    lassign [dict get $operating_points $point] transition load
+    apply_point $point
+    set figures $work/${session}_$point.txt
+    write_figures $figures $period
+    if {$swapped} {
+      set lines [read_lines $figures]
+      set sink [open $figures w]
+      foreach line $lines {
+        set figure [lindex $line 1]
+        set figure [string map {late early early late} $figure]
+        puts $sink [join [lreplace $line 1 1 $figure]]
+      }
+      close $sink
     }
-  }
-  if {[llength [dict get $figures untimed]]} {
-    info_line model_$tag "untimed in block and model: [dict get $figures untimed]"
-  }
+    set sink [open $figures a]
+    foreach {bound library} [list min $early_library max $late_library] {
+      set values [library_insertion $library $bound $transition]
+      if {$values eq ""} {
+        fail $session "no ${bound}_clock_tree_path arc of clk could be read from $library"
+        set values {none none}
+      }
+      puts $sink "clk insertion_$bound $values"
+    }
+    close $sink
+    set names [concat $figure_names insertion_min insertion_max]
+    if {$point eq "nominal"} {
+      write_capacitance $figures
+      lappend names capacitance
+    }
 
-  # Against the block without derates, which tells a lost derate apart
-  # from other differences. Not a pass criterion.
-  set figures [compare_figures $work/model_$tag.txt $work/block_underated_$tag.txt]
-  foreach figure {setup hold late early} {
-    lassign [dict get $figures $figure] count largest largest_at misses
-    info_line model_$tag [format "%s against the underated block: largest difference %.2f ps (%s), %d over %s ps" \
-      $figure $largest $largest_at [llength $misses] $tolerance]
+    set compared [compare_figures $figures $work/block_${tag}_$point.txt]
+    set where [format "%s (%g ps, %g fF)" $point $transition $load]
+    foreach figure $names {
+      set unit [expr {$figure eq "capacitance" ? "fF" : "ps"}]
+      set limit [expr {$figure eq "capacitance" ? $capacitance_tolerance : $tolerance}]
+      lassign [dict get $compared $figure] count largest largest_at misses
+      set counted [expr {$figure eq "capacitance" ? "[expr {$count / 2}] pins" : "$count arcs"}]
+      set text [format "%s, %s: %s, largest difference %.2f %s (%s)" \
+        [dict get $labels $figure] $where $counted $largest $unit $largest_at]
+      if {[llength $misses]} {
+        fail $session "$text, [llength $misses] off by more than $limit $unit or on one side only:\
+          [join [lrange $misses 0 5] {; }]"
+      } elseif {$count == 0} {
+        fail $session "[dict get $labels $figure], $where: no arc compared"
+      } else {
+        pass $session "$text, tolerance $limit $unit"
+      }
+    }
+    if {[llength [dict get $compared untimed]]} {
+      info_line $session "$point: untimed in block and model: [dict get $compared untimed]"
+    }
   }
   finish
 }
