@@ -1,11 +1,9 @@
 # SESSIONS
-# A round runs this script four times in new sessions (ICU_ECO_PHASE):
+# The stage runs this script four times in new sessions (ICU_ECO_PHASE):
 # extract, repair, route and report. Extraction drops the router's patches
 # from the wires in memory, so the database that the ECO edits is never
 # extracted. The router runs alone, since with the timer and both corners'
-# parasitics beside it the session passed 42 GB (run eco-3). A second round
-# starts from the first one's database when its report still shows a setup
-# or hold miss.
+# parasitics beside it the session passed 42 GB (run eco-3).
 set eco_script [file normalize [info script]]
 set reports $::env(ICU_BUILD)/reports
 file mkdir $reports
@@ -31,7 +29,17 @@ proc eco_session {phase threads} {
   error "ECO phase $phase failed: $message"
 }
 
-proc eco_round {threads phases} {
+# ICU_ECO_FROM = route (or report) resumes a stopped round from that phase,
+# on the files that the earlier phases left. There is one round: a second one
+# on the routed ECO database stopped in repair_design (RSZ-0074, a net whose
+# global route misses one of its pins, also after a new global route), and
+# a round takes more than an hour.
+if {$phase eq "stage"} {
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  set phases {extract repair route report}
+  if {[info exists ::env(ICU_ECO_FROM)]} {
+    set phases [lrange $phases [lsearch $phases $::env(ICU_ECO_FROM)] end]
+  }
   foreach step $phases {
     if {$step eq "route"} {
       for {set attempt 1} {[eco_session route $threads] == 3} {incr attempt} {
@@ -43,34 +51,11 @@ proc eco_round {threads phases} {
       eco_session $step [expr {$step eq "extract" ? 1 : $threads}]
     }
   }
-}
-
-# The report session leaves the worst setup and hold slack in eco_missed,
-# one line, when either is negative.
-# ICU_ECO_FROM = route (or report) resumes a stopped first round from that
-# phase, on the files that the earlier phases left.
-set max_rounds 2
-if {$phase eq "stage"} {
-  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-  set phases {extract repair route report}
-  if {[info exists ::env(ICU_ECO_FROM)]} {
-    set phases [lrange $phases [lsearch $phases $::env(ICU_ECO_FROM)] end]
-  }
-  set ::env(ICU_ECO_INPUT) route.odb
-  eco_round $threads $phases
-  for {set round 2} {$round <= $max_rounds && [file exists $reports/eco_missed]} {incr round} {
-    set missed [open $reports/eco_missed]
-    puts "ECO round $round after [string trim [read $missed]]"
-    close $missed
-    file copy -force $::env(ICU_BUILD)/eco.odb $::env(ICU_BUILD)/eco_round[expr {$round - 1}].odb
-    set ::env(ICU_ECO_INPUT) eco_round[expr {$round - 1}].odb
-    eco_round $threads {extract repair route report}
-  }
   exit
 }
 
 if {$phase eq "extract"} {
-  read_db $::env(ICU_BUILD)/$::env(ICU_ECO_INPUT)
+  read_db $::env(ICU_BUILD)/route.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/eco_route.spef
@@ -156,7 +141,7 @@ if {$phase eq "route"} {
 
 # TIMING SESSIONS (repair, report)
 source [file join [file dirname $eco_script] libraries.tcl]
-read_db $::env(ICU_BUILD)/[expr {$phase eq "repair" ? $::env(ICU_ECO_INPUT) : "eco.odb"}]
+read_db $::env(ICU_BUILD)/[expr {$phase eq "repair" ? "route.odb" : "eco.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
@@ -218,21 +203,6 @@ proc eco_report {stage} {
 
 if {$phase eq "report"} {
   eco_report after
-  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-  set hold {}
-  foreach free {0 1} {
-    test_inputs_free $free
-    foreach corner $::env(CORNERS) {
-      lappend hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
-    }
-  }
-  set hold [tcl::mathfunc::min {*}$hold]
-  file delete $reports/eco_missed
-  if {$setup < 0 || $hold < 0} {
-    set out [open $reports/eco_missed w]
-    puts $out [format "setup %.1f ps hold %.1f ps" $setup $hold]
-    close $out
-  }
   exit
 }
 
@@ -412,17 +382,11 @@ foreach id [dict keys $changed] {
   }
 }
 puts "ECO changed nets [dict size $changed], wires destroyed $destroyed"
-# The guides of the routed nets, read back from the database, count more
-# usage than the routes they came from: with 1,402 nets to route again the
-# incremental global route ended in congestion (GRT-0116), where the detailed
-# router has the room. Its overflow is left to the detailed router, and the
-# report lists it.
+# With 1,402 nets to route again, the incremental global route of eco-6
+# ended in congestion (GRT-0116), which the global route of groute-4 did not
+# show. The overflow is left to the detailed router, which routed that round
+# without violations.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-if {[file exists $reports/congestion_eco.rpt]} {
-  set report [open $reports/congestion_eco.rpt]
-  puts "ECO congestion report lines [llength [split [string trim [read $report]] \n]]"
-  close $report
-}
 
 file delete $reports/eco_route_needed
 if {[llength $moved] || [dict size $changed]} {
