@@ -138,3 +138,15 @@ tests by their test method in ``model/test_model.py``.
        most one lane works on a spare bank at a position.
      - position table in ``rtl/icu_pkg.sv``; model lane-count invariance
        test at 6, 7 and 8 lanes
+
+Figures at hand-off
+-------------------
+
+The fixes above hold in the routed design of run ``finish-6`` and sign-off
+run ``signoff-5``. The workload step takes 6,534 cycles against the 6,608
+allowed (DR-1 to DR-3). Port budgets count from the mean clock arrival at
+the registers, 283.6 ps at SS and 194.1 ps at FF, and the 348 port registers
+lie within 16.4 ps of it at SS (R-3, integration notes). ``shift`` times ``scan_en`` with +529.3 ps of
+setup at SS. Setup at SS in ``func`` still misses by 16.8 ps at 14
+endpoints, none of them on a path that a fix above changed. Every timing
+figure that rests on the SRAM views is an estimate.

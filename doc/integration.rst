@@ -7,12 +7,13 @@ at synthesis). The accelerator places 32 copies. The ports, packets and
 configuration are defined in the Pilaster-ICU interface specification, and the
 floorplan, power grid and scan in the Pilaster-ICU specification.
 
-Each figure in these notes names the run that made it. The database figures
-come from run ``finish-5``, the routed and extracted block, and the sign-off
-figures from sign-off run ``signoff-4`` on its GDS. The block is not signed
-off yet. Signoff-4 misses setup at SS by 43.0 ps, and 22 of its 132 missing
-endpoints are fed from the force port (see Port timing). Figures that rest on
-the typical-only SRAM views are marked as estimates. A later closure run can
+Each figure in these notes names the run that made it. The clock figures
+come from run ``finish-6``, the routed and extracted block, and sign-off run
+``signoff-5`` on its GDS. The port budget table and the pins are still those
+of ``finish-5`` and ``signoff-4``, as named there. The block is not signed
+off yet. Signoff-5 misses setup at SS by 16.8 ps at 14 endpoints, one of them
+fed from the force port (see Port timing). Figures that rest on the
+typical-only SRAM views are marked as estimates. A later closure run can
 replace the clock figures with one command (see Clock).
 
 Views
@@ -162,7 +163,7 @@ registers). Seven clock gates also capture port inputs (``pos_ready`` into
 the position FIFO's gate among them) and are not counted, because a gate
 receives its clock ahead of its flops.
 
-.. list-table:: Insertion at the port registers, run finish-5 (``make port_insertion``)
+.. list-table:: Insertion at the port registers, run finish-6 (``make port_insertion``)
    :header-rows: 1
 
    * - corner
@@ -175,38 +176,39 @@ receives its clock ahead of its flops.
      - south, 16 registers (ps)
    * - SS
      - 348
-     - 267.5
-     - 257.3
-     - 299.1
-     - 260.8
-     - 277.5
-     - 284.2
+     - 273.1
+     - 267.2
+     - 299.0
+     - 269.5
+     - 278.3
+     - 284.4
    * - FF
      - 348
-     - 185.2
-     - 178.2
+     - 184.8
+     - 178.1
      - 204.2
-     - 181.7
-     - 190.4
-     - 195.0
+     - 180.9
+     - 190.6
+     - 195.2
 
 The edge columns give the mean over the registers behind each edge. The
-earliest port registers are the force skid registers (``u_seq.skid_data``),
-and the latest are the scan chain ends in lane 5.
+earliest port registers are the force port's head and skid registers
+(``u_seq.head_data``, ``u_seq.skid_data``), and the latest are the scan chain
+ends in lane 5. The clock trim of eco-6 slowed the subtree of the free flops
+at the west edge, so the west mean at SS rose from 260.8 ps in finish-5 to
+269.5 ps.
 
 The SDC's budgets count from the register nearest the mean of all 17,012
-flops (clock gates and RAM pins left out), which is 283.3 ps at SS and
-194.0 ps at FF in the same sessions. Signoff-4 read the same two means. The
-port registers arrive earlier than that reference, by 15.8 ps at SS and by
-8.8 ps at FF. The slacks in Port timing are timed against the reference. If
+flops (clock gates and RAM pins left out), which is 283.6 ps at SS and
+194.1 ps at FF in the same sessions. Signoff-5 read 283.6 and 194.1 ps. The
+port registers arrive earlier than that reference, by 10.5 ps at SS and by
+9.3 ps at FF. The slacks in Port timing are timed against the reference. If
 the chip tree aligns the outside registers to the port registers' mean
 instead, the inputs gain that difference in setup and lose it in hold, and
-the outputs lose it in setup and gain it in hold. Derived from the
-figures below and not timed, the force inputs would then read about -1.5 ps
-of setup at SS, and ``scan_in`` about -1.1 ps of hold at FF.
+the outputs lose it in setup and gain it in hold.
 
-Signoff-4's clock check put the port registers within 26.0 ps of the mean at
-SS (at most 44.5 ps, 5% of the period), 20.0 ps at TT and 15.9 ps at FF.
+Signoff-5's clock check put the port registers within 16.4 ps of the mean at
+SS (at most 44.5 ps, 5% of the period), 16.6 ps at TT and 16.0 ps at FF.
 
 Port timing
 -----------
@@ -303,13 +305,15 @@ lies between its SS and FF slacks.
 
 Notes on the table:
 
-- The force inputs miss setup at SS (22 endpoints in the step sequencer, worst
-  ``force_data[56]`` into ``u_seq.skid_data[56]``). They are part of the
-  open setup miss of the block. Until it is closed, the force array must present
-  ``force_data`` and ``force_valid`` at most 560.7 ps after the reference
-  edge at SS, not 578 ps.
-- ``scan_in`` has the thinnest hold of the block, +7.7 ps at FF in both
-  modes.
+- In signoff-4 the force inputs missed setup at SS (22 endpoints in the step
+  sequencer, worst ``force_data[56]`` into ``u_seq.skid_data[56]``). In
+  signoff-5 one remains, ``force_data[37]`` into ``u_seq.skid_data[37]`` at
+  -8.6 ps. It is part of the open setup miss of the block. Until it is
+  closed, the force array must present ``force_data`` at most 569.4 ps after
+  the reference edge at SS, not 578 ps.
+- ``scan_in`` had the thinnest hold of the block in signoff-4, +7.7 ps at FF
+  in both modes. In signoff-5 the thinnest hold, +2.2 ps at FF, is inside
+  the block (``u_atom.g_entry[0].pos_q[70]`` into the atom RAM).
 - ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` only
   ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.7 ps
   of setup at SS and +130.7 ps of hold at FF. ``test_mode`` is reserved and
@@ -466,14 +470,15 @@ budgeted by the chip.
 Open and unchecked
 ------------------
 
-- Setup at SS misses by 43.0 ps in signoff-4, and the force inputs are among
+- Setup at SS misses by 16.8 ps in signoff-5, and one force input is among
   the misses (see Port timing).
-- The Liberty models are not yet usable at the top, and no figure here has
-  been compared with them.
+- The port budget table is from signoff-4 and was not redone for signoff-5.
+- The figures in these notes were not compared with the Liberty models,
+  which the read-back compares with the block's own timing instead.
 - The effect of aligning the chip tree to the port registers' mean rather
   than to the SDC's reference is derived from the slacks above and has not
   been timed.
-- The insertion is measured on the finish stage's SPEF of finish-5, while
+- The insertion is measured on the finish stage's SPEF of finish-6, while
   sign-off extracts its own. The port registers were not measured at TT, and
   not separately in mode ``shift``, whose tree is the same.
 - The abstract's obstruction covers the pin shapes. Pin access by the chip

@@ -5,10 +5,12 @@ Pilaster-ICU integrates and constrains the atoms of one home box of a
 molecular dynamics accelerator. A box holds up to 256 atoms and 256 bond
 constraints. In each time step the unit takes one force packet per atom,
 applies a velocity Verlet kick and drift, solves the bond constraints with
-P-LINCS on eight solver lanes, applies the position and velocity corrections,
+P-LINCS on six solver lanes, applies the position and velocity corrections,
 and streams the corrected positions out. It is a flat ASAP7 hard macro with
-one clock (``clk``, 889 ps, 1.125 GHz), about 52,000 standard cells and nine
-SRAM macros. The accelerator carries 32 of these units.
+one clock (``clk``, 889 ps, 1.125 GHz), about 114,000 standard cells and nine
+SRAM macros. The lane count (6 to 8) was set at the first synthesis, against
+an estimate of 52,000 cells (section Sizes and margins). The accelerator
+carries 32 of these units.
 
 The ports, packets and everything seen at them are in the Pilaster-ICU
 interface specification. This document covers the algorithm, the arithmetic,
@@ -596,3 +598,67 @@ rails to M5. Signal routing is M1 to M7. The static IR drop is at most 3% per
 rail, with 3 mW for the atom RAM and 1.2 mW per bank at full activity. The
 limit is the macro's own share; drop in the chip grid above the M9 pins adds
 to it.
+
+Measured results
+----------------
+
+The figures below are those of the routed design of run ``finish-6`` (RTL
+``7dd54d8``) and of sign-off run ``signoff-5`` on its GDS, unless another run
+is named. Every timing and power figure rests in part on the typical-only
+SRAM views, so each one is an estimate to that extent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - measured
+     - run
+   * - step cycles, workload run
+     - at most 6,608
+     - 6,534
+     - ``signoff-5`` (bench)
+   * - cells at synthesis
+     - about 52,000
+     - 114,079
+     - ``synth-11``
+   * - die, core utilization
+     - 44,163 um2, 46%
+     - 44,162.7 um2, 45.8%
+     - ``place-9``
+   * - setup at SS, ``func``
+     - 0 ps
+     - -16.8 ps, 14 endpoints
+     - ``signoff-5``
+   * - hold at SS, TT, FF
+     - 0 ps
+     - +7.1, +5.9, +2.2 ps
+     - ``signoff-5``
+   * - clock skew, insertion at SS
+     - 40 ps, 350 ps
+     - 35.9 ps, 322.0 ps
+     - ``finish-6`` (``make clock_report``)
+   * - clock pin slew at TT
+     - 60 ps
+     - 57.6 ps
+     - ``signoff-5``
+   * - mean clock arrival at the port registers, SS and FF
+     - none
+     - 273.1 ps, 184.8 ps
+     - ``finish-6`` (``make port_insertion``)
+   * - SLVT share
+     - at most 25%
+     - 17.95%
+     - ``finish-6``
+   * - static IR drop, VDD and VSS
+     - 3%
+     - 1.61%, 1.50%
+     - ``signoff-5``
+   * - power, workload run at TT
+     - none
+     - 112.7 mW
+     - ``signoff-5``
+
+Setup at SS is the one target missed. The run records give its cause: the
+eco stage's repair reads the nets it touches on global-route estimates,
+which were optimistic by about 22 ps on the worst path.

@@ -289,3 +289,23 @@ clocks are ideal and the parasitics are placement estimates
      - routing, drc 3 of 3, lvs 7 of 7
      - 17,046 um2 of cells (sign-off)
      - ``signoff_4.rst``
+   * - eco-6, finish-6
+     - 7dd54d8
+     - GDS (repair on global-route estimates, scan flops sizable, clock trim; one DRT-1231 retry; the second round stopped, RSZ-0074)
+     - -45.2 routed, -16.8 after the eco stage
+     - -4.98 routed, -0.05 after
+     - +7.1 (SS), +2.2 (FF)
+     - congested incremental global route (GRT-0116), left to the router
+     - 0 (router), 0 slew misses
+     - skew 35.9 ps, insertion 322.0 ps (extracted, make clock_report)
+     - ``eco_6.rst``
+   * - signoff-5
+     - 7dd54d8
+     - whole sign-off run on finish-6, recorded (``runs/signoff.csv``), verdict OPEN (setup, pending row); own checks pass
+     - -16.8
+     - -0.06
+     - +2.2 (FF)
+     - 
+     - routing, drc 3 of 3, lvs 7 of 7
+     - 17,048 um2 of cells (sign-off)
+     - ``signoff_5.rst``

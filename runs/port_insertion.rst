@@ -137,6 +137,30 @@ Bad inputs
 The SPEF of the last case was a placeholder. The script stops before it
 reads the SPEF, so the placeholder was never read.
 
+Finish-6
+--------
+
+``make -o finish port_insertion`` on finish-6, after the eco stage's clock
+trim (``excerpts/port_insertion_finish_6.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - port registers, mean (min, max) in ps
+     - all flops, mean (ps)
+     - port registers less all flops (ps)
+   * - SS
+     - 273.1 (267.2, 299.0)
+     - 283.6
+     - -10.5
+   * - FF
+     - 184.8 (178.1, 204.2)
+     - 194.1
+     - -9.3
+
+Sign-off run signoff-5 read the same two all-flop means.
+
 Not checked
 -----------
 

@@ -1,15 +1,15 @@
 name,figure,value
 pilaster_icu,bench_step_cycles,6534
-pilaster_icu,cell_area_um2,17045.7
+pilaster_icu,cell_area_um2,17047.5
 pilaster_icu,core_area_um2,42354.3
 pilaster_icu,die_area_um2,44162.7
 pilaster_icu,excepted_endpoints,4
 pilaster_icu,exceptions,7
-pilaster_icu,hold_slack_ns,0.007682
+pilaster_icu,hold_slack_ns,0.002167
 pilaster_icu,max_delays_ns,0.889
 pilaster_icu,period_ns,0.889
-pilaster_icu,power_mw,112.653
-pilaster_icu,setup_slack_ns,-0.04299
+pilaster_icu,power_mw,112.697
+pilaster_icu,setup_slack_ns,-0.016843
 pilaster_icu,synth_cells,114079
 pilaster_icu,timed_endpoints,90326
-pilaster_icu,wire_length_um,867374
+pilaster_icu,wire_length_um,867334

@@ -18,6 +18,10 @@ in a scratch build folder whose ``final`` folder is that of finish-5. The
 stamps of the earlier stages were created by hand there, so that only the
 views stage ran.
 
+The views stage then ran in the build of finish-6 (``make views`` with eight
+threads, within the run of signoff-5), and the read-back on those views
+passed as well: ``CHECK VIEWS RESULT PASS``, 158 checks.
+
 Views
 -----
 

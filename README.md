@@ -11,7 +11,7 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `finish-5` (cells coloured by
+The picture shows the routed design of run `finish-6` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
@@ -35,19 +35,18 @@ The die area is a locked goal (at most 44,163 um2).
 
 ## Status
 
-Nothing is signed off. The last whole sign-off run, `signoff-4`, ran on the
-GDS of RTL `7dd54d8` with the flow of commit `4796490` (runs `synth-11`,
-`place-9`, `cts-7`, `groute-4`, `route-3`, `eco-5`, `finish-5`; recorded in
-`runs/signoff.csv`). Its verdict is `SIGNOFF FAIL`: setup at SS misses by
-43.0 ps, and four checks failed only on rows of signoff/pending whose misses
-are now fixed (`rtl`, `electrical`, `clocks`, hold in `slack`). Those rows
-are gone, so signoff/pending holds the setup row alone. A rerun of
-`electrical`, `clocks` and `slack` on the same GDS with that list read
-`PASS`, `PASS` and `OPEN`; `rtl` passed every item of its own in `signoff-4`
-and was not rerun, so no whole run has yet shown `SIGNOFF OPEN`. Own check still missed: clock skew on the routed
-design, 46.7 ps against 40 ps.
+Nothing is signed off. The last whole sign-off run, `signoff-5`, ran on the
+GDS of RTL `7dd54d8` made by the flow of commit `62723a6` (runs `synth-11`,
+`place-9`, `cts-7`, `groute-4`, `route-3`, the first round of `eco-6`,
+`finish-6`; recorded in `runs/signoff.csv`, record `runs/signoff_5.rst`).
+Its verdict is `SIGNOFF OPEN`: 27 checks pass, and `slack` is open on its one
+pending row, setup at SS, which misses by 16.8 ps at 14 endpoints after
+three attempts (`runs/eco_6.rst`). The project's own checks all pass on that
+database. The eco stage as committed (`79993c4`) runs that first round
+alone. No whole run from a clean checkout has been made with it yet, so the
+figures below come from a build that reused the stages before the eco stage.
 
-| target | limit | measured (`signoff-4` unless named) | state |
+| target | limit | measured (`signoff-5` unless named) | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
@@ -60,27 +59,34 @@ design, 46.7 ps against 40 ps.
 | die area | at most 44,163 um2 | 44,162.7 um2 | met (`goals`) |
 | cells at synthesis | about 52,000 | 114,079 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
-| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database (`scripts/scan_shift.sh`) |
-| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 17.75% | met on the final database (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 46.7 ps routed and extracted (26.8 ps at placement, `cts-7`) | open: the trim balances on placement estimates (`runs/scan_enable_clock.rst`) |
-| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
-| setup, `func` | 0 ps | SS -43.0 ps (132 of 36,149 endpoints, TNS -1.38 ns); TT +78.3, FF +127.1 ps | open: pending row `slack` |
-| hold, `func` and `shift` | 0 ps | SS +28.5, TT +16.3, FF +7.7 ps | met (`slack`) |
-| setup, `shift` | 0 ps | SS +529.8 ps | met (`slack`) |
+| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database of `finish-6` (`scripts/scan_shift.sh`) |
+| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist of `finish-6` (`scripts/reset_xcheck.sh --netlist`) |
+| SLVT share of cells | at most 25% | 17.95% | met on the final database of `finish-6` (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted (`finish-6`; 46.7 ps in `finish-5`) | met (`make clock_report`), after the eco stage's trim (`runs/eco_6.rst`) |
+| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted (`finish-6`) | met (`make clock_report`) |
+| setup, `func` | 0 ps | SS -16.8 ps (14 of 36,149 endpoints, TNS -58.7 ps); TT +80.8, FF +127.5 ps | open after three attempts: pending row `slack` (`runs/eco_6.rst`) |
+| hold, `func` and `shift` | 0 ps | SS +7.1, TT +5.9, FF +2.2 ps | met (`slack`) |
+| setup, `shift` | 0 ps | SS +529.3 ps | met (`slack`) |
 | clock pin slew at TT | at most 60 ps | 57.6 ps, 0 of 17,012 pins over | met (`clocks`) |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.279 ns at SS | met (`electrical`) |
-| global route overflow | none | 0, 25.3% of capacity | met (run `groute-4`) |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.280 ns at SS | met (`electrical`) |
+| global route overflow | none | 0, 25.3% of capacity | met (run `groute-4`); the eco stage's incremental global route ended congested and was routed clean |
 | detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | met |
+| port registers against the mean clock arrival | within 5% of the period | 16.4 ps at SS; mean arrival 273.1 ps at SS and 184.8 ps at FF | met (`clocks`; `make port_insertion`, `doc/integration.rst`) |
+| hand-off views read back | pass | 158 checks, every timing arc within 5 ps | met (`scripts/check_views.sh`, views of `finish-6`) |
+| IR drop, power of the workload run | 3% per rail | VDD 1.61%, VSS 1.50%; 112.7 mW at TT | met (`ir`, `power`); estimates, since the SRAM views are typical only |
 | placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
-The setup misses of `signoff-4`: 89 in the atom unit (worst -43.0 ps, from a
-stage-2 select copy through an INVx1 that the repair cloned onto 8 loads),
-22 in the step sequencer from the `force_data` inputs (-17.3 ps) and 21 in
-the lanes (-10.9 ps). The eco stage's setup repair read +0.03 ps on the
-resizer's own estimates for the nets it touched and -43.0 ps once they were
-routed and extracted (`runs/hold_repair.rst`). Signoff-3 missed by 116.4 ps
-at 2,604 endpoints (`runs/signoff_3_setup.rst`, `runs/setup_closure.rst`).
+The setup misses of `signoff-5`: seven `u_atom.scat_vectors` bits from
+`g_lane[5].u_lane.scat_req` (worst -16.8 ps, through a net that the eco stage
+routed again), `u_seq.skid_data[37]` from `force_data[37]` (-8.6 ps) and a
+few lane-4 clock gate enables and scatter bits. The eco stage's repair read
+every endpoint at +5.0 ps or better on its global-route estimates for the
+nets it touched (`runs/eco_6.rst`). The three attempts: register copies
+mapped apart with a setup repair at placement (signoff-4, -43.0 ps,
+`runs/setup_closure.rst`), a repair on the routed database (eco-5, -43.0 ps,
+`runs/hold_repair.rst`), and that repair on global-route estimates with the
+scan flops sizable (signoff-5, -16.8 ps). Signoff-3 missed by 116.4 ps at
+2,604 endpoints (`runs/signoff_3_setup.rst`).
 
 ## Use
 
@@ -104,28 +110,28 @@ placed database.
 | `make outline` | the frozen outline's computation from the placed database |
 | `make cts groute route eco finish views` | clock tree, global route, detailed route, repair on the routed database, fill and GDS, hand-off views |
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
+| `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
+| `scripts/check_views.sh VIEWS GDS` | reads every hand-off view back and compares the timing models with the block |
 | `make signoff` | every stage, the sign-off run and the project's own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 1,376 s (about 23 minutes, against an aim of 20) on commit
-`edcbdb7`. It has not been run on the present flow, whose synthesis script
-and placement-stage setup repair are new. Synthesis of the 114,000-cell
+CI took 1,687 s (28 minutes, against an aim of about 20) on commit
+`0ca04b0`; the flow through placement sets that time. Synthesis of the 114,000-cell
 design takes about 7 minutes and timing-driven global placement about 15,
 and the sign-off function checks run beside them. `make signoff` runs every
 stage to GDS, the views, the whole sign-off run and the project's own checks
 (clock skew and insertion on the routed design, floorplan and scan targets,
 scan shift through every chain, four-state reset check on the final netlist,
-SLVT share), and fails if any of them fails. On eight threads the clock tree
+SLVT share, the read-back of the views and the clock arrival at the port
+registers), and fails if any of them fails. On eight threads the clock tree
 with its repair takes about 40 minutes, global routing 40 with its hold
 repair, detailed routing 1 hour 40 minutes and the eco stage 1 to 2 hours,
 in up to 42 GB; the sign-off run takes about 45 minutes on twelve.
 
 Open items that are not in the table:
 
-- The per-corner clock latency that the chip tree must allow for
-  (integration notes) is not yet written from the routed tree.
 - The spare-bank write rule for fewer than eight lanes rests on reasoning
   and the bank's simulation assertion, since no bench run provokes a write
   collision.
@@ -163,20 +169,19 @@ Open items that are not in the table:
   every cone of a module up to the depth of its deepest one, so the cells it
   picks are sized for no wire and the placement stage repairs setup
   (`runs/setup_closure.rst`).
-- Clock skew on the routed design with extracted parasitics, as
-  `make clock_report` now measures it, was 52.7 ps on the tree of `cts-4`
-  (route-2), against 39.7 ps estimated at placement: small clone groups
-  arrive early and heavy ones late once routed. The tree of `cts-7` is not
-  yet measured routed (`runs/scan_enable_clock.rst`).
-- The Liberty models of the hand-off views carry no derate on input arcs and
-  give only the late clock-to-output, so a top-level timer would be
-  optimistic at every input and for hold at every output
-  (`scripts/check_views.sh`, `runs/views_check.rst`, views of `finish-4`).
-- The eco stage's route session stopped twice with DRT-1231 on nets that
-  the ECO had not touched (run `eco-5`), and each stop cost a whole route
-  session (13 and 44 minutes). Its setup repair works on the resizer's own
-  estimates for the touched nets, which read 43 ps better than the routed
-  result.
+- The eco stage's route session stops once with DRT-1231 on
+  `g_lane[4].u_lane.class_tag_q[20]/SE`, a pin that the ECO does not touch
+  (runs `eco-5` and `eco-6`), and the retry costs about 12 minutes. Its
+  setup repair reads the nets it touches on global-route estimates, which
+  were still 22 ps optimistic on the worst path of eco-6
+  (`runs/eco_6.rst`).
+- A second ECO round on a routed ECO database stops in `repair_design`
+  (RSZ-0074, a net whose global route misses one of its pins), so the stage
+  runs one round.
+- The hand-off timing models are measured by the project's own script
+  (`flow/block_model.tcl`), one late and one early file per corner, and
+  carry no `shift` mode and no `rst_n` maximum delay
+  (`runs/views_check.rst`).
 
 ## Layout of the repository
 
