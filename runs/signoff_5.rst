@@ -108,3 +108,7 @@ Not checked or open
 - The run is not from a clean checkout, and the flow file of its eco stage
   differs from the committed single-round one in the second round only.
 - Power and IR drop rest on the typical-only SRAM views and are estimates.
+- The report folder of signoff-5 was emptied afterwards by a sign-off run
+  that was started by mistake and stopped. The figures above were read from
+  its report and timing files before that, and ``excerpts`` keeps the
+  summary lines.
