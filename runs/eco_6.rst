@@ -127,8 +127,16 @@ add more than an hour to a flow of about six and a half hours.
 Not checked
 -----------
 
-- The single-round stage has not run yet. The next whole run from a clean
-  checkout is the first to show that it rebuilds this database.
+- The single-round stage (commit ``79993c4``) ran again on a copy of the
+  build with the stages before it reused, at eight threads. Its repair made
+  the same 471 cell and 1,402 net changes, its route stopped on the same
+  DRT-1231 pin, and its report read the same figures (-16.8 ps and
+  -52.4 ps of setup at SS, +7.1 and +2.2 ps of hold). That route session was
+  killed by the kernel for memory, when a sign-off run was started beside it
+  by mistake. The stage was resumed from its route phase
+  (``ICU_ECO_FROM=route``) with the stopped net listed, as the stage lists
+  it itself after a stop. A whole run from a clean checkout has not been
+  made with this stage yet.
 - Why the global router misses a pin of ``_048187_`` on the ECO database was
   not traced.
 - No proactive check finds the pins without an access point before the

@@ -43,8 +43,10 @@ Its verdict is `SIGNOFF OPEN`: 27 checks pass, and `slack` is open on its one
 pending row, setup at SS, which misses by 16.8 ps at 14 endpoints after
 three attempts (`runs/eco_6.rst`). The project's own checks all pass on that
 database. The eco stage as committed (`79993c4`) runs that first round
-alone. No whole run from a clean checkout has been made with it yet, so the
-figures below come from a build that reused the stages before the eco stage.
+alone, and a rerun of it on a copy of the build gave the same figures
+(`runs/eco_6.rst`). No whole run from a clean checkout has been made with it
+yet, so the figures below come from a build that reused the stages before
+the eco stage.
 
 | target | limit | measured (`signoff-5` unless named) | state |
 |---|---|---|---|
