@@ -142,8 +142,9 @@ tests by their test method in ``model/test_model.py``.
 Figures at hand-off
 -------------------
 
-The fixes above hold in the routed design of run ``finish-6`` and sign-off
-run ``signoff-5``. The workload step takes 6,534 cycles against the 6,608
+The fixes above hold in the routed design of the release run ``signoff-6``
+(one ``make signoff`` from a clean checkout, which rebuilt the database of
+run ``finish-6``) and in its sign-off. The workload step takes 6,534 cycles against the 6,608
 allowed (DR-1 to DR-3). Port budgets count from the mean clock arrival at
 the registers, 283.6 ps at SS and 194.1 ps at FF, and the 348 port registers
 lie within 16.4 ps of it at SS (R-3, integration notes). ``shift`` times ``scan_en`` with +529.3 ps of

@@ -7,12 +7,14 @@ at synthesis). The accelerator places 32 copies. The ports, packets and
 configuration are defined in the Pilaster-ICU interface specification, and the
 floorplan, power grid and scan in the Pilaster-ICU specification.
 
-Each figure in these notes names the run that made it. The clock figures
-come from run ``finish-6``, the routed and extracted block, and sign-off run
-``signoff-5`` on its GDS. The port budget table and the pins are still those
-of ``finish-5`` and ``signoff-4``, as named there. The block is not signed
-off yet. Signoff-5 misses setup at SS by 16.8 ps at 14 endpoints, one of them
-fed from the force port (see Port timing). Figures that rest on the
+Each figure in these notes names the run that made it. The figures come
+from the release run ``signoff-6``: one ``make signoff`` from a clean
+checkout, which built every stage from synthesis to GDS, wrote the views,
+ran the whole sign-off and the project's own checks. Its build reproduced
+the routed database of run ``finish-6`` stage by stage, so figures named
+after finish-6 or signoff-5 below are also those of signoff-6. The block is
+not signed off. Signoff-6 misses setup at SS by 16.8 ps at 14 endpoints, one
+of them fed from the force port (see Port timing). Figures that rest on the
 typical-only SRAM views are marked as estimates. A later closure run can
 replace the clock figures with one command (see Clock).
 
@@ -85,7 +87,8 @@ Signal pins sit on three edges at a pitch of 0.096 um, on M4 on the west and
 east edges and on M5 on the south edge. Each pin shape is 0.084 um deep and
 0.024 um wide. The bits of a bus are not in index order along the edge, so
 each pin's position must be taken from the abstract LEF. The spans below are
-those of the pin centres in the LEF of finish-5.
+those of the pin centres in the LEF of finish-5, and the LEF of signoff-6
+gives the same counts, layers and spans.
 
 .. list-table::
    :header-rows: 1
@@ -217,12 +220,14 @@ The delays are those of ``constraints/func.sdc``, and ``constraints/shift.sdc``
 sets the same ones against its 5 ns clock. The setup uncertainty is 27 ps and
 the hold uncertainty 8 ps. Inside the unit the force port thus has
 889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The slacks
-are those of the block in sign-off run signoff-4, mode ``func``, as the worst
-endpoint whose worst path starts or ends at the port group. They count from
-the SDC's reference register (see Clock). In signoff-4 each group's TT slack
-lies between its SS and FF slacks.
+are those of the block in the release run signoff-6, mode ``func``, as the
+worst endpoint whose worst path starts or ends at the port group. They count
+from the SDC's reference register (see Clock). The table is generated from
+that run's slack dumps by ``scripts/port_table.py <timing folder> --rst
+--worst``. In signoff-4 each group's TT slack lay between its SS and FF
+slacks; the TT column was not read for signoff-6.
 
-.. list-table:: Port budgets and slack, mode func, run signoff-4
+.. list-table:: Port budgets and slack, mode func, run signoff-6
    :header-rows: 1
 
    * - ports
@@ -232,88 +237,135 @@ lies between its SS and FF slacks.
      - setup FF (ps)
      - hold SS (ps)
      - hold FF (ps)
-   * - ``force_data`` in
+   * - force_data in
      - west
      - 578 / 0
-     - **-17.3**
-     - +127.1
-     - +82.7
-     - +23.8
-   * - ``force_valid`` in
+     - **-8.6**
+     - +127.5
+     - +72.3
+     - +25.0
+   * - force_valid in
      - west
      - 578 / 0
-     - **-1.1**
-     - +137.8
-     - +89.3
-     - +31.3
-   * - ``force_ready`` out
+     - +6.3
+     - +137.5
+     - +80.4
+     - +32.9
+   * - force_ready out
      - west
      - 578 / 0
-     - +43.9
-     - +157.6
-     - +178.5
-     - +92.7
-   * - ``pos_ready`` in
+     - +35.0
+     - +157.9
+     - +186.2
+     - +91.4
+   * - pos_ready in
      - east
      - 400 / 0
-     - +19.6
-     - +205.0
-     - +148.5
-     - +97.2
-   * - ``pos_valid`` out
+     - +24.6
+     - +204.4
+     - +143.4
+     - +97.4
+   * - pos_valid out
      - east
      - 400 / 0
-     - +157.5
-     - +318.9
-     - +251.4
-     - +117.7
-   * - ``pos_data`` out
+     - +157.7
+     - +318.2
+     - +251.6
+     - +117.3
+   * - pos_data out
      - east
      - 400 / 0
-     - +187.1
-     - +338.6
-     - +129.3
-     - +57.7
-   * - ``status_error`` out
+     - +187.3
+     - +337.9
+     - +129.4
+     - +57.3
+   * - status_error out
      - east
      - 400 / 0
-     - +92.9
-     - +254.5
+     - +85.9
+     - +254.9
      - +281.4
-     - +137.9
-   * - ``status_idle`` out
+     - +137.3
+   * - status_idle out
      - east
      - 400 / 0
-     - +101.3
-     - +263.1
-     - +300.2
-     - +162.0
-   * - ``scan_in`` in
+     - +94.2
+     - +263.5
+     - +306.1
+     - +160.7
+   * - scan_in in
      - south
      - 445 / 0
-     - +111.3
-     - +220.5
+     - +111.2
+     - +220.9
      - +28.5
-     - +7.7
-   * - ``scan_out`` out
+     - +8.3
+   * - scan_out out
      - south
      - 445 / 0
-     - +24.8
-     - +201.1
-     - +251.8
-     - +126.2
+     - +21.8
+     - +197.2
+     - +251.5
+     - +125.6
+
+force_data setup SS: -8.6 ps, force_data[37] -> u_seq.skid_data[37]$_DFFE_PP_/D
+force_data setup FF: +127.5 ps, force_data[37] -> u_seq.skid_data[37]$_DFFE_PP_/D
+force_data hold SS: +72.3 ps, force_data[28] -> u_seq.skid_data[28]$_DFFE_PP_/D
+force_data hold FF: +25.0 ps, force_data[103] -> u_seq.head_data[103]$_DFFE_PP_/D
+force_valid setup SS: +6.3 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
+force_valid setup FF: +137.5 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
+force_valid hold SS: +80.4 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
+force_valid hold FF: +32.9 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
+force_ready setup SS: +35.0 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready setup FF: +157.9 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready hold SS: +186.2 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready hold FF: +91.4 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+pos_ready setup SS: +24.6 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
+pos_ready setup FF: +204.4 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
+pos_ready hold SS: +143.4 ps, pos_ready -> u_atom.u_fifo.read_ptr[0]$_SDFFE_PN0P_/D
+pos_ready hold FF: +97.4 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell_clone_6/ENA
+pos_valid setup SS: +157.7 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid setup FF: +318.2 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid hold SS: +251.6 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid hold FF: +117.3 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_data setup SS: +187.3 ps, u_atom.u_fifo.pos_data[47]$_DFF_P_/QN -> pos_data[47]
+pos_data setup FF: +337.9 ps, u_atom.u_fifo.pos_data[41]$_DFF_P_/QN -> pos_data[41]
+pos_data hold SS: +129.4 ps, u_atom.u_fifo.pos_data[88]$_DFF_P_/QN -> pos_data[88]
+pos_data hold FF: +57.3 ps, u_atom.u_fifo.pos_data[88]$_DFF_P_/QN -> pos_data[88]
+status_error setup SS: +85.9 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
+status_error setup FF: +254.9 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
+status_error hold SS: +281.4 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
+status_error hold FF: +137.3 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
+status_idle setup SS: +94.2 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle setup FF: +263.5 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle hold SS: +306.1 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle hold FF: +160.7 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+scan_in setup SS: +111.2 ps, scan_in[7] -> g_lane[2].u_lane.stage3_q[19]$_DFF_P_/SI
+scan_in setup FF: +220.9 ps, scan_in[7] -> g_lane[2].u_lane.stage3_q[19]$_DFF_P_/SI
+scan_in hold SS: +28.5 ps, scan_in[1] -> u_atom.kick_table[181]$_DFFE_PP_/SI
+scan_in hold FF: +8.3 ps, scan_in[1] -> u_atom.kick_table[181]$_DFFE_PP_/SI
+scan_out setup SS: +21.8 ps, g_lane[2].u_lane.stage4_q[21]$_DFF_P_/QN -> scan_out[6]
+scan_out setup FF: +197.2 ps, g_lane[2].u_lane.stage4_q[21]$_DFF_P_/QN -> scan_out[6]
+scan_out hold SS: +251.5 ps, u_atom.kick_table[1]$_DFFE_PP_/QN -> scan_out[0]
+scan_out hold FF: +125.6 ps, u_atom.kick_table[1]$_DFFE_PP_/QN -> scan_out[0]
 
 Notes on the table:
 
 - In signoff-4 the force inputs missed setup at SS (22 endpoints in the step
   sequencer, worst ``force_data[56]`` into ``u_seq.skid_data[56]``). In
-  signoff-5 one remains, ``force_data[37]`` into ``u_seq.skid_data[37]`` at
-  -8.6 ps. It is part of the open setup miss of the block. Until it is
+  signoff-5 and signoff-6 one remains, ``force_data[37]`` into
+  ``u_seq.skid_data[37]`` at -8.6 ps. It is part of the open setup miss of the block. Until it is
   closed, the force array must present ``force_data`` at most 569.4 ps after
   the reference edge at SS, not 578 ps.
 - ``scan_in`` had the thinnest hold of the block in signoff-4, +7.7 ps at FF
-  in both modes. In signoff-5 the thinnest hold, +2.2 ps at FF, is inside
-  the block (``u_atom.g_entry[0].pos_q[70]`` into the atom RAM).
+  in both modes, and has +8.3 ps in signoff-6. In signoff-5 and signoff-6
+  the thinnest hold, +2.2 ps at FF, is inside the block
+  (``u_atom.g_entry[0].pos_q[70]`` into the atom RAM).
+- The hold margins are measured on the block alone, with its own extracted
+  parasitics and the SDC's ideal port timing. The thinnest, +2.2 ps at FF,
+  is small. Flat timing of the chip with this block in it was not run here,
+  and with the chip's clock tree and its parasitics at the ports it may read
+  a few ps worse; a chip-level hold check at FF should include the block.
 - ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` only
   ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.7 ps
   of setup at SS and +130.7 ps of hold at FF. ``test_mode`` is reserved and
@@ -470,9 +522,9 @@ budgeted by the chip.
 Open and unchecked
 ------------------
 
-- Setup at SS misses by 16.8 ps in signoff-5, and one force input is among
-  the misses (see Port timing).
-- The port budget table is from signoff-4 and was not redone for signoff-5.
+- Setup at SS misses by 16.8 ps in signoff-5 and signoff-6, and one force
+  input is among the misses (see Port timing).
+- Hold was not timed at chip level (see the notes on the port table).
 - The figures in these notes were not compared with the Liberty models,
   which the read-back compares with the block's own timing instead.
 - The effect of aligning the chip tree to the port registers' mean rather

@@ -602,10 +602,13 @@ to it.
 Measured results
 ----------------
 
-The figures below are those of the routed design of run ``finish-6`` (RTL
-``7dd54d8``) and of sign-off run ``signoff-5`` on its GDS, unless another run
-is named. Every timing and power figure rests in part on the typical-only
-SRAM views, so each one is an estimate to that extent.
+The figures below are those of the release run ``signoff-6`` (RTL
+``7dd54d8``): one ``make signoff`` from a clean checkout, which built every
+stage from synthesis to GDS, ran the whole sign-off and the project's own
+checks, unless another run is named. Its build reproduced the database of
+run ``finish-6``, whose figures (with those of ``signoff-5``) are the
+same. Every timing and power figure rests in part on the typical-only SRAM
+views, so each one is an estimate to that extent.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +620,7 @@ SRAM views, so each one is an estimate to that extent.
    * - step cycles, workload run
      - at most 6,608
      - 6,534
-     - ``signoff-5`` (bench)
+     - ``signoff-6`` (bench)
    * - cells at synthesis
      - about 52,000
      - 114,079
@@ -629,35 +632,35 @@ SRAM views, so each one is an estimate to that extent.
    * - setup at SS, ``func``
      - 0 ps
      - -16.8 ps, 14 endpoints
-     - ``signoff-5``
+     - ``signoff-6``
    * - hold at SS, TT, FF
      - 0 ps
      - +7.1, +5.9, +2.2 ps
-     - ``signoff-5``
+     - ``signoff-6``
    * - clock skew, insertion at SS
      - 40 ps, 350 ps
      - 35.9 ps, 322.0 ps
-     - ``finish-6`` (``make clock_report``)
+     - ``signoff-6`` (``make clock_report``)
    * - clock pin slew at TT
      - 60 ps
      - 57.6 ps
-     - ``signoff-5``
+     - ``signoff-6``
    * - mean clock arrival at the port registers, SS and FF
      - none
      - 273.1 ps, 184.8 ps
-     - ``finish-6`` (``make port_insertion``)
+     - ``signoff-6`` (``make port_insertion``)
    * - SLVT share
      - at most 25%
      - 17.95%
-     - ``finish-6``
+     - ``signoff-6`` (``scripts/vt_share.py``)
    * - static IR drop, VDD and VSS
      - 3%
      - 1.61%, 1.50%
-     - ``signoff-5``
+     - ``signoff-6``
    * - power, workload run at TT
      - none
      - 112.7 mW
-     - ``signoff-5``
+     - ``signoff-6``
 
 Setup at SS is the one target missed. The run records give its cause: the
 eco stage's repair reads the nets it touches on global-route estimates,

@@ -11,7 +11,8 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `finish-6` (cells coloured by
+The picture shows the routed design of the release run `signoff-6`, the
+same as that of run `finish-6` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
@@ -35,20 +36,21 @@ The die area is a locked goal (at most 44,163 um2).
 
 ## Status
 
-Nothing is signed off. The last whole sign-off run, `signoff-5`, ran on the
-GDS of RTL `7dd54d8` made by the flow of commit `62723a6` (runs `synth-11`,
-`place-9`, `cts-7`, `groute-4`, `route-3`, the first round of `eco-6`,
-`finish-6`; recorded in `runs/signoff.csv`, record `runs/signoff_5.rst`).
-Its verdict is `SIGNOFF OPEN`: 27 checks pass, and `slack` is open on its one
-pending row, setup at SS, which misses by 16.8 ps at 14 endpoints after
-three attempts (`runs/eco_6.rst`). The project's own checks all pass on that
-database. The eco stage as committed (`79993c4`) runs that first round
-alone, and a rerun of it on a copy of the build gave the same figures
-(`runs/eco_6.rst`). No whole run from a clean checkout has been made with it
-yet, so the figures below come from a build that reused the stages before
-the eco stage.
+Nothing is signed off. The release run, `signoff-6`, is one `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of commit
+`29d8a39` (RTL `7dd54d8`) into an empty build folder: every stage from
+synthesis to GDS, the hand-off views, the whole sign-off run and the
+project's own checks (record `runs/signoff_6.rst`, figures in
+`runs/signoff.csv`). Its verdict is `SIGNOFF OPEN`: 27 checks pass, and
+`slack` is open on its one pending row, setup at SS, which misses by 16.8 ps
+at 14 endpoints (TNS -58.7 ps) after three attempts (`runs/eco_6.rst`). The
+project's own clock and floorplan checks pass; the rest of the own checks
+were still running when this status was written. The build reproduced run `finish-6` stage by
+stage (the same figures at every stage and the same layout picture, byte for
+byte), and sign-off read the same figures as `signoff-5`. The commit tagged
+`v1.0` differs from `29d8a39` in records and documents only.
 
-| target | limit | measured (`signoff-5` unless named) | state |
+| target | limit | measured (`signoff-6`, the release run, unless named) | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
@@ -78,7 +80,7 @@ the eco stage.
 | IR drop, power of the workload run | 3% per rail | VDD 1.61%, VSS 1.50%; 112.7 mW at TT | met (`ir`, `power`); estimates, since the SRAM views are typical only |
 | placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
-The setup misses of `signoff-5`: seven `u_atom.scat_vectors` bits from
+The setup misses of `signoff-6` (the same as in `signoff-5`): seven `u_atom.scat_vectors` bits from
 `g_lane[5].u_lane.scat_req` (worst -16.8 ps, through a net that the eco stage
 routed again), `u_seq.skid_data[37]` from `force_data[37]` (-8.6 ps) and a
 few lane-4 clock gate enables and scatter bits. The eco stage's repair read
@@ -119,8 +121,10 @@ placed database.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 1,687 s (28 minutes, against an aim of about 20) on commit
-`0ca04b0`; the flow through placement sets that time. Synthesis of the 114,000-cell
+CI took 1,683 s (28 minutes, against an aim of about 20) on commit
+`29d8a39`, with the clock-tree stage of another build on the same machine
+beside it, and 1,605 s on commit `67b732f` alone; the flow through placement
+sets that time. Synthesis of the 114,000-cell
 design takes about 7 minutes and timing-driven global placement about 15,
 and the sign-off function checks run beside them. `make signoff` runs every
 stage to GDS, the views, the whole sign-off run and the project's own checks
