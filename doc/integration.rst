@@ -166,7 +166,7 @@ registers). Seven clock gates also capture port inputs (``pos_ready`` into
 the position FIFO's gate among them) and are not counted, because a gate
 receives its clock ahead of its flops.
 
-.. list-table:: Insertion at the port registers, run finish-6 (``make port_insertion``)
+.. list-table:: Insertion at the port registers, run signoff-6 (``make port_insertion``)
    :header-rows: 1
 
    * - corner
@@ -203,15 +203,16 @@ at the west edge, so the west mean at SS rose from 260.8 ps in finish-5 to
 
 The SDC's budgets count from the register nearest the mean of all 17,012
 flops (clock gates and RAM pins left out), which is 283.6 ps at SS and
-194.1 ps at FF in the same sessions. Signoff-5 read 283.6 and 194.1 ps. The
-port registers arrive earlier than that reference, by 10.5 ps at SS and by
-9.3 ps at FF. The slacks in Port timing are timed against the reference. If
+194.1 ps at FF in the same sessions. Signoff-5 and signoff-6 read 283.6 and
+194.1 ps. The port registers arrive earlier than that reference, by 10.5 ps
+at SS and by 9.3 ps at FF. The slacks in Port timing are timed against the reference. If
 the chip tree aligns the outside registers to the port registers' mean
 instead, the inputs gain that difference in setup and lose it in hold, and
 the outputs lose it in setup and gain it in hold.
 
-Signoff-5's clock check put the port registers within 16.4 ps of the mean at
-SS (at most 44.5 ps, 5% of the period), 16.6 ps at TT and 16.0 ps at FF.
+The clock checks of signoff-5 and signoff-6 put the port registers within
+16.4 ps of the mean at SS (at most 44.5 ps, 5% of the period), 16.6 ps at TT
+and 16.0 ps at FF.
 
 Port timing
 -----------
@@ -414,10 +415,10 @@ and ``test_mode`` at 1. The clock gates open with ``scan_en``. The scan flops
 (``SDFHx1``) have only an inverting output, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The lengths and
 inversions below are from ``scripts/scan_shift.sh`` on the final database of
-finish-5, run with signoff-4, and the shift through all eight chains passed
-there.
+the release run signoff-6 (finish-5 gave the same), and the shift through
+all eight chains passed there.
 
-.. list-table:: Scan chains, run finish-5
+.. list-table:: Scan chains, run signoff-6
    :header-rows: 1
 
    * - chain k
@@ -473,7 +474,7 @@ the atom RAM, 1.2 mW per bank). The standard cells depend on those views too,
 through the RAM outputs' slews and activity, so all power and IR drop figures
 below are estimates.
 
-.. list-table:: Power, workload run, TT, run signoff-4 (estimates)
+.. list-table:: Power, workload run, TT, run signoff-6 (estimates)
    :header-rows: 1
 
    * - part
@@ -493,14 +494,15 @@ below are estimates.
    * - leakage, SRAM macros included
      - 1.4
 
-The workload run used 3,120.9 nJ, and 32 copies draw about 3.6 W at TT.
+The workload run used 3,122.1 nJ (3,120.9 nJ in signoff-4), and 32 copies
+draw about 3.6 W at TT.
 
 The static IR drop was computed by sign-off with ideal supplies on the 11
 M9 straps of each rail, at 0.7 V and the workload power above. The limit is 3% per rail, and it is the unit's own
 share. Drop in the chip grid above the M9 straps adds to it and must be
 budgeted by the chip.
 
-.. list-table:: Static IR drop, run signoff-4 (estimates)
+.. list-table:: Static IR drop, run signoff-6 (estimates)
    :header-rows: 1
 
    * - rail
@@ -530,7 +532,7 @@ Open and unchecked
 - The effect of aligning the chip tree to the port registers' mean rather
   than to the SDC's reference is derived from the slacks above and has not
   been timed.
-- The insertion is measured on the finish stage's SPEF of finish-6, while
+- The insertion is measured on the finish stage's SPEF of signoff-6, while
   sign-off extracts its own. The port registers were not measured at TT, and
   not separately in mode ``shift``, whose tree is the same.
 - The abstract's obstruction covers the pin shapes. Pin access by the chip

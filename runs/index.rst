@@ -309,3 +309,13 @@ clocks are ideal and the parasitics are placement estimates
      - routing, drc 3 of 3, lvs 7 of 7
      - 17,048 um2 of cells (sign-off)
      - ``signoff_5.rst``
+   * - signoff-6 (release run)
+     - 7dd54d8
+     - ``make signoff`` from a clean checkout of ``29d8a39``: every stage to GDS, views, whole sign-off run recorded (``runs/signoff.csv`` unchanged), verdict OPEN (setup, pending row); own checks pass; every stage's figures equal those of place-9 to finish-6
+     - -16.8
+     - -0.06
+     - +2.2 (FF)
+     - 0 (25.25% of capacity, global route)
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,048 um2 of cells (sign-off), die 44,162.7 um2
+     - ``signoff_6.rst``

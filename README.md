@@ -44,8 +44,9 @@ project's own checks (record `runs/signoff_6.rst`, figures in
 `runs/signoff.csv`). Its verdict is `SIGNOFF OPEN`: 27 checks pass, and
 `slack` is open on its one pending row, setup at SS, which misses by 16.8 ps
 at 14 endpoints (TNS -58.7 ps) after three attempts (`runs/eco_6.rst`). The
-project's own clock and floorplan checks pass; the rest of the own checks
-were still running when this status was written. The build reproduced run `finish-6` stage by
+project's own checks all pass, and the make target ended with `SIGN-OFF
+TARGET: sign-off run and own checks passed` (an open verdict exits 0). The
+whole run took 6 hours. The build reproduced run `finish-6` stage by
 stage (the same figures at every stage and the same layout picture, byte for
 byte), and sign-off read the same figures as `signoff-5`. The commit tagged
 `v1.0` differs from `29d8a39` in records and documents only.
@@ -63,11 +64,11 @@ byte), and sign-off read the same figures as `signoff-5`. The commit tagged
 | die area | at most 44,163 um2 | 44,162.7 um2 | met (`goals`) |
 | cells at synthesis | about 52,000 | 114,079 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
-| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database of `finish-6` (`scripts/scan_shift.sh`) |
-| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist of `finish-6` (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 17.95% | met on the final database of `finish-6` (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted (`finish-6`; 46.7 ps in `finish-5`) | met (`make clock_report`), after the eco stage's trim (`runs/eco_6.rst`) |
-| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted (`finish-6`) | met (`make clock_report`) |
+| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database (`scripts/scan_shift.sh`) |
+| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
+| SLVT share of cells | at most 25% | 17.95% | met on the final database (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted (46.7 ps in `finish-5`) | met (`make clock_report`), after the eco stage's trim (`runs/eco_6.rst`) |
+| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
 | setup, `func` | 0 ps | SS -16.8 ps (14 of 36,149 endpoints, TNS -58.7 ps); TT +80.8, FF +127.5 ps | open after three attempts: pending row `slack` (`runs/eco_6.rst`) |
 | hold, `func` and `shift` | 0 ps | SS +7.1, TT +5.9, FF +2.2 ps | met (`slack`) |
 | setup, `shift` | 0 ps | SS +529.3 ps | met (`slack`) |
@@ -76,11 +77,12 @@ byte), and sign-off read the same figures as `signoff-5`. The commit tagged
 | global route overflow | none | 0, 25.3% of capacity | met (run `groute-4`); the eco stage's incremental global route ended congested and was routed clean |
 | detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | met |
 | port registers against the mean clock arrival | within 5% of the period | 16.4 ps at SS; mean arrival 273.1 ps at SS and 184.8 ps at FF | met (`clocks`; `make port_insertion`, `doc/integration.rst`) |
-| hand-off views read back | pass | 158 checks, every timing arc within 5 ps | met (`scripts/check_views.sh`, views of `finish-6`) |
+| hand-off views read back | pass | 158 checks, every timing arc within 5 ps | met (`scripts/check_views.sh`) |
 | IR drop, power of the workload run | 3% per rail | VDD 1.61%, VSS 1.50%; 112.7 mW at TT | met (`ir`, `power`); estimates, since the SRAM views are typical only |
 | placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
-The setup misses of `signoff-6` (the same as in `signoff-5`): seven `u_atom.scat_vectors` bits from
+The setup misses of `signoff-6` (the same as in `signoff-5`): seven
+`u_atom.scat_vectors` bits from
 `g_lane[5].u_lane.scat_req` (worst -16.8 ps, through a net that the eco stage
 routed again), `u_seq.skid_data[37]` from `force_data[37]` (-8.6 ps) and a
 few lane-4 clock gate enables and scatter bits. The eco stage's repair read
@@ -131,10 +133,12 @@ stage to GDS, the views, the whole sign-off run and the project's own checks
 (clock skew and insertion on the routed design, floorplan and scan targets,
 scan shift through every chain, four-state reset check on the final netlist,
 SLVT share, the read-back of the views and the clock arrival at the port
-registers), and fails if any of them fails. On eight threads the clock tree
-with its repair takes about 40 minutes, global routing 40 with its hold
-repair, detailed routing 1 hour 40 minutes and the eco stage 1 to 2 hours,
-in up to 42 GB; the sign-off run takes about 45 minutes on twelve.
+registers), and fails if any of them fails. From a clean checkout it took
+6 hours in the release run `signoff-6`: on eight threads synthesis 5
+minutes, placement 13, the clock tree 23, global routing with its hold
+repair 37, detailed routing 1 hour 43 minutes and the eco stage 1 hour 26
+minutes in up to 40 GB, finish and views 24 minutes; then the sign-off run
+48 minutes on twelve cores and the own checks 18 minutes.
 
 Open items that are not in the table:
 
@@ -177,7 +181,8 @@ Open items that are not in the table:
   (`runs/setup_closure.rst`).
 - The eco stage's route session stops once with DRT-1231 on
   `g_lane[4].u_lane.class_tag_q[20]/SE`, a pin that the ECO does not touch
-  (runs `eco-5` and `eco-6`), and the retry costs about 12 minutes. Its
+  (runs `eco-5`, `eco-6` and the release run), and the retry costs about 12
+  minutes. Its
   setup repair reads the nets it touches on global-route estimates, which
   were still 22 ps optimistic on the worst path of eco-6
   (`runs/eco_6.rst`).
