@@ -188,3 +188,13 @@ Failed, open or not checked
 - Antenna rules: the kit has none, so none were checked.
 - Flat timing of a chip with 32 copies of the block was not run.
 - The hold margin at FF, +2.2 ps into the atom RAM's write data, is thin.
+
+Release commit
+--------------
+
+The release is tagged ``v1.0`` on the commit that carries this record. From
+``29d8a39`` to that commit only ``README.md``, ``doc/`` and ``runs/``
+changed. Checked out in the release run's clone, that commit gives the same
+eleven stage keys (synthesis to views, ``stage_key`` in ``flow/flow.mk``) as
+the stamps that the release run wrote, so ``make signoff`` there reuses every
+stage of the release build.
