@@ -5,14 +5,16 @@ CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
 GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
 ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
-FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(ECO_KEY))
+VT_ECO_KEY := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl,$(ECO_KEY))
+FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(VT_ECO_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
-.PHONY: cts groute route eco finish views clock_report port_insertion
+.PHONY: cts groute route eco vt_eco finish views clock_report port_insertion
 cts:    $(STAMPS)/cts.$(CTS_KEY)
 groute: $(STAMPS)/groute.$(GROUTE_KEY)
 route:  $(STAMPS)/route.$(ROUTE_KEY)
 eco:    $(STAMPS)/eco.$(ECO_KEY)
+vt_eco: $(STAMPS)/vt_eco.$(VT_ECO_KEY)
 finish: $(STAMPS)/finish.$(FINISH_KEY)
 views:  $(STAMPS)/views.$(VIEWS_KEY)
 
@@ -38,7 +40,13 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	$(call run_stage,eco)
 	touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/eco.$(ECO_KEY)
+# Threshold swaps on the routed database: no cell or wire moves
+$(STAMPS)/vt_eco.$(VT_ECO_KEY): | $(STAMPS)/eco.$(ECO_KEY)
+	rm -f $(STAMPS)/vt_eco.* $(ICU_BUILD)/vt_eco.odb
+	$(call run_stage,vt_eco)
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/vt_eco.$(VT_ECO_KEY)
 	rm -f $(STAMPS)/finish.*
 	rm -rf $(ICU_BUILD)/final
 	$(call run_stage,finish)

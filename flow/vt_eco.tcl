@@ -1,0 +1,200 @@
+# THRESHOLD ECO ON THE ROUTED DATABASE
+# The eco stage's repair reads global-route estimates for the nets that it
+# touches, and its routed result still missed setup at SS on a few paths
+# (eco-6: -16.8 ps at 14 endpoints). This stage mends such paths without
+# moving a cell or a wire: a cell on a failing path takes the SLVT cell of the
+# same function and size, whose layout differs from the RVT and LVT cells only
+# in the threshold implant, so the routing and the extracted parasitics of the
+# eco stage stay valid. A swap that leaves any hold path through the cell
+# under the hold floor, at either corner and in either mode, is taken back.
+# The stage writes vt_eco.odb and a list of its swaps.
+source [file join [file dirname [info script]] libraries.tcl]
+read_db $::env(ICU_BUILD)/eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set reports $::env(ICU_BUILD)/reports
+# The eco stage extracted eco.odb after writing it (its report session).
+# Extraction is not repeated here: it drops the router's patches from the
+# wires in memory, and this stage writes the database back.
+set spef $reports/eco.spef
+if {![file exists $spef]} {
+  error "no extracted parasitics of the eco stage: $spef"
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Setup at SS is mended to this margin (ps), and no hold slack through a
+# swapped cell may end below the floor (ps), nor below its value before the
+# swap where that was already lower.
+set setup_margin 5.0
+set hold_floor   2.0
+set max_rounds   12
+
+proc test_inputs_free {free} {
+  foreach port {scan_en test_mode} {
+    if {$free} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}
+
+proc slack_ps {value} {
+  if {$value > 1e29} {
+    return 1e30
+  }
+  return [expr {$value * 1e12}]
+}
+
+proc worst {corner side} {
+  slack_ps [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+proc summary {tag} {
+  foreach corner $::env(CORNERS) {
+    puts [format "VT_ECO %s %s setup_ps %.1f hold_ps %.1f tns_ps %.1f" $tag $corner \
+      [worst $corner max] [worst $corner min] \
+      [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e12}]]
+  }
+  test_inputs_free 1
+  foreach corner $::env(CORNERS) {
+    puts [format "VT_ECO %s %s shift_hold_ps %.1f" $tag $corner [worst $corner min]]
+  }
+  test_inputs_free 0
+  puts [format "VT_ECO %s max_slew_violations %d max_cap_violations %d" $tag \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The SLVT cell of the same function and size, or "" where there is none.
+proc slvt_twin {master} {
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+
+# Worst hold slack (ps) at both corners of the paths through the cell's
+# output pins, in the functional mode. The scan inputs' hold checks are timed
+# there too; the shift mode adds only the scan-enable net, which no swap
+# touches, and is read in the summaries.
+proc hold_through {cell} {
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $cell]] {
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set worst 1e30
+  if {![llength $outputs]} {
+    return $worst
+  }
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -through $outputs \
+                   -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [slack_ps [$end slack]])}]
+    }
+  }
+  return $worst
+}
+
+# Setup paths at SS below the margin, each as the names of its pins from the
+# endpoint back to the clock source. The names are taken at once, since the
+# path objects do not outlive the next timing query.
+proc failing_paths {margin} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $margin \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
+  }
+  return $paths
+}
+
+# Cells of a path's data part: every cell from the launching register (its
+# clock pin ends the walk) or the input port to the endpoint, the capturing
+# register left out. Clock gates are left alone.
+proc data_path_cells {names} {
+  set cells {}
+  foreach name [lrange $names 1 end] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      break
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match ICG* [get_property [get_cells $cell] ref_name]]
+        && [lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+  }
+  return $cells
+}
+
+summary before
+
+set swapped {}
+set taken_back {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set paths [failing_paths $setup_margin]
+  puts [format "VT_ECO round %d endpoints_below_margin %d" $round [llength $paths]]
+  if {![llength $paths]} {
+    break
+  }
+  set candidates {}
+  foreach names $paths {
+    foreach cell [data_path_cells $names] {
+      set master [get_property [get_cells $cell] ref_name]
+      set twin [slvt_twin $master]
+      if {$twin ne "" && [lsearch -exact $candidates $cell] < 0
+          && ![dict exists $taken_back $cell]} {
+        lappend candidates $cell
+      }
+    }
+  }
+  puts [format "VT_ECO round %d candidates %d" $round [llength $candidates]]
+  if {![llength $candidates]} {
+    break
+  }
+  set changed 0
+  foreach cell $candidates {
+    set inst [get_cells $cell]
+    set master [get_property $inst ref_name]
+    set twin [slvt_twin $master]
+    set before [hold_through $cell]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    set after [hold_through $cell]
+    if {$after < min($::hold_floor, $before)} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      dict set taken_back $cell [list $master $twin $before $after]
+      puts [format "VT_ECO back %s %s hold_ps %.1f to %.1f" $cell $master $before $after]
+    } else {
+      dict set swapped $cell [list $master $twin]
+      incr changed
+      puts [format "VT_ECO swap %s %s to %s hold_ps %.1f to %.1f" $cell $master $twin $before $after]
+    }
+  }
+  summary "round_$round"
+  if {!$changed} {
+    break
+  }
+}
+
+summary after
+puts "VT_ECO swapped [dict size $swapped] taken_back [dict size $taken_back]"
+set out [open $reports/vt_eco_swaps.txt w]
+puts $out "# Threshold swaps of the vt_eco stage (flow/vt_eco.tcl): instance, old cell, new cell"
+dict for {cell pair} $swapped {
+  puts $out "$cell [join $pair { }]"
+}
+close $out
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $reports/vt_eco_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $reports/vt_eco_hold_fast.rpt
+write_db $::env(ICU_BUILD)/vt_eco.odb
