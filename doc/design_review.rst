@@ -142,12 +142,13 @@ tests by their test method in ``model/test_model.py``.
 Figures at hand-off
 -------------------
 
-The fixes above hold in the routed design of the release run ``signoff-6``
-(one ``make signoff`` from a clean checkout, which rebuilt the database of
-run ``finish-6``) and in its sign-off. The workload step takes 6,534 cycles against the 6,608
-allowed (DR-1 to DR-3). Port budgets count from the mean clock arrival at
-the registers, 283.6 ps at SS and 194.1 ps at FF, and the 348 port registers
-lie within 16.4 ps of it at SS (R-3, integration notes). ``shift`` times ``scan_en`` with +529.3 ps of
-setup at SS. Setup at SS in ``func`` still misses by 16.8 ps at 14
-endpoints, none of them on a path that a fix above changed. Every timing
-figure that rests on the SRAM views is an estimate.
+The fixes above hold in the routed design of sign-off run ``signoff-7``
+(one ``make signoff`` from a clean checkout, which ended ``SIGNOFF PASS``)
+and in the release run ``signoff-6`` before it. The workload step takes
+6,534 cycles against the 6,608 allowed (DR-1 to DR-3). Port budgets count
+from the mean clock arrival at the registers, 283.6 ps at SS and 194.1 ps at
+FF, and the 348 port registers lie within 16.4 ps of it at SS (R-3,
+integration notes). ``shift`` times ``scan_en`` with +529.3 ps of setup at
+SS. Setup at SS in ``func`` has +3.0 ps and hold at FF +6.0 ps, after the
+threshold ECO on the routed database. Every timing figure that rests on the SRAM views is an
+estimate.

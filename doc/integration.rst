@@ -8,15 +8,16 @@ configuration are defined in the Pilaster-ICU interface specification, and the
 floorplan, power grid and scan in the Pilaster-ICU specification.
 
 Each figure in these notes names the run that made it. The figures come
-from the release run ``signoff-6``: one ``make signoff`` from a clean
-checkout, which built every stage from synthesis to GDS, wrote the views,
-ran the whole sign-off and the project's own checks. Its build reproduced
-the routed database of run ``finish-6`` stage by stage, so figures named
-after finish-6 or signoff-5 below are also those of signoff-6. The block is
-not signed off. Signoff-6 misses setup at SS by 16.8 ps at 14 endpoints, one
-of them fed from the force port (see Port timing). Figures that rest on the
-typical-only SRAM views are marked as estimates. A later closure run can
-replace the clock figures with one command (see Clock).
+from sign-off run ``signoff-7``, which ended ``SIGNOFF PASS``: one ``make
+signoff`` from a clean checkout that reused the stages up to the eco stage
+from the build of the release run ``signoff-6`` by their content keys, then
+ran the threshold ECO stage, the finish stage, the views, the whole sign-off
+and the project's own checks. The threshold ECO changed only cell
+thresholds, so the clock tree, placement, routing, pins and scan chains are
+those of signoff-6, and figures named after finish-6, signoff-5 or
+signoff-6 below that concern them are also those of signoff-7. Figures that
+rest on the typical-only SRAM views are marked as estimates. A later run
+can replace the clock figures with one command (see Clock).
 
 Views
 -----
@@ -78,7 +79,7 @@ reset synchronizer. The interface specification's maximum-delay bound on
 ``rst_n`` is not in the models and must be applied at the top.
 
 The port timing below is taken from the SDC of each mode and from the
-block's own timing in signoff-4, not from the models.
+block's own timing in signoff-7, not from the models.
 
 Pins
 ----
@@ -87,8 +88,8 @@ Signal pins sit on three edges at a pitch of 0.096 um, on M4 on the west and
 east edges and on M5 on the south edge. Each pin shape is 0.084 um deep and
 0.024 um wide. The bits of a bus are not in index order along the edge, so
 each pin's position must be taken from the abstract LEF. The spans below are
-those of the pin centres in the LEF of finish-5, and the LEF of signoff-6
-gives the same counts, layers and spans.
+those of the pin centres in the LEF of finish-5, and the LEFs of signoff-6
+and signoff-7 give the same counts, layers and spans.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +167,7 @@ registers). Seven clock gates also capture port inputs (``pos_ready`` into
 the position FIFO's gate among them) and are not counted, because a gate
 receives its clock ahead of its flops.
 
-.. list-table:: Insertion at the port registers, run signoff-6 (``make port_insertion``)
+.. list-table:: Insertion at the port registers, run signoff-7 (``make port_insertion``)
    :header-rows: 1
 
    * - corner
@@ -203,14 +204,14 @@ at the west edge, so the west mean at SS rose from 260.8 ps in finish-5 to
 
 The SDC's budgets count from the register nearest the mean of all 17,012
 flops (clock gates and RAM pins left out), which is 283.6 ps at SS and
-194.1 ps at FF in the same sessions. Signoff-5 and signoff-6 read 283.6 and
-194.1 ps. The port registers arrive earlier than that reference, by 10.5 ps
+194.1 ps at FF in the same sessions. Signoff-5, signoff-6 and signoff-7 read
+283.6 and 194.1 ps. The port registers arrive earlier than that reference, by 10.5 ps
 at SS and by 9.3 ps at FF. The slacks in Port timing are timed against the reference. If
 the chip tree aligns the outside registers to the port registers' mean
 instead, the inputs gain that difference in setup and lose it in hold, and
 the outputs lose it in setup and gain it in hold.
 
-The clock checks of signoff-5 and signoff-6 put the port registers within
+The clock checks of signoff-5 to signoff-7 put the port registers within
 16.4 ps of the mean at SS (at most 44.5 ps, 5% of the period), 16.6 ps at TT
 and 16.0 ps at FF.
 
@@ -221,14 +222,14 @@ The delays are those of ``constraints/func.sdc``, and ``constraints/shift.sdc``
 sets the same ones against its 5 ns clock. The setup uncertainty is 27 ps and
 the hold uncertainty 8 ps. Inside the unit the force port thus has
 889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The slacks
-are those of the block in the release run signoff-6, mode ``func``, as the
+are those of the block in sign-off run signoff-7, mode ``func``, as the
 worst endpoint whose worst path starts or ends at the port group. They count
 from the SDC's reference register (see Clock). The table is generated from
 that run's slack dumps by ``scripts/port_table.py <timing folder> --rst
 --worst``. In signoff-4 each group's TT slack lay between its SS and FF
-slacks; the TT column was not read for signoff-6.
+slacks; the TT column was not read for signoff-6 and signoff-7.
 
-.. list-table:: Port budgets and slack, mode func, run signoff-6
+.. list-table:: Port budgets and slack, mode func, run signoff-7
    :header-rows: 1
 
    * - ports
@@ -241,9 +242,9 @@ slacks; the TT column was not read for signoff-6.
    * - force_data in
      - west
      - 578 / 0
-     - **-8.6**
-     - +127.5
-     - +72.3
+     - +3.0
+     - +129.3
+     - +50.8
      - +25.0
    * - force_valid in
      - west
@@ -264,7 +265,7 @@ slacks; the TT column was not read for signoff-6.
      - 400 / 0
      - +24.6
      - +204.4
-     - +143.4
+     - +193.4
      - +97.4
    * - pos_valid out
      - east
@@ -309,9 +310,9 @@ slacks; the TT column was not read for signoff-6.
      - +251.5
      - +125.6
 
-force_data setup SS: -8.6 ps, force_data[37] -> u_seq.skid_data[37]$_DFFE_PP_/D
-force_data setup FF: +127.5 ps, force_data[37] -> u_seq.skid_data[37]$_DFFE_PP_/D
-force_data hold SS: +72.3 ps, force_data[28] -> u_seq.skid_data[28]$_DFFE_PP_/D
+force_data setup SS: +3.0 ps, force_data[5] -> u_seq.head_data[5]$_DFFE_PP_/D
+force_data setup FF: +129.3 ps, force_data[94] -> u_seq.head_data[94]$_DFFE_PP_/D
+force_data hold SS: +50.8 ps, force_data[26] -> u_seq.head_data[26]$_DFFE_PP_/D
 force_data hold FF: +25.0 ps, force_data[103] -> u_seq.head_data[103]$_DFFE_PP_/D
 force_valid setup SS: +6.3 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
 force_valid setup FF: +137.5 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
@@ -323,7 +324,7 @@ force_ready hold SS: +186.2 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
 force_ready hold FF: +91.4 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
 pos_ready setup SS: +24.6 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
 pos_ready setup FF: +204.4 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
-pos_ready hold SS: +143.4 ps, pos_ready -> u_atom.u_fifo.read_ptr[0]$_SDFFE_PN0P_/D
+pos_ready hold SS: +193.4 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell_clone_6/ENA
 pos_ready hold FF: +97.4 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell_clone_6/ENA
 pos_valid setup SS: +157.7 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
 pos_valid setup FF: +318.2 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
@@ -353,27 +354,34 @@ scan_out hold FF: +125.6 ps, u_atom.kick_table[1]$_DFFE_PP_/QN -> scan_out[0]
 Notes on the table:
 
 - In signoff-4 the force inputs missed setup at SS (22 endpoints in the step
-  sequencer, worst ``force_data[56]`` into ``u_seq.skid_data[56]``). In
-  signoff-5 and signoff-6 one remains, ``force_data[37]`` into
-  ``u_seq.skid_data[37]`` at -8.6 ps. It is part of the open setup miss of the block. Until it is
-  closed, the force array must present ``force_data`` at most 569.4 ps after
-  the reference edge at SS, not 578 ps.
+  sequencer, worst ``force_data[56]`` into ``u_seq.skid_data[56]``), and in
+  signoff-5 and signoff-6 one remained, ``force_data[37]`` into
+  ``u_seq.skid_data[37]`` at -8.6 ps. In signoff-7 the force port meets its
+  budget: its worst input, ``force_data[5]`` into ``u_seq.head_data[5]``, has
+  +3.0 ps at SS, the thinnest setup slack of the block. The force array may
+  present ``force_data`` up to 578 ps after the reference edge at SS.
+- The threshold ECO of signoff-7 gave the cells of the force-port input
+  paths below 5 ps, hold buffers among them, their SLVT twins, so the force
+  port's hold at SS fell from +72.3 ps in signoff-6 to +50.8 ps; at FF it
+  stays +25.0 ps.
 - ``scan_in`` had the thinnest hold of the block in signoff-4, +7.7 ps at FF
-  in both modes, and has +8.3 ps in signoff-6. In signoff-5 and signoff-6
-  the thinnest hold, +2.2 ps at FF, is inside the block
-  (``u_atom.g_entry[0].pos_q[70]`` into the atom RAM).
+  in both modes, and has +8.3 ps in signoff-6 and signoff-7. The thinnest
+  hold of the block, +6.0 ps at FF in both modes, is inside it
+  (``u_atom.product_carry[16]`` into the scan input of
+  ``u_atom.product_sum[15]``); it was +2.2 ps in signoff-5 and signoff-6.
 - The hold margins are measured on the block alone, with its own extracted
-  parasitics and the SDC's ideal port timing. The thinnest, +2.2 ps at FF,
-  is small. Flat timing of the chip with this block in it was not run here,
-  and with the chip's clock tree and its parasitics at the ports it may read
-  a few ps worse; a chip-level hold check at FF should include the block.
+  parasitics and the SDC's ideal port timing. Flat timing of the chip with
+  this block in it was not run here, and with the chip's clock tree and its
+  parasitics at the ports it may read a few ps worse; the threshold ECO
+  keeps at least 6 ps inside the block for that, and a chip-level hold check
+  at FF should include the block.
 - ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` only
-  ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.7 ps
-  of setup at SS and +130.7 ps of hold at FF. ``test_mode`` is reserved and
-  unread in this netlist.
+  ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.5 ps
+  of setup at SS and +131.3 ps of hold at FF in signoff-7. ``test_mode`` is
+  reserved and unread in this netlist.
 - ``rst_n`` is asynchronous. Its only bound is a maximum delay of 889 ps to
-  the synchronizer without clock latency, met by +529.8 ps at SS, and it has
-  no hold check.
+  the synchronizer without clock latency, met by +529.3 ps at SS in
+  signoff-7, and it has no hold check.
 
 Reset and configuration
 -----------------------
@@ -415,10 +423,10 @@ and ``test_mode`` at 1. The clock gates open with ``scan_en``. The scan flops
 (``SDFHx1``) have only an inverting output, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The lengths and
 inversions below are from ``scripts/scan_shift.sh`` on the final database of
-the release run signoff-6 (finish-5 gave the same), and the shift through
+sign-off run signoff-7 (finish-5 and signoff-6 gave the same), and the shift through
 all eight chains passed there.
 
-.. list-table:: Scan chains, run signoff-6
+.. list-table:: Scan chains, run signoff-7
    :header-rows: 1
 
    * - chain k
@@ -474,7 +482,7 @@ the atom RAM, 1.2 mW per bank). The standard cells depend on those views too,
 through the RAM outputs' slews and activity, so all power and IR drop figures
 below are estimates.
 
-.. list-table:: Power, workload run, TT, run signoff-6 (estimates)
+.. list-table:: Power, workload run, TT, run signoff-7 (estimates)
    :header-rows: 1
 
    * - part
@@ -490,19 +498,19 @@ below are estimates.
    * - of which sequential
      - 18.9
    * - of which combinational
-     - 14.8
+     - 14.9
    * - leakage, SRAM macros included
      - 1.4
 
-The workload run used 3,122.1 nJ (3,120.9 nJ in signoff-4), and 32 copies
-draw about 3.6 W at TT.
+The workload run used 3,122.3 nJ (3,122.1 nJ in signoff-6 and 3,120.9 nJ
+in signoff-4), and 32 copies draw about 3.6 W at TT.
 
 The static IR drop was computed by sign-off with ideal supplies on the 11
 M9 straps of each rail, at 0.7 V and the workload power above. The limit is 3% per rail, and it is the unit's own
 share. Drop in the chip grid above the M9 straps adds to it and must be
 budgeted by the chip.
 
-.. list-table:: Static IR drop, run signoff-6 (estimates)
+.. list-table:: Static IR drop, run signoff-7 (estimates)
    :header-rows: 1
 
    * - rail
@@ -524,15 +532,16 @@ budgeted by the chip.
 Open and unchecked
 ------------------
 
-- Setup at SS misses by 16.8 ps in signoff-5 and signoff-6, and one force
-  input is among the misses (see Port timing).
+- The stages up to the eco stage of signoff-7 were reused from the build of
+  signoff-6 by their content keys; no single run has built the signed-off
+  commit from an empty build folder.
 - Hold was not timed at chip level (see the notes on the port table).
 - The figures in these notes were not compared with the Liberty models,
   which the read-back compares with the block's own timing instead.
 - The effect of aligning the chip tree to the port registers' mean rather
   than to the SDC's reference is derived from the slacks above and has not
   been timed.
-- The insertion is measured on the finish stage's SPEF of signoff-6, while
+- The insertion is measured on the finish stage's SPEF of signoff-7, while
   sign-off extracts its own. The port registers were not measured at TT, and
   not separately in mode ``shift``, whose tree is the same.
 - The abstract's obstruction covers the pin shapes. Pin access by the chip

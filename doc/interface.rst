@@ -361,13 +361,13 @@ unit.
 Figures at hand-off
 -------------------
 
-The figures below are those of the release run ``signoff-6`` (one ``make
-signoff`` from a clean checkout, RTL ``7dd54d8``). The block is not signed
-off: setup at SS in ``func`` misses by 16.8 ps at 14 endpoints, one of them
-``force_data[37]``, so until that miss is closed the force array must
-present ``force_data`` at most 569.4 ps after the reference edge at SS, not
-578 ps. The Pilaster-ICU integration notes give the port timing of every
-port group and the clock arrival at the port registers.
+The figures below are those of sign-off run ``signoff-7`` (``make
+signoff`` from a clean checkout, RTL ``7dd54d8``), which ended ``SIGNOFF
+PASS``. Every port meets the budgets of the SDC. The thinnest is the force
+port's data, whose worst input (``force_data[5]``) has +3.0 ps of setup at
+SS, so the force array has the full 578 ps after the reference edge. The
+Pilaster-ICU integration notes give the port timing of every port group and
+the clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +377,13 @@ port group and the clock arrival at the port registers.
      - run
    * - step of the workload run (256 atoms, 256 constraints)
      - 6,534 cycles, 5.81 us at 889 ps (at most 6,608 cycles)
-     - ``signoff-6`` (bench)
+     - ``signoff-7`` (bench)
    * - slack of the worst port endpoint, setup at SS
-     - -8.6 ps (``force_data[37]``); every other port group +6.3 ps or more
-     - ``signoff-6``
+     - +3.0 ps (``force_data[5]``); every other port group +6.3 ps or more
+     - ``signoff-7``
    * - slack of the worst port endpoint, hold at FF
      - +8.3 ps (``scan_in[1]``); every other port group +25.0 ps or more
-     - ``signoff-6``
+     - ``signoff-7``
 
 Every timing figure that passes through an SRAM macro is an estimate, since
 its timing views are typical only; the port paths above do not pass through

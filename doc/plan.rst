@@ -602,13 +602,14 @@ to it.
 Measured results
 ----------------
 
-The figures below are those of the release run ``signoff-6`` (RTL
-``7dd54d8``): one ``make signoff`` from a clean checkout, which built every
-stage from synthesis to GDS, ran the whole sign-off and the project's own
-checks, unless another run is named. Its build reproduced the database of
-run ``finish-6``, whose figures (with those of ``signoff-5``) are the
-same. Every timing and power figure rests in part on the typical-only SRAM
-views, so each one is an estimate to that extent.
+The figures below are those of sign-off run ``signoff-7`` (RTL
+``7dd54d8``), which ended ``SIGNOFF PASS``: one ``make signoff`` from a
+clean checkout that reused the stages up to the eco stage from the build of
+the release run ``signoff-6`` by their content keys, then ran the threshold
+ECO stage, the finish stage, the views, the whole sign-off and the project's
+own checks, unless another run is named. Every timing and power figure rests
+in part on the typical-only SRAM views, so each one is an estimate to that
+extent.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +621,7 @@ views, so each one is an estimate to that extent.
    * - step cycles, workload run
      - at most 6,608
      - 6,534
-     - ``signoff-6`` (bench)
+     - ``signoff-7`` (bench)
    * - cells at synthesis
      - about 52,000
      - 114,079
@@ -631,37 +632,43 @@ views, so each one is an estimate to that extent.
      - ``place-9``
    * - setup at SS, ``func``
      - 0 ps
-     - -16.8 ps, 14 endpoints
-     - ``signoff-6``
+     - +3.0 ps
+     - ``signoff-7``
    * - hold at SS, TT, FF
      - 0 ps
-     - +7.1, +5.9, +2.2 ps
-     - ``signoff-6``
+     - +13.7, +9.0, +6.0 ps
+     - ``signoff-7``
    * - clock skew, insertion at SS
      - 40 ps, 350 ps
      - 35.9 ps, 322.0 ps
-     - ``signoff-6`` (``make clock_report``)
+     - ``signoff-7`` (``make clock_report``)
    * - clock pin slew at TT
      - 60 ps
      - 57.6 ps
-     - ``signoff-6``
+     - ``signoff-7``
    * - mean clock arrival at the port registers, SS and FF
      - none
      - 273.1 ps, 184.8 ps
-     - ``signoff-6`` (``make port_insertion``)
+     - ``signoff-7`` (``make port_insertion``)
    * - SLVT share
      - at most 25%
-     - 17.95%
-     - ``signoff-6`` (``scripts/vt_share.py``)
+     - 18.10%
+     - ``signoff-7`` (``scripts/vt_share.py``)
    * - static IR drop, VDD and VSS
      - 3%
      - 1.61%, 1.50%
-     - ``signoff-6``
+     - ``signoff-7``
    * - power, workload run at TT
      - none
      - 112.7 mW
-     - ``signoff-6``
+     - ``signoff-7``
 
-Setup at SS is the one target missed. The run records give its cause: the
-eco stage's repair reads the nets it touches on global-route estimates,
-which were optimistic by about 22 ps on the worst path.
+Every target with a limit is met except the cell count, which is an
+estimate: synthesis gives 114,079 cells at six lanes, more than twice the
+estimate of about 52,000 (run record First synthesis and the lane count). Setup
+at SS was the last target met. The eco stage's repair reads the nets it
+touches on global-route estimates, which were optimistic by about 22 ps on
+the worst path (-16.8 ps in ``signoff-6``), and the threshold ECO stage then
+gave the cells on the paths below 5 ps their SLVT twins on the routed
+database, without moving a cell or a wire (run record Threshold ECO on the
+routed database).

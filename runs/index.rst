@@ -319,3 +319,27 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - 17,048 um2 of cells (sign-off), die 44,162.7 um2
      - ``signoff_6.rst``
+   * - vt-eco-7, finish-7
+     - 7dd54d8
+     - GDS (threshold swaps on eco-6's routed database, no cell or wire
+       moved: 198 cells to SLVT for setup, 19 slowed by one step for hold)
+     - +5.0 (flow's timer), +3.0 at sign-off
+     - 0
+     - +13.7 (SS), +6.0 (FF)
+     - unchanged (no wire moved)
+     - 0 slew and cap misses
+     - SLVT 18.10% of 122,093 cells
+     - ``vt_eco_7.rst``
+   * - signoff-7
+     - 7dd54d8
+     - ``make signoff`` from a clean checkout of ``1be553c``, stages up to
+       eco reused from signoff-6's build by their content keys: vt_eco,
+       finish, views, whole sign-off run recorded (``runs/signoff.csv``),
+       verdict ``SIGNOFF PASS``, 28 checks; own checks pass
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 0 (global route of groute-4)
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,048 um2 of cells (sign-off), die 44,162.7 um2
+     - ``signoff_7.rst``

@@ -5,11 +5,11 @@ pilaster_icu,core_area_um2,42354.3
 pilaster_icu,die_area_um2,44162.7
 pilaster_icu,excepted_endpoints,4
 pilaster_icu,exceptions,7
-pilaster_icu,hold_slack_ns,0.002167
+pilaster_icu,hold_slack_ns,0.006002
 pilaster_icu,max_delays_ns,0.889
 pilaster_icu,period_ns,0.889
-pilaster_icu,power_mw,112.697
-pilaster_icu,setup_slack_ns,-0.016843
+pilaster_icu,power_mw,112.703
+pilaster_icu,setup_slack_ns,0.002957
 pilaster_icu,synth_cells,114079
 pilaster_icu,timed_endpoints,90326
 pilaster_icu,wire_length_um,867334

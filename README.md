@@ -11,8 +11,8 @@ nine SRAM macros: eight constraint banks and one atom RAM.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of the release run `signoff-6`, the
-same as that of run `finish-6` (cells coloured by
+The picture shows the routed design of sign-off run `signoff-7`, byte for
+byte the same as that of runs `finish-6` and `signoff-6` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
 
@@ -36,22 +36,27 @@ The die area is a locked goal (at most 44,163 um2).
 
 ## Status
 
-Nothing is signed off. The release run, `signoff-6`, is one `make signoff
+The block is signed off: sign-off run `signoff-7` ended `SIGNOFF PASS`
+with 28 checks passed and none pending (record `runs/signoff_7.rst`,
+figures in `runs/signoff.csv`). It is one `make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of commit
-`29d8a39` (RTL `7dd54d8`) into an empty build folder: every stage from
-synthesis to GDS, the hand-off views, the whole sign-off run and the
-project's own checks (record `runs/signoff_6.rst`, figures in
-`runs/signoff.csv`). Its verdict is `SIGNOFF OPEN`: 27 checks pass, and
-`slack` is open on its one pending row, setup at SS, which misses by 16.8 ps
-at 14 endpoints (TNS -58.7 ps) after three attempts (`runs/eco_6.rst`). The
-project's own checks all pass, and the make target ended with `SIGN-OFF
-TARGET: sign-off run and own checks passed` (an open verdict exits 0). The
-whole run took 6 hours. The build reproduced run `finish-6` stage by
-stage (the same figures at every stage and the same layout picture, byte for
-byte), and sign-off read the same figures as `signoff-5`. The commit tagged
-`v1.0` differs from `29d8a39` in records and documents only.
+`1be553c` (RTL `7dd54d8`), and the project's own checks all passed with it
+(`SIGN-OFF TARGET: sign-off run and own checks passed`). That commit adds
+the threshold ECO stage, `vt_eco`, which closed the last open class, setup
+at SS (-16.8 ps in `signoff-6`, +3.0 ps now), and raised hold at FF from
++2.2 to +6.0 ps, without moving a cell or a wire (`runs/vt_eco_7.rst`).
 
-| target | limit | measured (`signoff-6`, the release run, unless named) | state |
+The run reused the build of the release run `signoff-6`, which had built
+every stage into an empty folder from commit `29d8a39`: the stages from
+synthesis to the eco stage have the same content keys at `1be553c`, so
+they were taken over, and the run built `vt_eco`, finish, the views, the
+whole sign-off run and the own checks in 100 minutes. No single run has yet
+built `1be553c` from an empty folder; that takes about 6 hours 15 minutes.
+The tag `v1.0` marks the earlier release (`signoff-6`, `SIGNOFF OPEN` with
+setup at SS pending), and `v1.1` the commit that carries this record, which
+differs from `1be553c` in records and documents only.
+
+| target | limit | measured (`signoff-7` unless named) | state |
 |---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
@@ -66,11 +71,11 @@ byte), and sign-off read the same figures as `signoff-5`. The commit tagged
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
 | scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database (`scripts/scan_shift.sh`) |
 | control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 17.95% | met on the final database (`scripts/vt_share.py`) |
+| SLVT share of cells | at most 25% | 18.10% | met on the final database (`scripts/vt_share.py`) |
 | clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted (46.7 ps in `finish-5`) | met (`make clock_report`), after the eco stage's trim (`runs/eco_6.rst`) |
 | clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
-| setup, `func` | 0 ps | SS -16.8 ps (14 of 36,149 endpoints, TNS -58.7 ps); TT +80.8, FF +127.5 ps | open after three attempts: pending row `slack` (`runs/eco_6.rst`) |
-| hold, `func` and `shift` | 0 ps | SS +7.1, TT +5.9, FF +2.2 ps | met (`slack`) |
+| setup, `func` | 0 ps | SS +3.0 ps (`force_data[5]` into `u_seq.head_data[5]`); TT +85.7, FF +129.3 ps | met (`slack`) after the threshold ECO (`runs/vt_eco_7.rst`); -16.8 ps in `signoff-6` |
+| hold, `func` and `shift` | 0 ps | SS +13.7, TT +9.0, FF +6.0 ps | met (`slack`); the threshold ECO keeps 6 ps at FF for chip-level timing |
 | setup, `shift` | 0 ps | SS +529.3 ps | met (`slack`) |
 | clock pin slew at TT | at most 60 ps | 57.6 ps, 0 of 17,012 pins over | met (`clocks`) |
 | slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.280 ns at SS | met (`electrical`) |
@@ -81,18 +86,17 @@ byte), and sign-off read the same figures as `signoff-5`. The commit tagged
 | IR drop, power of the workload run | 3% per rail | VDD 1.61%, VSS 1.50%; 112.7 mW at TT | met (`ir`, `power`); estimates, since the SRAM views are typical only |
 | placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
 
-The setup misses of `signoff-6` (the same as in `signoff-5`): seven
-`u_atom.scat_vectors` bits from
-`g_lane[5].u_lane.scat_req` (worst -16.8 ps, through a net that the eco stage
-routed again), `u_seq.skid_data[37]` from `force_data[37]` (-8.6 ps) and a
-few lane-4 clock gate enables and scatter bits. The eco stage's repair read
-every endpoint at +5.0 ps or better on its global-route estimates for the
-nets it touched (`runs/eco_6.rst`). The three attempts: register copies
-mapped apart with a setup repair at placement (signoff-4, -43.0 ps,
-`runs/setup_closure.rst`), a repair on the routed database (eco-5, -43.0 ps,
+Setup at SS closed at the fourth attempt. Signoff-3 missed by 116.4 ps at
+2,604 endpoints (`runs/signoff_3_setup.rst`). Register copies mapped apart
+with a setup repair at placement gave -43.0 ps (signoff-4,
+`runs/setup_closure.rst`), a repair on the routed database -43.0 ps (eco-5,
 `runs/hold_repair.rst`), and that repair on global-route estimates with the
-scan flops sizable (signoff-5, -16.8 ps). Signoff-3 missed by 116.4 ps at
-2,604 endpoints (`runs/signoff_3_setup.rst`).
+scan flops sizable -16.8 ps at 14 endpoints (signoff-5 and the release run
+signoff-6, `runs/eco_6.rst`): its estimates were still about 22 ps
+optimistic on the nets it routed again. The threshold ECO then gave the
+cells on the paths below 5 ps at SS their SLVT twins, which differ only in
+the implant layer, so the eco stage's routing and extraction stay valid
+(signoff-7, +3.0 ps, `runs/vt_eco_7.rst`).
 
 ## Use
 
@@ -114,7 +118,7 @@ placed database.
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make outline` | the frozen outline's computation from the placed database |
-| `make cts groute route eco finish views` | clock tree, global route, detailed route, repair on the routed database, fill and GDS, hand-off views |
+| `make cts groute route eco vt_eco finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps on the routed database, fill and GDS, hand-off views |
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
 | `scripts/check_views.sh VIEWS GDS` | reads every hand-off view back and compares the timing models with the block |
@@ -133,15 +137,21 @@ stage to GDS, the views, the whole sign-off run and the project's own checks
 (clock skew and insertion on the routed design, floorplan and scan targets,
 scan shift through every chain, four-state reset check on the final netlist,
 SLVT share, the read-back of the views and the clock arrival at the port
-registers), and fails if any of them fails. From a clean checkout it took
-6 hours in the release run `signoff-6`: on eight threads synthesis 5
+registers), and fails if any of them fails. Into an empty build folder it
+took 6 hours in the release run `signoff-6`: on eight threads synthesis 5
 minutes, placement 13, the clock tree 23, global routing with its hold
 repair 37, detailed routing 1 hour 43 minutes and the eco stage 1 hour 26
 minutes in up to 40 GB, finish and views 24 minutes; then the sign-off run
-48 minutes on twelve cores and the own checks 18 minutes.
+48 minutes on twelve cores and the own checks 18 minutes. The threshold ECO
+stage, added since, takes 12 minutes (`signoff-7`).
 
 Open items that are not in the table:
 
+- `signoff-7` reused the stages up to eco from the build of `signoff-6` by
+  their content keys. A `make signoff` of `1be553c` (or `v1.1`) into an
+  empty build folder has not been run; it takes about 6 hours 15 minutes.
+- Flat timing of a chip with 32 copies of the block was not run. The block
+  keeps +6.0 ps of hold at FF for it, and its setup at SS has +3.0 ps.
 - The spare-bank write rule for fewer than eight lanes rests on reasoning
   and the bank's simulation assertion, since no bench run provokes a write
   collision.
@@ -185,7 +195,16 @@ Open items that are not in the table:
   minutes. Its
   setup repair reads the nets it touches on global-route estimates, which
   were still 22 ps optimistic on the worst path of eco-6
-  (`runs/eco_6.rst`).
+  (`runs/eco_6.rst`); the threshold ECO after it makes up the difference.
+- The threshold ECO judges its swaps in the flow's timer, on the eco
+  stage's extraction, with a 5 ps setup margin. Sign-off read the
+  force-port inputs about 2 ps worse than the flow (its worst setup path,
+  +3.0 ps, is one of them), and the stage does not load TT
+  (`runs/vt_eco_7.rst`).
+- `flow/vt_eco.tcl` repeats one swap loop for its setup and its hold pass,
+  and its `test_inputs_free` procedure repeats that of `flow/eco.tcl`
+  (`duplicates`). Merging them changes the stages' content keys, so it waits
+  for the next full run.
 - A second ECO round on a routed ECO database stops in `repair_design`
   (RSZ-0074, a net whose global route misses one of its pins), so the stage
   runs one round.
@@ -204,7 +223,7 @@ Open items that are not in the table:
 | `tests/cases/` | vectors written by `model/gen_cases.py`, checker inputs |
 | `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the flow's own Tcl stages |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits (no pending row is left) |
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, report excerpts |
