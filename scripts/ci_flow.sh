@@ -1,6 +1,14 @@
 #!/usr/bin/env bash
+# Usage: scripts/ci_flow.sh [all|place|checks]
+# place: the flow through placement. checks: the checks on the placed
+# database, each in a session of its own, side by side. all: both.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+part=${1:-all}
+case $part in
+  all|place|checks) ;;
+  *) echo "unknown part '$part' (all, place or checks)"; exit 2 ;;
+esac
 
 export ICU_BUILD=${ICU_BUILD:-$PWD/build/pilaster_icu}
 flow="make --no-print-directory -f flow/flow.mk ICU_BUILD=$ICU_BUILD"
@@ -20,14 +28,30 @@ verdict() {
 }
 
 # FLOW THROUGH PLACEMENT
-if $flow place > "$logs/flow.log" 2>&1; then
-  verdict "flow through placement" ""
-else
-  tail -20 "$logs/flow.log"
-  verdict "flow through placement" "a stage stopped ($logs/flow.log)"
+if [ "$part" != checks ]; then
+  if $flow place > "$logs/flow.log" 2>&1; then
+    verdict "flow through placement" ""
+  else
+    tail -20 "$logs/flow.log"
+    verdict "flow through placement" "a stage stopped ($logs/flow.log)"
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+  if [ "$part" = place ]; then
+    echo "$passed passed, $failed failed"
+    exit 0
+  fi
+fi
+if [ ! -f "$ICU_BUILD/placed.odb" ]; then
+  verdict "placed database" "$ICU_BUILD/placed.odb is missing"
   echo "$passed passed, $failed failed"
   exit 1
 fi
+
+# SESSIONS
+# The sessions below only read the placed database, so they run side by side;
+# their verdicts are judged from the logs once all have ended.
+pids=""
 
 # CONSTRAINTS
 # Each mode is read in a session of its own. A name that matches nothing shows
@@ -43,18 +67,9 @@ check_setup -verbose
 puts "CI check_setup end"
 TCL
   log=$logs/constraints_$mode.log
-  problem=""
-  if ! $flow flow_script FLOW_SCRIPT="$logs/constraints_$mode.tcl" > "$log" 2>&1; then
-    problem="the session stopped ($log)"
-  elif ! grep -q '^CI check_setup end' "$log"; then
-    problem="check_setup did not finish ($log)"
-  fi
-  verdict "constraints $mode session" "$problem"
-  [ -z "$problem" ] || continue
-  unmatched=$(sed -n '/^CI read_sdc/,$p' "$log" | grep -E '\[(WARNING|ERROR) STA-[0-9]+\].* not found' | head -5)
-  verdict "constraints $mode names" "$unmatched"
-  unconstrained=$(sed -n '/^CI check_setup begin/,/^CI check_setup end/p' "$log" | grep -E '^(Warning|Error)' | head -5)
-  verdict "constraints $mode check_setup" "$unconstrained"
+  rm -f "$log.status"
+  ( $flow flow_script FLOW_SCRIPT="$logs/constraints_$mode.tcl" > "$log" 2>&1; echo $? > "$log.status" ) &
+  pids="$pids $!"
 done
 
 # PLACEMENT AND SUPPLIES
@@ -84,8 +99,35 @@ foreach net {VDD VSS} {
   puts "CI power grid $net connected"
 }
 TCL
+( $flow flow_script FLOW_SCRIPT="$logs/layout.tcl" > "$logs/layout.log" 2>&1 ) &
+pids="$pids $!"
+
+# FLOORPLAN AND SCAN TARGETS
+rm -f "$logs/check_floorplan.log.status"
+( env ICU_CHECK_INPUT="$ICU_BUILD/placed.odb" $flow flow_script FLOW_SCRIPT=scripts/check_floorplan.py \
+    > "$logs/check_floorplan.log" 2>&1; echo $? > "$logs/check_floorplan.log.status" ) &
+pids="$pids $!"
+
+wait $pids
+
+# VERDICTS
+for mode in func shift; do
+  log=$logs/constraints_$mode.log
+  problem=""
+  if [ "$(cat "$log.status" 2>/dev/null)" != 0 ]; then
+    problem="the session stopped ($log)"
+  elif ! grep -q '^CI check_setup end' "$log"; then
+    problem="check_setup did not finish ($log)"
+  fi
+  verdict "constraints $mode session" "$problem"
+  [ -z "$problem" ] || continue
+  unmatched=$(sed -n '/^CI read_sdc/,$p' "$log" | grep -E '\[(WARNING|ERROR) STA-[0-9]+\].* not found' | head -5)
+  verdict "constraints $mode names" "$unmatched"
+  unconstrained=$(sed -n '/^CI check_setup begin/,/^CI check_setup end/p' "$log" | grep -E '^(Warning|Error)' | head -5)
+  verdict "constraints $mode check_setup" "$unconstrained"
+done
+
 log=$logs/layout.log
-$flow flow_script FLOW_SCRIPT="$logs/layout.tcl" > "$log" 2>&1
 errors=$(grep -m3 -E '^\[ERROR|^Error' "$log")
 expect() {
   if grep -q "$2" "$log"; then
@@ -99,9 +141,8 @@ expect "supply pins" '^CI unconnected supply pins 0$' "$(grep -m3 '^CI unconnect
 expect "check_power_grid VDD" '^CI power grid VDD connected' ""
 expect "check_power_grid VSS" '^CI power grid VSS connected' ""
 
-# FLOORPLAN AND SCAN TARGETS
 log=$logs/check_floorplan.log
-if env ICU_CHECK_INPUT="$ICU_BUILD/placed.odb" $flow flow_script FLOW_SCRIPT=scripts/check_floorplan.py > "$log" 2>&1; then
+if [ "$(cat "$log.status" 2>/dev/null)" = 0 ]; then
   problem=""
 else
   problem="see $log"
