@@ -169,3 +169,14 @@ Failed, open or not checked
 - The worst setup slack, +3.0 ps at SS, is on a force-port input; the
   force array's budget of 578 ps (``constraints/func.sdc``) is met with that
   much to spare.
+
+Tagged commit
+-------------
+
+The commit that carries this record is tagged ``v1.1``. From ``1be553c`` to
+that commit only ``README.md``, ``doc/``, ``runs/``, ``.ci/run`` and
+``scripts/ci_flow.sh`` changed, none of which feeds a stage. Checked out in
+this run's clone, the records commit ``5657672`` gave the same twelve stage
+keys (synthesis to views, ``stage_key`` in ``flow/flow.mk``) as the stamps
+that signoff-7 and signoff-6 wrote, so ``make signoff`` there reuses every
+stage of this build.

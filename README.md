@@ -54,7 +54,8 @@ whole sign-off run and the own checks in 100 minutes. No single run has yet
 built `1be553c` from an empty folder; that takes about 6 hours 15 minutes.
 The tag `v1.0` marks the earlier release (`signoff-6`, `SIGNOFF OPEN` with
 setup at SS pending), and `v1.1` the commit that carries this record, which
-differs from `1be553c` in records and documents only.
+differs from `1be553c` in records, documents and the CI scripts only, and
+whose stage keys equal the stamps of `signoff-7`.
 
 | target | limit | measured (`signoff-7` unless named) | state |
 |---|---|---|---|
@@ -127,11 +128,12 @@ placed database.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 1,683 s (28 minutes, against an aim of about 20) on commit
-`29d8a39`, with the clock-tree stage of another build on the same machine
-beside it, and 1,605 s on commit `67b732f` alone; the flow through placement
-sets that time. Synthesis of the 114,000-cell
-design takes about 7 minutes and timing-driven global placement about 15,
+CI took 1,061 s (18 minutes) on commit `535aecc`, alone on the machine: its
+short steps run beside synthesis, and the checks on the placed database
+beside sign-off's early checks. Before that change it took 1,345 s on commit
+`1be553c` and 1,795 s on commit `8fe43f0`. The flow through placement sets
+that time: synthesis of the 114,000-cell design takes about 4 minutes and
+the floorplan, scan swap, power grid and timing-driven placement about 12,
 and the sign-off function checks run beside them. `make signoff` runs every
 stage to GDS, the views, the whole sign-off run and the project's own checks
 (clock skew and insertion on the routed design, floorplan and scan targets,
