@@ -176,7 +176,7 @@ Tagged commit
 The commit that carries this record is tagged ``v1.1``. From ``1be553c`` to
 that commit only ``README.md``, ``doc/``, ``runs/``, ``.ci/run`` and
 ``scripts/ci_flow.sh`` changed, none of which feeds a stage. Checked out in
-this run's clone, the records commit ``5657672`` gave the same twelve stage
-keys (synthesis to views, ``stage_key`` in ``flow/flow.mk``) as the stamps
-that signoff-7 and signoff-6 wrote, so ``make signoff`` there reuses every
-stage of this build.
+this run's clone, the commit that carries this record gave the same twelve
+stage keys (synthesis to views, ``stage_key`` in ``flow/flow.mk``) as the
+stamps that signoff-7 and signoff-6 wrote, so ``make signoff`` there reuses
+every stage of this build.
