@@ -343,3 +343,15 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - 17,048 um2 of cells (sign-off), die 44,162.7 um2
      - ``signoff_7.rst``
+   * - release-7
+     - 7dd54d8
+     - ``signoff run --release`` on the build of signoff-7 (commit
+       ``e08c084``): release bars, ``record`` compared with
+       ``runs/signoff.csv``, verdict ``SIGNOFF PASS``, 29 checks
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - as signoff-7
+     - ``signoff_7.rst``

@@ -119,6 +119,17 @@ Figures
      - 6,534 cycles (at most 6,608)
      - ``bench``, ``goals``
 
+Release bars (release-7)
+------------------------
+
+``signoff run signoff/pilaster_icu.toml --release -j 12``, on the same
+build from the commit that carries this record, then judged the design at
+the release bars, where nothing may be open and the ``record`` check
+compares the run's figures with ``runs/signoff.csv``. It ended ``SIGNOFF
+PASS pilaster_icu: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` in 32 minutes; ``record`` passed 16 of 16 items, and its
+figures equal those of signoff-7 (``excerpts/release_7_summary.txt``).
+
 Own checks
 ----------
 

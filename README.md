@@ -41,7 +41,10 @@ with 28 checks passed and none pending (record `runs/signoff_7.rst`,
 figures in `runs/signoff.csv`). It is one `make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of commit
 `1be553c` (RTL `7dd54d8`), and the project's own checks all passed with it
-(`SIGN-OFF TARGET: sign-off run and own checks passed`). That commit adds
+(`SIGN-OFF TARGET: sign-off run and own checks passed`). A sign-off run at
+the release bars on the same build, `release-7` (`signoff run --release`,
+which leaves nothing open and compares the figures with `runs/signoff.csv`),
+also ended `SIGNOFF PASS`, with 29 checks. That commit adds
 the threshold ECO stage, `vt_eco`, which closed the last open class, setup
 at SS (-16.8 ps in `signoff-6`, +3.0 ps now), and raised hold at FF from
 +2.2 to +6.0 ps, without moving a cell or a wire (`runs/vt_eco_7.rst`).
