@@ -24,44 +24,79 @@ Views
 
 ``make views`` writes the hand-off views into ``build/pilaster_icu/views``:
 the abstract LEF, the Liberty timing models, the final netlist, the SPEF of
-each corner and the SDC of each mode. The GDS, with fill, is
-``build/pilaster_icu/final/final.gds``. Every figure that rests on the two
-SRAM models is an estimate, because their Liberty views are typical only and
-are derated by 10% at every corner.
+each corner and the SDC of each mode. The threshold ECO writes its own views
+of the same kind into the ``views`` folder of its build folder with ``make
+eco_views`` (``eco/views.tcl``, ``eco/block_model.tcl`` and ``eco/views.mk``).
+The GDS, with fill, is ``final/final.gds`` of the same build folder. Every
+figure that rests on the two SRAM models is an estimate, because their
+Liberty views are typical only and are derated by 10% at every corner.
 
-The timing models are of mode ``func``. Each corner has two files, one with
-the late clock-to-output for setup and one with the early clock-to-output for
-hold. Both carry the same setup and hold arcs at the inputs.
+The ECO's views carry timing models of both modes, ``func`` and ``shift``,
+and hold the maximum-delay bound of ``rst_n`` in the ``rst_n`` setup arc.
+Each mode and corner has two files, one with the late clock-to-output for
+setup and one with the early clock-to-output for hold. Both carry the same
+setup and hold arcs at the inputs. The figures in this section are from run
+views-shift, the ECO's view writers on the final database of signoff-7.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - library
+     - mode
      - corner
      - clock-to-output
-   * - ``pilaster_icu_ss_max.lib``
+   * - ``pilaster_icu_func_ss_max.lib``
      - ``pilaster_icu_func_ss_max``
+     - ``func``
      - SS
      - late
-   * - ``pilaster_icu_ss_min.lib``
+   * - ``pilaster_icu_func_ss_min.lib``
      - ``pilaster_icu_func_ss_min``
+     - ``func``
      - SS
      - early
-   * - ``pilaster_icu_ff_max.lib``
+   * - ``pilaster_icu_func_ff_max.lib``
      - ``pilaster_icu_func_ff_max``
+     - ``func``
      - FF
      - late
-   * - ``pilaster_icu_ff_min.lib``
+   * - ``pilaster_icu_func_ff_min.lib``
      - ``pilaster_icu_func_ff_min``
+     - ``func``
+     - FF
+     - early
+   * - ``pilaster_icu_shift_ss_max.lib``
+     - ``pilaster_icu_shift_ss_max``
+     - ``shift``
+     - SS
+     - late
+   * - ``pilaster_icu_shift_ss_min.lib``
+     - ``pilaster_icu_shift_ss_min``
+     - ``shift``
+     - SS
+     - early
+   * - ``pilaster_icu_shift_ff_max.lib``
+     - ``pilaster_icu_shift_ff_max``
+     - ``shift``
+     - FF
+     - late
+   * - ``pilaster_icu_shift_ff_min.lib``
+     - ``pilaster_icu_shift_ff_min``
+     - ``shift``
      - FF
      - early
 
-Both files of a corner must be read into that corner, the late one with
-``-max`` and the early one with ``-min``::
+The views of signoff-7 carry mode ``func`` only. Their files are named
+without the mode (``pilaster_icu_ss_max.lib``) and hold the same libraries,
+``pilaster_icu_func_ss_max`` and so on, and their ``rst_n`` arc is the clocked
+setup described below.
 
-    read_liberty -corner slow -max pilaster_icu_ss_max.lib
-    read_liberty -corner slow -min pilaster_icu_ss_min.lib
+Both files of a mode and corner must be read into that corner, the late one
+with ``-max`` and the early one with ``-min``::
+
+    read_liberty -corner slow -max pilaster_icu_func_ss_max.lib
+    read_liberty -corner slow -min pilaster_icu_func_ss_min.lib
 
 A timer that reads only the late file uses the late clock-to-output for hold
 too, which on the views of finish-5 is optimistic by 60 to 87 ps at SS and 35
@@ -74,9 +109,36 @@ therefore leave the ``pilaster_icu`` cells out, for example with
 ``clk`` and at the data pins (5 to 100 ps) and over the output load (1.44 to
 92.16 fF). The ``clk`` pin also carries the earliest and latest insertion to
 the unit's registers and SRAMs as ``min_clock_tree_path`` and
-``max_clock_tree_path``. The ``rst_n`` arcs give the clocked setup of the
-reset synchronizer. The interface specification's maximum-delay bound on
-``rst_n`` is not in the models and must be applied at the top.
+``max_clock_tree_path``.
+
+The ``shift`` models are measured with the shift SDC: ``shift_clk`` at 5 ns,
+``test_mode`` held at 1, ``scan_en`` free and the same port delays. The
+``func`` models free ``scan_en`` and ``test_mode`` too, so that the scan pins
+keep their arcs. Because every arc counts from the ``clk`` pin, the two modes'
+arcs differ by at most 0.002 ps in run views-shift. A timer must still load
+the pair of the mode that it times, so that the library names match the mode.
+
+``rst_n`` is asynchronous and bounded by a maximum delay to the synchronizer's
+first stage that ignores clock latency. The ECO's models carry that bound in
+the ``rst_n`` setup arc: the delay from the pin to ``u_reset.stage1`` plus
+that flop's setup, with no clock insertion taken off. At 0 ps transitions it
+is 48.9 ps for a rising and 38.7 ps for a falling ``rst_n`` at SS, and 26.0
+and 19.4 ps at FF. The chip applies the bound at the block's pin, with no hold
+check, for example::
+
+    set_max_delay -ignore_clock_latency 889 -to [get_pins <instance>/rst_n]
+    set_false_path -hold -to [get_pins <instance>/rst_n]
+
+OpenSTA takes the arc as the library setup of that check, so the chip's reset
+network gets the bound less the arc. A top that leaves out the bound and
+times ``rst_n`` as a clocked input reads the arc pessimistic by the clock
+insertion to the synchronizer, 251.6 to 258.4 ps at SS and 173.0 to 177.5 ps
+at FF. The views of signoff-7 hold the synchronizer's clocked setup in that
+arc instead (-202.9 ps for a rising ``rst_n`` at SS), and a top that applies
+the bound to them reads the block's part 251.8 to 258.7 ps short at SS and
+172.8 to 177.6 ps short at FF. They must not be timed under the bound, and
+their ``rst_n`` arc is checked only as a clocked setup. ``rst_n`` has no hold
+arc in either set.
 
 The port timing below is taken from the SDC of each mode and from the
 block's own timing in signoff-7, not from the models.

@@ -1,23 +1,43 @@
 #!/bin/bash
-# Usage: scripts/check_views.sh [--work DIR] [--threads N] VIEWS_DIR GDS_FILE
+# Usage: scripts/check_views.sh --modes func[,shift] [--rst-bound] [--work DIR] [--threads N] VIEWS_DIR GDS_FILE
 set -u
 
+usage="scripts/check_views.sh --modes func[,shift] [--rst-bound] [--work DIR] [--threads N] VIEWS_DIR GDS_FILE"
 root=$(cd "$(dirname "$0")/.." && pwd)
 work="$root/build/check_views"
 threads=1
+modes=""
+rst_bound=0
 arguments=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --work)    work=$2; shift 2 ;;
-    --threads) threads=$2; shift 2 ;;
+    --work)      work=$2; shift 2 ;;
+    --threads)   threads=$2; shift 2 ;;
+    --modes)     modes=$2; shift 2 ;;
+    --rst-bound) rst_bound=1; shift ;;
     -*) echo "CHECK VIEWS FAIL: unknown argument $1"; exit 2 ;;
     *)  arguments+=("$1"); shift ;;
   esac
 done
-if [ ${#arguments[@]} -ne 2 ]; then
-  echo "CHECK VIEWS FAIL: usage: scripts/check_views.sh [--work DIR] [--threads N] VIEWS_DIR GDS_FILE"
+if [ ${#arguments[@]} -ne 2 ] || [ -z "$modes" ]; then
+  echo "CHECK VIEWS FAIL: usage: $usage"
   exit 2
 fi
+
+# Modes whose timing models the views must carry. Functional mode is always
+# among them.
+IFS=, read -r -a mode_list <<< "$modes"
+for mode in "${mode_list[@]}"; do
+  case "$mode" in
+    func|shift) ;;
+    *) echo "CHECK VIEWS FAIL: unknown mode '$mode' in --modes $modes"; exit 2 ;;
+  esac
+done
+if [ -n "$(printf '%s\n' "${mode_list[@]}" | sort | uniq -d)" ] || ! printf '%s\n' "${mode_list[@]}" | grep -qx func; then
+  echo "CHECK VIEWS FAIL: --modes $modes must contain func and name each mode once"
+  exit 2
+fi
+expected="modes $modes, rst_n setup $([ $rst_bound = 1 ] && echo "under its bound" || echo "clocked")"
 views=$(realpath -m "${arguments[0]}")
 gds=$(realpath -m "${arguments[1]}")
 [ -d "$views" ] || { echo "CHECK VIEWS FAIL: no views folder $views"; exit 1; }
@@ -32,25 +52,33 @@ rm -f "$work"/*.txt "$work"/*.sdc "$work"/*.v "$work"/*.log "$work"/*.status
 
 failed=0
 
-# One OpenROAD session a part and corner in the flow's environment, or with
-# --sta a session of the plain OpenSTA binary. The exit status goes next to the
-# log.
+# One OpenROAD session a part, corner and mode in the flow's environment, or
+# with --sta a session of the plain OpenSTA binary. The exit status goes next
+# to the log.
+session_stem() {
+  local part=$1 corner=$2 mode=${3:-} variant=${4:-}
+  echo "check_views_${part}_${corner}${mode:+_$mode}${variant:+_$variant}"
+}
+
 run_session() {
   local tool=openroad
   if [ "$1" = "--sta" ]; then
     tool=sta
     shift
   fi
-  local part=$1 corner=$2 mode=${3:-}
-  local stem="check_views_${part}_${mode:-$corner}"
+  local part=$1 corner=$2 mode=${3:-} variant=${4:-}
+  local stem
+  stem=$(session_stem "$@")
   [ $tool = sta ] && stem="${stem}_sta"
   local log="$work/$stem.log"
+  local settings=(ICU_CHECK_PART="$part" ICU_CHECK_VIEWS="$views" ICU_CHECK_WORK="$work" ICU_CHECK_MODE="$mode"
+    ICU_CHECK_VARIANT="$variant" ICU_CHECK_MODES="$modes" ICU_CHECK_RST_BOUND="$rst_bound")
   if [ $tool = sta ]; then
-    env ICU_CHECK_PART="$part" ICU_CHECK_VIEWS="$views" ICU_CHECK_WORK="$work" ICU_CHECK_MODE="$mode" \
+    env "${settings[@]}" \
       CORNERS="$corner" sta -no_splash -threads "$threads" -exit "$root/scripts/check_views.tcl" \
       > "$log" 2>&1
   else
-    env ICU_CHECK_PART="$part" ICU_CHECK_VIEWS="$views" ICU_CHECK_WORK="$work" ICU_CHECK_MODE="$mode" \
+    env "${settings[@]}" \
       PYTHON_EXE="${PYTHON_EXE:-python3}" \
       make --no-print-directory -C "$root" -f "$FLOW_HOME/Makefile" \
       DESIGN_CONFIG="$root/flow/config.mk" WORK_HOME="$work/orfs" NUM_CORES="$threads" \
@@ -68,8 +96,9 @@ report_part() {
     tool=sta
     shift
   fi
-  local part=$1 corner=$2 mode=${3:-}
-  local stem="check_views_${part}_${mode:-$corner}"
+  local part=$1 corner=$2
+  local stem
+  stem=$(session_stem "$@")
   [ $tool = sta ] && stem="${stem}_sta"
   local log="$work/$stem.log"
   local status
@@ -106,21 +135,25 @@ run_part() {
 }
 
 # TIMING OF THE BLOCK
-# Both corners at once, each session on its own threads.
-run_session block slow &
-run_session block fast &
-wait
-report_part block slow
-report_part block fast
+# Both corners of a mode at once, each session on its own threads.
+for mode in "${mode_list[@]}"; do
+  run_session block slow "$mode" &
+  run_session block fast "$mode" &
+  wait
+  report_part block slow "$mode"
+  report_part block fast "$mode"
+done
 
 # PINS, LIBERTY AND MODEL TIMING
 run_part abstract slow
-run_part model slow
-run_part model fast
-run_part --sta model slow
-run_part --sta model fast
-run_part --sta model slow swapped
-run_part --sta model fast swapped
+for mode in "${mode_list[@]}"; do
+  run_part model slow "$mode"
+  run_part model fast "$mode"
+  run_part --sta model slow "$mode"
+  run_part --sta model fast "$mode"
+  run_part --sta model slow "$mode" swapped
+  run_part --sta model fast "$mode" swapped
+done
 
 # SDC OF EACH MODE
 run_part sdc slow func
@@ -140,8 +173,8 @@ if ! grep -q '^CHECK VIEWS DONE gds ' "$log" || [ $status -ne 0 ]; then
 fi
 
 if [ $failed -ne 0 ]; then
-  echo "CHECK VIEWS RESULT FAIL, $failed failed checks on $views"
+  echo "CHECK VIEWS RESULT FAIL, $failed failed checks on $views ($expected)"
   exit 1
 fi
-echo "CHECK VIEWS RESULT PASS, every check passed on $views"
+echo "CHECK VIEWS RESULT PASS, every check passed on $views ($expected)"
 exit 0

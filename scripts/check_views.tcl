@@ -1,7 +1,12 @@
 set part $::env(ICU_CHECK_PART)
 set views $::env(ICU_CHECK_VIEWS)
 set work $::env(ICU_CHECK_WORK)
+set modes [split $::env(ICU_CHECK_MODES) ,]
+set reset_bound_expected $::env(ICU_CHECK_RST_BOUND)
 set design pilaster_icu
+
+# Clock and period of each mode as the interface specification gives them
+set mode_clocks {func {core_clk 889} shift {shift_clk 5000}}
 
 # Model arcs may differ from the block by at most this many ps. It is kept
 # under the hold uncertainty (8 ps), because an arc that is off by more can
@@ -61,6 +66,32 @@ proc sdc_commands {path} {
   close $channel
   regsub -all {\\\n\s*} $text { } text
   return [split $text \n]
+}
+
+# Timing model of a mode, corner and side. The released views name the
+# functional libraries without the mode (pilaster_icu_ss_max.lib), and that
+# name is taken for func when the file with the mode in its name is absent.
+proc library_file {mode tag side} {
+  set named $::views/${::design}_${mode}_${tag}_$side.lib
+  set released $::views/${::design}_${tag}_$side.lib
+  if {$mode eq "func" && ![file exists $named] && [file exists $released]} {
+    return $released
+  }
+  return $named
+}
+
+# The maximum-delay bound on rst_n in a hand-off SDC and its value in ps, or
+# an empty list.
+proc reset_bound_line {path} {
+  foreach line [sdc_commands $path] {
+    if {[regexp {^\s*set_max_delay\s.*-from \[get_ports \{?rst_n\}?\]} $line]} {
+      if {[regexp {\s-ignore_clock_latency\s} $line] && [regexp {\s([0-9.]+)\s*$} $line -> value]} {
+        return [list $line $value]
+      }
+      return [list $line ""]
+    }
+  }
+  return {}
 }
 
 # Figures of each port from the clk port's edge at 0 ps: input setup and hold,
@@ -133,7 +164,7 @@ proc compare_figures {model_path block_path} {
     dict set block [lrange $line 0 1] [lrange $line 2 3]
   }
   set result [dict create untimed {}]
-  foreach figure [concat $::figure_names insertion_min insertion_max capacitance] {
+  foreach figure [concat $::figure_names insertion_min insertion_max capacitance bound] {
     dict set result $figure [list 0 0.0 "" {}]
   }
   set seen {}
@@ -186,13 +217,13 @@ proc compare_figures {model_path block_path} {
 # between their entries.
 set operating_points {nominal {0 10} loaded {30 30}}
 
-proc zero_port_delays {} {
-  set_input_delay 0 -clock core_clk [all_inputs -no_clocks]
-  set_output_delay 0 -clock core_clk [all_outputs]
+proc zero_port_delays {clock} {
+  set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+  set_output_delay 0 -clock $clock [all_outputs]
 }
 
 # Earliest and latest clock arrival at the registers and SRAMs, for the
-# model's clock tree path arcs. The fall edge of core_clk is at half the period.
+# model's clock tree path arcs. The fall edge of the clock is at half the period.
 proc write_insertion {path period} {
   set sink [open $path a]
   set pins [all_registers -edge_triggered -clock_pins]
@@ -228,20 +259,25 @@ proc apply_point {point} {
 }
 
 # BLOCK TIMING
-# The final netlist and the corner's SPEF with the hand-off functional SDC,
+# The final netlist and the corner's SPEF with the mode's hand-off SDC,
 # changed as the model was made: no driving cells (the model's arcs start at
-# the clk pin), the scan pins free, zero port delays and no uncertainty. The
-# max-delay exception on rst_n is dropped, because a Liberty arc cannot carry
-# it, so the model's rst_n setup is compared with the synchronizer's own
-# clocked setup. Its hold stays a false path.
+# the clk pin), zero port delays and no uncertainty. In func the scan pins are
+# freed as in the model, and in shift the SDC's own case analysis stays. The
+# figures are first taken without the rst_n bound, so that rst_n's setup is
+# the synchronizer's clocked setup. The bound is then applied as the SDC
+# gives it and rst_n's path delay figure is taken on its own. Its hold stays
+# a false path.
 if {$part eq "block"} {
   set tag [corner_tag]
+  set mode $::env(ICU_CHECK_MODE)
+  set session block_${mode}_$tag
+  lassign [dict get $mode_clocks $mode] clock_name
   source $::env(PROJECT_ROOT)/flow/libraries.tcl
   set netlist $views/$design.v
   set spef $views/${design}_$tag.spef
-  set sdc $views/${design}_func.sdc
+  set sdc $views/${design}_$mode.sdc
   foreach path [list $netlist $spef $sdc] {
-    need_file block_$tag $path
+    need_file $session $path
   }
 
   read_lef $::env(TECH_LEF)
@@ -249,55 +285,84 @@ if {$part eq "block"} {
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
-  reading netlist_$tag {
+  reading netlist_${mode}_$tag {
     read_verilog $netlist
     link_design $design
   }
 
+  set bound [reset_bound_line $sdc]
+  if {![llength $bound] || [lindex $bound 1] eq ""} {
+    fail $session "no set_max_delay -ignore_clock_latency from rst_n in $sdc"
+    finish
+  }
   set kept {}
   set dropped 0
   foreach line [sdc_commands $sdc] {
-    if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line]
-        || [regexp {^\s*set_max_delay\s.*-from \[get_ports \{?rst_n\}?\]} $line]} {
+    if {[regexp {^\s*(set_driving_cell|set_input_delay|set_output_delay)\s} $line] || $line eq [lindex $bound 0]} {
       incr dropped
     } else {
       lappend kept $line
     }
   }
-  set block_sdc $work/block_$tag.sdc
+  set block_sdc $work/${session}.sdc
   set sink [open $block_sdc w]
   puts $sink [join $kept \n]
   close $sink
   read_sdc $block_sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set_clock_uncertainty 0 [get_clocks core_clk]
-  zero_port_delays
-  set period [get_property [get_clocks core_clk] period]
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+  }
+  set clocks [get_clocks -quiet *]
+  if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock_name} {
+    fail $session "clocks '[lmap clock $clocks {get_full_name $clock}]' in $sdc, expected $clock_name alone"
+    finish
+  }
+  set_clock_uncertainty 0 $clocks
+  zero_port_delays $clock_name
+  set period [get_property $clocks period]
 
   # This OpenSTA loses a port net's extracted parasitics when set_load changes
   # after read_spef, so the SPEF is read after the loads of each point are set.
   foreach point [dict keys $operating_points] {
     apply_point $point
-    reading spef_${tag}_$point {
+    reading spef_${mode}_${tag}_$point {
       read_spef $spef
     }
-    set figures $work/block_${tag}_$point.txt
+    set figures $work/${session}_$point.txt
     write_figures $figures $period
     write_insertion $figures $period
     if {$point eq "nominal"} {
       write_capacitance $figures
     }
   }
-  info_line block_$tag [format "figures of %d inputs and %d outputs at %d operating points, period %g ps, %d SDC lines left out" \
-    [llength [all_inputs]] [llength [all_outputs]] [dict size $operating_points] $period $dropped]
 
-  # Port list of the netlist for the abstract and model checks.
-  set sink [open $work/ports.txt w]
+  # rst_n under its bound, at each point's input transitions. The path ends
+  # inside the block, so the output loads and their parasitics do not enter.
+  eval [lindex $bound 0]
+  set reset_value [lindex $bound 1]
+  foreach point [dict keys $operating_points] {
+    apply_point $point
+    set values {}
+    foreach edge {rise fall} {
+      set slack [worst_slack -${edge}_from [get_ports rst_n] -path_delay max]
+      lappend values [expr {$slack eq "" ? "none" : [format %.3f [expr {$reset_value - $slack}]]}]
+    }
+    set sink [open $work/${session}_$point.txt a]
+    puts $sink "rst_n bound $values"
+    close $sink
+  }
+  info_line $session [format "figures of %d inputs and %d outputs at %d operating points, %s at %g ps, %d SDC lines left out, rst_n bound %g ps" \
+    [llength [all_inputs]] [llength [all_outputs]] [dict size $operating_points] $clock_name $period $dropped $reset_value]
+
+  # Port list of the netlist for the abstract and model checks. Every block
+  # session writes the same list, so it is renamed into place.
+  set sink [open $work/ports_$session.txt w]
   foreach port [concat [all_inputs] [all_outputs]] {
     puts $sink "[get_full_name $port] [get_property $port direction]"
   }
   close $sink
+  file rename -force $work/ports_$session.txt $work/ports.txt
   finish
 }
 
@@ -305,8 +370,7 @@ if {$part eq "block"} {
 # Each mode's SDC on the final netlist, as a top-level timer reads it.
 if {$part eq "sdc"} {
   set mode $::env(ICU_CHECK_MODE)
-  # Clock of each mode as the interface specification gives it
-  lassign [dict get {func {core_clk 889} shift {shift_clk 5000}} $mode] clock_name expected
+  lassign [dict get $mode_clocks $mode] clock_name expected
   source $::env(PROJECT_ROOT)/flow/libraries.tcl
   set netlist $views/$design.v
   set sdc $views/${design}_$mode.sdc
@@ -347,14 +411,39 @@ if {$part eq "sdc"} {
 # reads it, and every Liberty model is read by the timer.
 if {$part eq "abstract"} {
   set lef $views/$design.lef
+  foreach path [list $work/ports.txt $lef] {
+    need_file abstract $path
+  }
+
+  # Libraries of every listed mode, and none of another mode
+  # libraries: path -> expected library name
   set libraries {}
-  foreach tag {ss ff} {
-    foreach side {max min} {
-      lappend libraries $views/${design}_${tag}_$side.lib
+  foreach mode $modes {
+    set found 0
+    foreach tag {ss ff} {
+      foreach side {max min} {
+        set library [library_file $mode $tag $side]
+        if {![file readable $library]} {
+          fail liberty_files "mode $mode: cannot read $library"
+          continue
+        }
+        dict set libraries $library ${design}_${mode}_${tag}_$side
+        incr found
+      }
+    }
+    if {$found == 4} {
+      pass liberty_files "mode $mode: late and early library at SS and FF\
+        ([join [lmap path [lrange [dict keys $libraries] end-3 end] {file tail $path}] {, }])"
     }
   }
-  foreach path [concat $work/ports.txt $lef $libraries] {
-    need_file abstract $path
+  set other_modes {}
+  foreach path [glob -nocomplain -directory $views ${design}_*_{ss,ff}_{max,min}.lib] {
+    if {[regexp "^${design}_(\\w+)_(ss|ff)_(max|min)\\.lib\$" [file tail $path] -> mode] && $mode ni $modes} {
+      lappend other_modes [file tail $path]
+    }
+  }
+  if {[llength $other_modes]} {
+    fail liberty_files "libraries of a mode that is not listed ($modes): [lsort $other_modes]"
   }
   set ports {}
   foreach line [read_lines $work/ports.txt] {
@@ -549,9 +638,8 @@ if {$part eq "abstract"} {
   # Liberty pins, supplies, names and area
   # The library name gives the mode, the corner and the side, as the flow
   # writes it (pilaster_icu_func_ss_max).
-  foreach library $libraries {
+  dict for {library expected} $libraries {
     set file_tag [file rootname [file tail $library]]
-    set expected [regsub {^pilaster_icu_} $file_tag {pilaster_icu_func_}]
     reading $file_tag {
       set status [catch {read_liberty $library} message]
     }
@@ -681,29 +769,31 @@ proc library_insertion {path bound transition} {
 
 # MODEL TIMING
 # A top that holds one instance of the model, read as a top-level timer reads
-# it: the abstract LEF (in OpenROAD), the corner's late library with -max and
-# its early library with -min, the block's clock, no derates (the model
-# carries them) and the same operating points, zero port delays and
+# it: the abstract LEF (in OpenROAD), the corner's late library of the mode
+# with -max and its early library with -min, the mode's clock, no derates (the
+# model carries them) and the same operating points, zero port delays and
 # uncertainty as the block part. The part also runs in the plain OpenSTA
 # binary.
 # The timer takes setup and late delays from the -max library and hold and
-# early delays from the -min one. With ICU_CHECK_MODE=swapped the two are read
-# the other way round, and the late and early figures of the top are compared
-# with the block's early and late ones, so that every arc of both files is
-# compared once.
+# early delays from the -min one. With ICU_CHECK_VARIANT=swapped the two are
+# read the other way round, and the late and early figures of the top are
+# compared with the block's early and late ones, so that every arc of both
+# files is compared once.
 if {$part eq "model"} {
   set tag [corner_tag]
-  set swapped [expr {$::env(ICU_CHECK_MODE) eq "swapped"}]
-  set session [expr {[namespace exists ::ord] ? "model_$tag" : "sta_model_$tag"}]
-  set late_library $views/${design}_${tag}_max.lib
-  set early_library $views/${design}_${tag}_min.lib
+  set mode $::env(ICU_CHECK_MODE)
+  lassign [dict get $mode_clocks $mode] clock_name
+  set swapped [expr {$::env(ICU_CHECK_VARIANT) eq "swapped"}]
+  set session [expr {[namespace exists ::ord] ? "model_${mode}_$tag" : "sta_model_${mode}_$tag"}]
+  set late_library [library_file $mode $tag max]
+  set early_library [library_file $mode $tag min]
   if {$swapped} {
     append session _swapped
     lassign [list $early_library $late_library] late_library early_library
   }
-  set block_figures [lmap point [dict keys $operating_points] {format %s/block_%s_%s.txt $work $tag $point}]
+  set block_figures [lmap point [dict keys $operating_points] {format %s/block_%s_%s_%s.txt $work $mode $tag $point}]
   foreach path [concat $work/ports.txt $block_figures $late_library $early_library $views/$design.lef \
-    $views/${design}_func.sdc] {
+    $views/${design}_$mode.sdc] {
     need_file $session $path
   }
 
@@ -748,25 +838,32 @@ if {$part eq "model"} {
     link_design model_top
   }
 
-  # The block's own clock and nothing else of its SDC
+  # The mode's own clock and nothing else of its SDC
   set applied 0
-  foreach line [sdc_commands $views/${design}_func.sdc] {
+  foreach line [sdc_commands $views/${design}_$mode.sdc] {
     if {[regexp {^\s*create_clock\s} $line]} {
       eval $line
       incr applied
     }
   }
-  set_propagated_clock [all_clocks]
-  zero_port_delays
-  set period [get_property [get_clocks core_clk] period]
-  info_line $session [format "top timed with %d line of the functional SDC, period %g ps" $applied $period]
-
-  set labels {
-    setup "input setup" hold "input hold" late "output late" early "output early"
-    late_slew "output transition late" early_slew "output transition early"
-    insertion_min "clock insertion early" insertion_max "clock insertion late"
-    capacitance "input capacitance"
+  set clocks [get_clocks -quiet *]
+  if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock_name} {
+    fail $session "clocks '[lmap clock $clocks {get_full_name $clock}]' from the $mode SDC, expected $clock_name alone"
+    finish
   }
+  set_propagated_clock [all_clocks]
+  zero_port_delays $clock_name
+  set period [get_property $clocks period]
+  set bound [reset_bound_line $views/${design}_$mode.sdc]
+  if {![llength $bound] || [lindex $bound 1] eq ""} {
+    fail $session "no set_max_delay -ignore_clock_latency from rst_n in the $mode SDC"
+    finish
+  }
+  set reset_value [lindex $bound 1]
+  info_line $session [format "top timed with %d line of the %s SDC, %s at %g ps, rst_n bound %g ps" \
+    $applied $mode $clock_name $period $reset_value]
+
+  # FIGURES OF THE TOP
   foreach point [dict keys $operating_points] {
     lassign [dict get $operating_points $point] transition load
     apply_point $point
@@ -783,23 +880,84 @@ if {$part eq "model"} {
       close $sink
     }
     set sink [open $figures a]
-    foreach {bound library} [list min $early_library max $late_library] {
-      set values [library_insertion $library $bound $transition]
+    foreach {side library} [list min $early_library max $late_library] {
+      set values [library_insertion $library $side $transition]
       if {$values eq ""} {
-        fail $session "no ${bound}_clock_tree_path arc of clk could be read from $library"
+        fail $session "no ${side}_clock_tree_path arc of clk could be read from $library"
         set values {none none}
       }
-      puts $sink "clk insertion_$bound $values"
+      puts $sink "clk insertion_$side $values"
     }
     close $sink
-    set names [concat $figure_names insertion_min insertion_max]
     if {$point eq "nominal"} {
       write_capacitance $figures
+    }
+  }
+
+  # The rst_n bound as a chip applies it: a maximum delay without clock
+  # latency from the pin, whose check at the model's pin takes the setup arc,
+  # and no hold check.
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_value
+  set_false_path -hold -from [get_ports rst_n]
+  foreach point [dict keys $operating_points] {
+    apply_point $point
+    set values {}
+    foreach edge {rise fall} {
+      set slack [worst_slack -${edge}_from [get_ports rst_n] -path_delay max]
+      lappend values [expr {$slack eq "" ? "none" : [format %.3f [expr {$reset_value - $slack}]]}]
+    }
+    set sink [open $work/${session}_$point.txt a]
+    puts $sink "rst_n bound $values"
+    close $sink
+  }
+
+  # COMPARISON
+  set labels {
+    setup "input setup" hold "input hold" late "output late" early "output early"
+    late_slew "output transition late" early_slew "output transition early"
+    insertion_min "clock insertion early" insertion_max "clock insertion late"
+    capacitance "input capacitance" bound "rst_n bound"
+  }
+  # Untimed on both sides only where the SDC leaves no check
+  set untimed_allowed {{test_mode *} {rst_n hold *}}
+  set scan_ports [lsearch -all -inline -regexp [lmap line [read_lines $work/ports.txt] {lindex $line 0}] {^scan_}]
+  foreach point [dict keys $operating_points] {
+    lassign [dict get $operating_points $point] transition load
+    set where [format "%s (%g ps, %g fF)" $point $transition $load]
+    set model_lines [read_lines $work/${session}_$point.txt]
+    set block_lines [read_lines $work/block_${mode}_${tag}_$point.txt]
+    set model_reset [lsearch -inline -index 0 -all $model_lines rst_n]
+    set block_reset [lsearch -inline -index 0 -all $block_lines rst_n]
+    set model_clocked [lrange [lsearch -inline -index 1 $model_reset setup] 2 3]
+    set block_clocked [lrange [lsearch -inline -index 1 $block_reset setup] 2 3]
+    set model_bound [lrange [lsearch -inline -index 1 $model_reset bound] 2 3]
+    set block_bound [lrange [lsearch -inline -index 1 $block_reset bound] 2 3]
+
+    # Expected rst_n setup: the bound's figure in views that carry it, the
+    # synchronizer's clocked setup in the released views. Each file pair is
+    # compared without the other figure.
+    if {$reset_bound_expected} {
+      set drop {{rst_n setup}}
+    } else {
+      set drop {{rst_n bound}}
+    }
+    foreach {side lines} [list model $model_lines block $block_lines] {
+      set sink [open $work/${session}_${point}_$side.txt w]
+      foreach line $lines {
+        if {[lrange $line 0 1] ni $drop} {
+          puts $sink $line
+        }
+      }
+      close $sink
+    }
+    set names [concat $figure_names insertion_min insertion_max]
+    if {$point eq "nominal"} {
       lappend names capacitance
     }
-
-    set compared [compare_figures $figures $work/block_${tag}_$point.txt]
-    set where [format "%s (%g ps, %g fF)" $point $transition $load]
+    if {$reset_bound_expected} {
+      lappend names bound
+    }
+    set compared [compare_figures $work/${session}_${point}_model.txt $work/${session}_${point}_block.txt]
     foreach figure $names {
       set unit [expr {$figure eq "capacitance" ? "fF" : "ps"}]
       set limit [expr {$figure eq "capacitance" ? $capacitance_tolerance : $tolerance}]
@@ -816,8 +974,81 @@ if {$part eq "model"} {
         pass $session "$text, tolerance $limit $unit"
       }
     }
-    if {[llength [dict get $compared untimed]]} {
-      info_line $session "$point: untimed in block and model: [dict get $compared untimed]"
+
+    # Arcs that neither side has
+    set allowed {}
+    set missing {}
+    foreach arc [dict get $compared untimed] {
+      set known 0
+      foreach pattern $untimed_allowed {
+        if {[string match $pattern $arc]} {
+          set known 1
+        }
+      }
+      if {$known} {
+        lappend allowed $arc
+      } else {
+        lappend missing $arc
+      }
+    }
+    if {[llength $missing]} {
+      fail $session "$where: [llength $missing] arcs untimed in block and model: [lrange $missing 0 9]"
+    }
+    if {[llength $allowed]} {
+      info_line $session "$point: untimed in block and model, as the SDC leaves them: $allowed"
+    }
+
+    # Scan arcs: setup and hold at scan_in and scan_en, late and early
+    # clock-to-output at scan_out, on both sides
+    set expected 0
+    set absent {}
+    foreach line $model_lines {
+      lassign $line name figure rise fall
+      if {$name ni $scan_ports || $figure ni {setup hold late early}} {
+        continue
+      }
+      set reference [lrange [lsearch -inline -exact -index 0 -all $block_lines $name] 0 end]
+      set reference [lrange [lsearch -inline -index 1 $reference $figure] 2 3]
+      foreach edge {rise fall} model_value [list $rise $fall] block_value $reference {
+        incr expected
+        if {$model_value eq "none" || $block_value in {none ""}} {
+          lappend absent "$name $figure $edge"
+        }
+      }
+    }
+    set wanted [expr {[llength $scan_ports] * 2 * 2}]
+    if {$expected != $wanted || [llength $absent]} {
+      fail $session "scan arcs, $where: [expr {$expected - [llength $absent]}] of $wanted present in model and block,\
+        missing: [lrange $absent 0 9]"
+    } else {
+      pass $session "scan arcs, $where: all $wanted setup, hold and clock-to-output arcs of the [llength $scan_ports] scan pins present in model and block"
+    }
+
+    # A top that times rst_n as a clocked input must not be optimistic. In the
+    # released views the arc is the clocked setup itself, and a top that
+    # applies the bound would read it short by the clock insertion.
+    if {[llength $model_clocked] != 2 || [llength $block_clocked] != 2 || "none" in [concat $model_clocked $block_clocked]} {
+      fail $session "rst_n clocked, $where: no setup figure (model '$model_clocked', block '$block_clocked')"
+    } elseif {$reset_bound_expected} {
+      set short {}
+      set margins {}
+      foreach edge {rise fall} model_value $model_clocked block_value $block_clocked {
+        lappend margins [format %.1f [expr {$model_value - $block_value}]]
+        if {$model_value < $block_value - 0.001} {
+          lappend short [format "%s: model %.1f, block %.1f ps" $edge $model_value $block_value]
+        }
+      }
+      if {[llength $short]} {
+        fail $session "rst_n clocked, $where: the bound's arc times rst_n as a clocked input below the block's clocked setup: $short"
+      } else {
+        pass $session "rst_n clocked, $where: as a clocked input the bound's arc is pessimistic by [join $margins { and }] ps (rise, fall)"
+      }
+    } else {
+      set shortfall [lmap block_value $block_bound model_value $model_bound {
+        expr {$block_value eq "none" || $model_value eq "none" ? "none" : [format %.1f [expr {$block_value - $model_value}]]}
+      }]
+      info_line $session "rst_n under its bound, $where: model $model_bound, block $block_bound ps (rise, fall),\
+        so a top that applies the bound to these views reads rst_n short by $shortfall ps"
     }
   }
   finish
