@@ -567,6 +567,14 @@ below are estimates.
 The workload run used 3,122.3 nJ (3,122.1 nJ in signoff-6 and 3,120.9 nJ
 in signoff-4), and 32 copies draw about 3.6 W at TT.
 
+The leakage ECO gives the same block 1.288 mW of leakage and 111.9 mW in
+all at TT (3,100.0 nJ for the workload run, sign-off run signoff-eco-1). Its
+standard cells leak 0.128 mW at TT and 0.932 mW at SS, against 0.290 and
+1.914 mW in the release (``scripts/leakage_report.py``, run leakage-eco-1),
+so 32 copies leak about 30 mW of standard-cell leakage at SS instead of 61,
+with the SRAM macros' typical figure on top. The ECO changes no clock, port
+or IR figure in these notes.
+
 The static IR drop was computed by sign-off with ideal supplies on the 11
 M9 straps of each rail, at 0.7 V and the workload power above. The limit is 3% per rail, and it is the unit's own
 share. Drop in the chip grid above the M9 straps adds to it and must be
@@ -595,8 +603,9 @@ Open and unchecked
 ------------------
 
 - The stages up to the eco stage of signoff-7 were reused from the build of
-  signoff-6 by their content keys; no single run has built the signed-off
-  commit from an empty build folder.
+  signoff-6 by their content keys. Run rebuild-11 has since built every
+  stage of the released commit into an empty folder, with the same
+  databases, DEF, netlist and views.
 - Hold was not timed at chip level (see the notes on the port table).
 - The figures in these notes were not compared with the Liberty models,
   which the read-back compares with the block's own timing instead.

@@ -672,3 +672,51 @@ the worst path (-16.8 ps in ``signoff-6``), and the threshold ECO stage then
 gave the cells on the paths below 5 ps their SLVT twins on the routed
 database, without moving a cell or a wire (run record Threshold ECO on the
 routed database).
+
+Leakage ECO
+-----------
+
+The chip shares its leakage budget among the 32 units, and the budget is set
+at SS and 100 C. We lower the block's standard-cell leakage by an ECO on the
+released final database that changes only cell thresholds: every core cell
+off the clock tree that does not need its speed takes the next slower
+threshold, SLVT to LVT and then LVT to RVT, as long as setup at SS keeps
+5 ps in the flow's timer and hold at FF keeps 6 ps. The registers, the clock
+gates and every cell on a clock net keep their cells, so insertion, skew and
+the port registers' arrival stay those of the release. The ECO has its own
+sign-off configuration, which holds it to the released database by a
+``[frozen]`` table and sets its goals at 1.30 mW of leakage and 112.71 mW of
+power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release
+     - ECO
+     - run
+   * - leakage at TT, SRAM macros included
+     - 1.450 mW
+     - 1.288 mW
+     - ``signoff-7``, ``signoff-eco-1``
+   * - standard-cell leakage at SS
+     - 1.914 mW
+     - 0.932 mW
+     - ``leakage-eco-1`` (``scripts/leakage_report.py``)
+   * - power, workload run at TT
+     - 112.7 mW
+     - 111.9 mW
+     - ``signoff-7``, ``signoff-eco-1``
+   * - SLVT share
+     - 18.10%
+     - 5.03%
+     - ``signoff-7``, ``leakage-eco-1``
+   * - setup at SS, hold at FF
+     - +3.0 ps, +6.0 ps
+     - +3.0 ps, +6.0 ps
+     - ``signoff-7``, ``signoff-eco-1``
+
+The ECO moved 23,522 cells to a slower threshold and no cell or wire (run
+record Leakage ECO on the released database). The SLVT cells that remain
+are mostly the clock tree, the clock gates and cells on paths within the
+5 ps margin.

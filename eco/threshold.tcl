@@ -24,17 +24,6 @@ proc worst {corner side} {
   slack_ps [sta::worst_slack_scene [sta::find_scene $corner] $side]
 }
 
-# The SLVT cell of the same function and size, or "" where there is none.
-proc slvt_twin {master} {
-  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} {
-    return ""
-  }
-  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
-    return ""
-  }
-  return $twin
-}
-
 # The next slower threshold of the same cell, or "" at RVT.
 proc slower_twin {master} {
   if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]
@@ -54,22 +43,6 @@ proc output_pins {cell} {
     }
   }
   return $outputs
-}
-
-# Paths below the margin, setup at SS (max) or hold at either corner (min),
-# each as the names of its pins from the endpoint back to the clock source.
-# The names are taken at once, since the path objects do not outlive the
-# next timing query.
-proc failing_paths {margin {side max}} {
-  set paths {}
-  set corners [expr {$side eq "max" ? "slow" : $::env(CORNERS)}]
-  foreach corner $corners {
-    foreach end [find_timing_paths -path_delay $side -scenes $corner -slack_max $margin \
-                   -group_path_count 1000 -endpoint_path_count 1] {
-      lappend paths [lmap pin [[$end path] pins] {get_full_name $pin}]
-    }
-  }
-  return $paths
 }
 
 # Cells of a path's data part: every cell from the launching register (its

@@ -355,3 +355,80 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - as signoff-7
      - ``signoff_7.rst``
+   * - views-shift
+     - 7dd54d8
+     - ECO view writers and the extended read-back on signoff-7's final
+       database: models of modes ``func`` and ``shift``, ``rst_n`` bound as
+       its setup arc; read-back 372 checks pass, released views with
+       ``--modes func`` 171 pass, damaged copy fails 52
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``views_shift.rst``
+   * - leakage-eco-1
+     - 7dd54d8
+     - threshold ECO on the released final database (``make leakage_eco``,
+       scripts of ``4b54813`` before its candidates report): 23,522 cells to
+       a slower threshold, no cell or wire moved; leakage-eco-2 with the
+       committed scripts gave the same database byte for byte
+     - +5.0 (flow's timer)
+     - 0
+     - +16.8 (SS), +6.0 (FF)
+     - unchanged (no wire moved)
+     - 0 slew and cap misses
+     - SLVT 5.03% of 122,093 cells; standard-cell leakage 0.932 mW at SS,
+       0.128 mW at TT
+     - ``leakage_eco_1.rst``
+   * - signoff-eco-1
+     - 7dd54d8
+     - ``signoff run signoff/pilaster_icu_eco.toml --record``, configuration
+       of ``4b54813``, on the ECO database of leakage-eco-1: verdict
+       ``SIGNOFF PASS``, 29 checks, ``frozen`` 25 of 25, goals 4 of 4
+       (leakage 1.288 mW, power 111.9 mW); own checks pass
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - no wire changed
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,048 um2 of cells (sign-off), die 44,162.7 um2
+     - ``leakage_eco_1.rst``
+   * - rebuild-11
+     - 7dd54d8
+     - ``make views`` from a clean checkout of ``dbc0976`` into an empty
+       build folder, 3 hours: every stage's figures equal those of
+       signoff-6 and signoff-7; databases, DEF, netlist and views equal to
+       the release build's
+     - +5.0 (flow's timer)
+     - 0
+     - +6.0 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - as signoff-7
+     - ``rebuild_11.rst``
+   * - signoff-11
+     - 7dd54d8
+     - ``signoff run signoff/pilaster_icu.toml`` on the build of
+       rebuild-11 (checkout of ``dbc0976``): verdict ``SIGNOFF PASS``, 29
+       checks, ``record`` 16 of 16 within 2% of ``runs/signoff.csv``
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - as signoff-7
+     - ``rebuild_11.rst``
+   * - leakage-eco-2
+     - 7dd54d8
+     - ``make leakage_eco`` again with the committed ECO scripts, into a
+       scratch build folder: swaps, take-backs, DEF and database equal to
+       leakage-eco-1 byte for byte
+     - +5.0 (flow's timer)
+     - 0
+     - +16.8 (SS), +6.0 (FF)
+     - unchanged
+     - 0 slew and cap misses
+     - as leakage-eco-1
+     - ``leakage_eco_1.rst``

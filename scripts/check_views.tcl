@@ -258,6 +258,22 @@ proc apply_point {point} {
   set_load $load [all_outputs]
 }
 
+# rst_n's figure under its bound at each operating point: the bound less the
+# slack of the maximum-delay check, appended to the point's figures.
+proc write_reset_bound {session reset_value} {
+  foreach point [dict keys $::operating_points] {
+    apply_point $point
+    set values {}
+    foreach edge {rise fall} {
+      set slack [worst_slack -${edge}_from [get_ports rst_n] -path_delay max]
+      lappend values [expr {$slack eq "" ? "none" : [format %.3f [expr {$reset_value - $slack}]]}]
+    }
+    set sink [open $::work/${session}_$point.txt a]
+    puts $sink "rst_n bound $values"
+    close $sink
+  }
+}
+
 # BLOCK TIMING
 # The final netlist and the corner's SPEF with the mode's hand-off SDC,
 # changed as the model was made: no driving cells (the model's arcs start at
@@ -341,17 +357,7 @@ if {$part eq "block"} {
   # inside the block, so the output loads and their parasitics do not enter.
   eval [lindex $bound 0]
   set reset_value [lindex $bound 1]
-  foreach point [dict keys $operating_points] {
-    apply_point $point
-    set values {}
-    foreach edge {rise fall} {
-      set slack [worst_slack -${edge}_from [get_ports rst_n] -path_delay max]
-      lappend values [expr {$slack eq "" ? "none" : [format %.3f [expr {$reset_value - $slack}]]}]
-    }
-    set sink [open $work/${session}_$point.txt a]
-    puts $sink "rst_n bound $values"
-    close $sink
-  }
+  write_reset_bound $session $reset_value
   info_line $session [format "figures of %d inputs and %d outputs at %d operating points, %s at %g ps, %d SDC lines left out, rst_n bound %g ps" \
     [llength [all_inputs]] [llength [all_outputs]] [dict size $operating_points] $clock_name $period $dropped $reset_value]
 
@@ -899,17 +905,7 @@ if {$part eq "model"} {
   # and no hold check.
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] $reset_value
   set_false_path -hold -from [get_ports rst_n]
-  foreach point [dict keys $operating_points] {
-    apply_point $point
-    set values {}
-    foreach edge {rise fall} {
-      set slack [worst_slack -${edge}_from [get_ports rst_n] -path_delay max]
-      lappend values [expr {$slack eq "" ? "none" : [format %.3f [expr {$reset_value - $slack}]]}]
-    }
-    set sink [open $work/${session}_$point.txt a]
-    puts $sink "rst_n bound $values"
-    close $sink
-  }
+  write_reset_bound $session $reset_value
 
   # COMPARISON
   set labels {

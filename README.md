@@ -7,7 +7,9 @@ drift, solves the constraints by P-LINCS on six solver lanes (a fourth-order
 expansion over up to three neighbors per constraint, then a rotation
 correction), corrects positions and velocities, and streams the corrected
 positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
-nine SRAM macros: eight constraint banks and one atom RAM.
+nine SRAM macros: eight constraint banks and one atom RAM. Release 1.1 is
+signed off; a leakage ECO on it, signed off on its own configuration, is to
+become release 1.2.
 
 ![routed layout](runs/routed.png)
 
@@ -15,6 +17,8 @@ The picture shows the routed design of sign-off run `signoff-7`, byte for
 byte the same as that of runs `finish-6` and `signoff-6` (cells coloured by
 unit: atom update unit red, step sequencer green, crossbar black, lanes in
 their own colours, gates that lost their unit name in flat synthesis grey).
+The leakage ECO changes only threshold implants, which the picture does not
+draw, so it is the ECO's layout as well.
 
 ## RTL freeze
 
@@ -34,73 +38,89 @@ core of 230.688 x 183.600 um at 46% of the free area
 (`scripts/frozen_outline.py`, `make outline`; `flow/stages.mk` holds it).
 The die area is a locked goal (at most 44,163 um2).
 
-## Status
+## Releases and status
 
-The block is signed off: sign-off run `signoff-7` ended `SIGNOFF PASS`
-with 28 checks passed and none pending (record `runs/signoff_7.rst`,
-figures in `runs/signoff.csv`). It is one `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of commit
-`1be553c` (RTL `7dd54d8`), and the project's own checks all passed with it
-(`SIGN-OFF TARGET: sign-off run and own checks passed`). A sign-off run at
-the release bars on the same build, `release-7` (`signoff run --release`,
-which leaves nothing open and compares the figures with `runs/signoff.csv`),
-also ended `SIGNOFF PASS`, with 29 checks. That commit adds
-the threshold ECO stage, `vt_eco`, which closed the last open class, setup
-at SS (-16.8 ps in `signoff-6`, +3.0 ps now), and raised hold at FF from
-+2.2 to +6.0 ps, without moving a cell or a wire (`runs/vt_eco_7.rst`).
+Two sign-off configurations stand side by side. `signoff/pilaster_icu.toml`
+signs off the released block, built by the flow's stages (`flow/`) from the
+frozen RTL. `signoff/pilaster_icu_eco.toml` signs off the leakage ECO, a
+script of its own (`eco/leakage.tcl`) that reads the released final database
+and writes a new database, GDS and views into `build/pilaster_icu_eco`. The
+ECO leaves the RTL, the constraints and every stage script as released, so
+`make` still builds the released database with the release's stage keys,
+and `make signoff` signs off the released configuration first and then the
+ECO.
 
-The run reused the build of the release run `signoff-6`, which had built
-every stage into an empty folder from commit `29d8a39`: the stages from
-synthesis to the eco stage have the same content keys at `1be553c`, so
-they were taken over, and the run built `vt_eco`, finish, the views, the
-whole sign-off run and the own checks in 100 minutes. No single run has yet
-built `1be553c` from an empty folder; that takes about 6 hours 15 minutes.
-The tag `v1.0` marks the earlier release (`signoff-6`, `SIGNOFF OPEN` with
-setup at SS pending), and `v1.1` the commit that carries this record, which
-differs from `1be553c` in records, documents and the CI scripts only, and
-whose stage keys equal the stamps of `signoff-7`.
+**Release 1.1** (tag `v1.1`, commit `dbc0976`, RTL `7dd54d8`) is signed
+off: sign-off run `signoff-7` ended `SIGNOFF PASS` with 28 checks and none
+pending (`runs/signoff_7.rst`), and so did the release-bar run `release-7`
+(29 checks). Run `rebuild-11` then built its stages from synthesis to the
+views into an empty folder from a clean checkout of `dbc0976` in 3 hours
+(`runs/rebuild_11.rst`). Its databases, DEF, netlist, abstract, timing
+models and SDC are byte for byte those of the release build, its GDS and
+SPEF differ only in their date stamps, and its stages printed the figures of
+place-9 to finish-7 line for line. A sign-off run of the released
+configuration on that build, `signoff-11`, ended `SIGNOFF PASS` with 29
+checks, its `record` check finding all 16 figures within 2% of
+`runs/signoff.csv`, so the released configuration is still signed off from
+its commit alone.
 
-| target | limit | measured (`signoff-7` unless named) | state |
-|---|---|---|---|
-| bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | met (`bench`) |
-| bench on the synthesized and final netlists | pass | 24 of 24 | met (`gatesim`) |
-| coverage, lines and branches | 90% | 3 of 3 items | met (`coverage`, in CI) |
-| mutants | 26 of 30, 14 of 20 control | 2 of 2 items, one survivor | met (`mutants`); survivor below |
-| equivalence, final against synthesized | proved | 6 of 6 | met (`equiv`) |
-| final netlist against the RTL | proved | all 7 items; 17 of 53,905 points on random cycles | met (`rtl`), since the register arrays are packed (`runs/rtl_check.rst`) |
-| structure, crossings | pass | pass | met |
-| step cycles, workload run | at most 6,608 | 6,534 | met (`goals`) |
-| die area | at most 44,163 um2 | 44,162.7 um2 | met (`goals`) |
-| cells at synthesis | about 52,000 | 114,079 (six lanes) | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
-| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | met at placement (`make check`, run `place-9`) |
-| scan chains | 8, within 10% | 2,126 to 2,127 flops | met; shift through every chain passes on the final database (`scripts/scan_shift.sh`) |
-| control outputs after reset, four-state | no X | none, 90 edges checked | met on the final netlist (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 18.10% | met on the final database (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted (46.7 ps in `finish-5`) | met (`make clock_report`), after the eco stage's trim (`runs/eco_6.rst`) |
-| clock insertion at SS | at most 350 ps | 322.0 ps routed and extracted | met (`make clock_report`) |
-| setup, `func` | 0 ps | SS +3.0 ps (`force_data[5]` into `u_seq.head_data[5]`); TT +85.7, FF +129.3 ps | met (`slack`) after the threshold ECO (`runs/vt_eco_7.rst`); -16.8 ps in `signoff-6` |
-| hold, `func` and `shift` | 0 ps | SS +13.7, TT +9.0, FF +6.0 ps | met (`slack`); the threshold ECO keeps 6 ps at FF for chip-level timing |
-| setup, `shift` | 0 ps | SS +529.3 ps | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 57.6 ps, 0 of 17,012 pins over | met (`clocks`) |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.280 ns at SS | met (`electrical`) |
-| global route overflow | none | 0, 25.3% of capacity | met (run `groute-4`); the eco stage's incremental global route ended congested and was routed clean |
-| detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | met |
-| port registers against the mean clock arrival | within 5% of the period | 16.4 ps at SS; mean arrival 273.1 ps at SS and 184.8 ps at FF | met (`clocks`; `make port_insertion`, `doc/integration.rst`) |
-| hand-off views read back | pass | 158 checks, every timing arc within 5 ps | met (`scripts/check_views.sh`) |
-| IR drop, power of the workload run | 3% per rail | VDD 1.61%, VSS 1.50%; 112.7 mW at TT | met (`ir`, `power`); estimates, since the SRAM views are typical only |
-| placement, macros, grid, power, ir, parasitics, corners, sdc, constrained, exceptions | pass | pass | met |
+**The leakage ECO** gives the cells that do not need their speed the next
+slower threshold, with no cell or wire moved (`runs/leakage_eco_1.rst`).
+Sign-off run `signoff-eco-1` of its configuration, on the ECO database that
+run `leakage-eco-1` wrote from the release build of `signoff-7`, ended
+`SIGNOFF PASS` with 29 checks, its four goals and `frozen` among them, and
+every own check passed on that database. Leakage at TT fell
+from 1.450 to 1.288 mW (standard cells from 0.2895 to 0.1279 mW, and
+from 1.914 to 0.932 mW at SS). Setup at SS, hold, the clock tree and the
+port registers keep the release's figures or better, and no limit is
+missed. Its views add the `shift` mode and
+the `rst_n` bound (`runs/views_shift.rst`).
 
-Setup at SS closed at the fourth attempt. Signoff-3 missed by 116.4 ps at
-2,604 endpoints (`runs/signoff_3_setup.rst`). Register copies mapped apart
-with a setup repair at placement gave -43.0 ps (signoff-4,
-`runs/setup_closure.rst`), a repair on the routed database -43.0 ps (eco-5,
-`runs/hold_repair.rst`), and that repair on global-route estimates with the
-scan flops sizable -16.8 ps at 14 endpoints (signoff-5 and the release run
-signoff-6, `runs/eco_6.rst`): its estimates were still about 22 ps
-optimistic on the nets it routed again. The threshold ECO then gave the
-cells on the paths below 5 ps at SS their SLVT twins, which differ only in
-the implant layer, so the eco stage's routing and extraction stay valid
-(signoff-7, +3.0 ps, `runs/vt_eco_7.rst`).
+**Release 1.2**, the ECO as released, is open: one `make signoff` from a
+clean checkout of the release commit has not been run. It will take the
+stages from synthesis to finish from the build of `rebuild-11`, whose stamps
+equal the stage keys of a checkout at the same path, and build the ECO, both
+views, both sign-off runs and the own checks, about 3 hours.
+
+| target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
+|---|---|---|---|---|
+| bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | 15 of 15 | met (`bench`) |
+| bench on the synthesized and final netlists | pass | 24 of 24 | 24 of 24 | met (`gatesim`) |
+| coverage, lines and branches | 90% | 99.0%, 98.7% | 99.0%, 98.7% | met (`coverage`, in CI) |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; one survivor | the same | met (`mutants`); survivor below |
+| equivalence, final against synthesized | proved | 6 of 6 | 6 of 6 | met (`equiv`) |
+| final netlist against the RTL | proved | all 7 items; 17 of 53,905 points on random cycles | the same | met (`rtl`, `runs/rtl_check.rst`) |
+| ECO against the released database | only thresholds change | | 23,522 cells resized; none added, removed or moved; no net rerouted; every routing layer and via unchanged | met (`frozen`, 25 of 25) |
+| structure, crossings | pass | pass | pass | met |
+| step cycles, workload run | at most 6,608 | 6,534 | 6,534 | met (`goals`) |
+| die area | at most 44,163 um2 | 44,162.7 um2 | 44,162.7 um2 | met (`goals`) |
+| leakage, workload run at TT | ECO: at most 1.30 mW | 1.450 mW (standard cells 0.2895) | 1.288 mW (standard cells 0.1279) | met (`goals`); estimates, the SRAM views are typical only |
+| power, workload run at TT | ECO: at most 112.71 mW | 112.70 mW | 111.90 mW | met (`goals`); estimates |
+| standard-cell leakage at SS, workload activity | none | 1.914 mW | 0.932 mW | `scripts/leakage_report.py` |
+| cells at synthesis | about 52,000 | 114,079 (six lanes) | the same netlist | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
+| outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | unchanged | met at placement (`make check`, run `place-9`) |
+| scan chains | 8, within 10% | 2,126 to 2,127 flops; shift passes | shift passes | met (`scripts/scan_shift.sh`) |
+| control outputs after reset, four-state | no X | none, 90 edges checked | none, 90 edges | met on each final netlist (`scripts/reset_xcheck.sh --netlist`) |
+| SLVT share of cells | at most 25% | 18.10% | 5.03% | met (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 35.9 ps routed and extracted | 35.9 ps | met (`make clock_report`, `make eco_clock_report`) |
+| clock insertion at SS | at most 350 ps | 322.0 ps | 322.0 ps | met (the same) |
+| setup, `func` | 0 ps | SS +3.0 ps (`force_data[5]` into `u_seq.head_data[5]`); TT +85.7, FF +129.3 ps | SS +3.0 ps (`force_data[74]` into `u_seq.head_data[74]`); TT +86.0, FF +128.2 ps | met (`slack`); both keep +5.0 ps in the flow's timer |
+| hold, `func` and `shift` | 0 ps | SS +13.7, TT +9.0, FF +6.0 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); 6 ps kept at FF for chip-level timing |
+| setup, `shift` | 0 ps | SS +529.3 ps | SS +523.2 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 57.6 ps, 0 of 17,012 pins over | 57.6 ps | met (`clocks`) |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.280 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
+| global route overflow | none | 0, 25.3% of capacity | no wire changed | met (run `groute-4`) |
+| detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | the same | met |
+| port registers against the mean clock arrival | within 5% of the period | 16.4 ps at SS; mean arrival 273.1 ps at SS and 184.8 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`, `make eco_port_insertion`) |
+| hand-off views read back | pass | 171 checks, mode `func`, no `rst_n` bound | 372 checks, modes `func` and `shift`, `rst_n` bound | met (`scripts/check_views.sh`); the released views lack `shift` and the bound |
+| IR drop | 3% per rail | VDD 1.61%, VSS 1.50% | VDD 1.61%, VSS 1.50% | met (`ir`); estimates |
+| placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | pass | met |
+
+Setup at SS closed at the fourth attempt of release 1.1: signoff-3 missed by
+116.4 ps, register copies with a repair at placement gave -43.0 ps
+(signoff-4), a repair on the routed database -43.0 ps (eco-5) and on
+global-route estimates -16.8 ps (signoff-5 and signoff-6), and the threshold
+ECO stage then closed it (signoff-7, +3.0 ps, `runs/vt_eco_7.rst`).
 
 ## Use
 
@@ -111,8 +131,8 @@ OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7 platform, Yosys with
 The test command is `make ci` (it runs `.ci/run`): model tests, the
 four-state reset check, the floorplan checker on a bad input, sign-off's
 lock, design, bench and mutant checks on the RTL, the flow through placement
-with its own checks, and sign-off's early constraint and tap checks on the
-placed database.
+with its own checks, sign-off's early constraint and tap checks on the
+placed database, and the lock check of the ECO's configuration.
 
 | command | does |
 |---|---|
@@ -125,8 +145,12 @@ placed database.
 | `make cts groute route eco vt_eco finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps on the routed database, fill and GDS, hand-off views |
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
-| `scripts/check_views.sh VIEWS GDS` | reads every hand-off view back and compares the timing models with the block |
-| `make signoff` | every stage, the sign-off run and the project's own checks |
+| `scripts/check_views.sh --modes func[,shift] [--rst-bound] VIEWS GDS` | reads every hand-off view back and compares the timing models of each mode with the block |
+| `make leakage_eco` | the leakage ECO on the released final database, into `build/pilaster_icu_eco` |
+| `make eco_views` | the ECO's hand-off views, with modes `func` and `shift` and the `rst_n` bound (`-j2` runs the corners side by side) |
+| `make eco_clock_report eco_port_insertion` | the clock figures and the port registers' arrival on the ECO's database |
+| `make leakage_report` | standard-cell leakage at SS and TT of the released and the ECO's database, with the workload activity of the ECO's sign-off run |
+| `make signoff` | every stage, the released sign-off run and own checks, then the ECO, its views, its sign-off run and the same own checks on its database |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
@@ -138,25 +162,53 @@ beside sign-off's early checks. Before that change it took 1,345 s on commit
 that time: synthesis of the 114,000-cell design takes about 4 minutes and
 the floorplan, scan swap, power grid and timing-driven placement about 12,
 and the sign-off function checks run beside them. `make signoff` runs every
-stage to GDS, the views, the whole sign-off run and the project's own checks
-(clock skew and insertion on the routed design, floorplan and scan targets,
-scan shift through every chain, four-state reset check on the final netlist,
-SLVT share, the read-back of the views and the clock arrival at the port
-registers), and fails if any of them fails. Into an empty build folder it
-took 6 hours in the release run `signoff-6`: on eight threads synthesis 5
-minutes, placement 13, the clock tree 23, global routing with its hold
-repair 37, detailed routing 1 hour 43 minutes and the eco stage 1 hour 26
-minutes in up to 40 GB, finish and views 24 minutes; then the sign-off run
-48 minutes on twelve cores and the own checks 18 minutes. The threshold ECO
-stage, added since, takes 12 minutes (`signoff-7`).
+stage to GDS, the views, the released configuration's sign-off run and the
+project's own checks (clock skew and insertion on the routed design,
+floorplan and scan targets, scan shift through every chain, four-state reset
+check on the final netlist, SLVT share, the read-back of the views and the
+clock arrival at the port registers), then the leakage ECO, its views, its
+own sign-off run and the same checks on its database with the leakage
+report, and fails if any of them fails. Run `rebuild-11` built the stages
+from synthesis to the views into an empty folder in 3 hours on eight
+threads, with detailed routing 59 minutes and the eco stage 52 minutes in up
+to 42 GB (`runs/rebuild_11.rst`). On the built stages, the ECO takes 18
+minutes on four threads (6.4 GB), its views 16 minutes with `-j2`, and its
+sign-off run 21 minutes on eight cores. Each sign-off run and the eco and
+route stages need most of the machine's 48 GB between them: a sign-off run
+beside the eco stage's routing was stopped by the memory limit.
 
 Open items that are not in the table:
 
-- `signoff-7` reused the stages up to eco from the build of `signoff-6` by
-  their content keys. A `make signoff` of `1be553c` (or `v1.1`) into an
-  empty build folder has not been run; it takes about 6 hours 15 minutes.
+- Release 1.2 has no release run yet: one `make signoff` from a clean
+  checkout of the release commit, taking the base stages from the build of
+  `rebuild-11`. Until then the ECO's figures are those of `leakage-eco-1`
+  and `signoff-eco-1`, on the release build of `signoff-7`, whose final
+  database equals that of `rebuild-11` byte for byte.
+- The stage keys hash the RTL file list with absolute paths, so a checkout
+  at another path rebuilds every stage (`runs/rebuild_11.rst`). Changing that
+  changes the released stages' keys, so it waits for a job that rebuilds the
+  base.
 - Flat timing of a chip with 32 copies of the block was not run. The block
-  keeps +6.0 ps of hold at FF for it, and its setup at SS has +3.0 ps.
+  keeps +6.0 ps of hold at FF for it, and its setup at SS has +3.0 ps, in the
+  release and the ECO.
+- The leakage ECO took its last batch of 901 LVT candidates back whole,
+  because one path below the margin had no swap of the batch on it or
+  beside it; they were not tried again. Its cost estimate is the cell's own
+  delay scaled, and it judges swaps in the flow's timer with the 5 ps margin
+  (`runs/leakage_eco_1.rst`).
+- `eco/threshold.tcl` holds the procedures that the leakage ECO shares with
+  `flow/vt_eco.tcl`, which keeps its own copies, and `eco/views.tcl`,
+  `eco/block_model.tcl` and the GDS step of `eco/leakage.tcl` repeat parts
+  of `flow/views.tcl`, `flow/block_model.tcl` and `flow/finish.tcl`
+  (`duplicates`). The released scripts keep their copies until a job
+  rebuilds the base, since a change to them changes the released stage
+  keys. `signoff/pilaster_icu_eco.toml` likewise repeats the released
+  configuration with its own files, `[frozen]` table and goals.
+- `scripts/leakage_report.py` reads copies of the kit's SRAM views in which
+  the read data's `rising_edge` arc is made combinational, because the timer
+  passes no activity across that arc and 5,490 pins behind the read data
+  would otherwise have none. The macros' own leakage is their typical
+  figure at SS as well.
 - The spare-bank write rule for fewer than eight lanes rests on reasoning
   and the bank's simulation assertion, since no bench run provokes a write
   collision.
@@ -213,10 +265,11 @@ Open items that are not in the table:
 - A second ECO round on a routed ECO database stops in `repair_design`
   (RSZ-0074, a net whose global route misses one of its pins), so the stage
   runs one round.
-- The hand-off timing models are measured by the project's own script
-  (`flow/block_model.tcl`), one late and one early file per corner, and
-  carry no `shift` mode and no `rst_n` maximum delay
-  (`runs/views_check.rst`).
+- The released hand-off models (`flow/block_model.tcl`) carry mode `func`
+  only, and their `rst_n` arc is the synchronizer's clocked setup: a chip
+  that applies the `rst_n` bound to them reads the block's part about 250 ps
+  short at SS. The ECO's views carry both modes and the bound
+  (`runs/views_shift.rst`, `doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -228,7 +281,8 @@ Open items that are not in the table:
 | `tests/cases/` | vectors written by `model/gen_cases.py`, checker inputs |
 | `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the flow's own Tcl stages |
-| `signoff/` | sign-off configuration and locked limits (no pending row is left) |
+| `signoff/` | sign-off configurations of the release and the leakage ECO, locked limits (no pending row) |
+| `eco/` | the leakage ECO, its shared threshold procedures and its view writers |
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, report excerpts |
