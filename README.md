@@ -73,14 +73,15 @@ every own check passed on that database. Leakage at TT fell
 from 1.450 to 1.288 mW (standard cells from 0.2895 to 0.1279 mW, and
 from 1.914 to 0.932 mW at SS). Setup at SS, hold, the clock tree and the
 port registers keep the release's figures or better, and no limit is
-missed. Its views add the `shift` mode and
-the `rst_n` bound (`runs/views_shift.rst`).
+missed. Its views add the `shift` mode and the `rst_n` bound
+(`runs/views_shift.rst`).
 
 **Release 1.2**, the ECO as released, is open: one `make signoff` from a
 clean checkout of the release commit has not been run. It will take the
-stages from synthesis to finish from the build of `rebuild-11`, whose stamps
-equal the stage keys of a checkout at the same path, and build the ECO, both
-views, both sign-off runs and the own checks, about 3 hours.
+stages from synthesis to the views from the build of `rebuild-11`, whose
+stamps equal the stage keys of a checkout at the same path, and build the
+ECO and its views and run both sign-off runs and the own checks, about 3
+hours.
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
 |---|---|---|---|---|
@@ -112,7 +113,7 @@ views, both sign-off runs and the own checks, about 3 hours.
 | global route overflow | none | 0, 25.3% of capacity | no wire changed | met (run `groute-4`) |
 | detailed route, DRC, LVS | clean | 0 router violations; `drc`, `lvs` pass | the same | met |
 | port registers against the mean clock arrival | within 5% of the period | 16.4 ps at SS; mean arrival 273.1 ps at SS and 184.8 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`, `make eco_port_insertion`) |
-| hand-off views read back | pass | 171 checks, mode `func`, no `rst_n` bound | 372 checks, modes `func` and `shift`, `rst_n` bound | met (`scripts/check_views.sh`); the released views lack `shift` and the bound |
+| hand-off views read back | pass | 158 checks (171 with `--modes func` of the extended read-back, run views-shift), mode `func`, no `rst_n` bound | 372 checks, modes `func` and `shift`, `rst_n` bound | met (`scripts/check_views.sh`); the released views lack `shift` and the bound |
 | IR drop | 3% per rail | VDD 1.61%, VSS 1.50% | VDD 1.61%, VSS 1.50% | met (`ir`); estimates |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | pass | met |
 
@@ -155,11 +156,11 @@ placed database, and the lock check of the ECO's configuration.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 1,061 s (18 minutes) on commit `535aecc`, alone on the machine: its
-short steps run beside synthesis, and the checks on the placed database
-beside sign-off's early checks. Before that change it took 1,345 s on commit
-`1be553c` and 1,795 s on commit `8fe43f0`. The flow through placement sets
-that time: synthesis of the 114,000-cell design takes about 4 minutes and
+CI took 962 s (16 minutes) on commit `9c0f8ba`, alone on the machine with an
+empty `HOME` and an empty build folder, 8 steps passed: its short steps run
+beside synthesis, and the checks on the placed database beside sign-off's
+early checks (1,061 s on `535aecc`, 1,345 s on `1be553c` before that).
+The flow through placement sets that time: synthesis of the 114,000-cell design takes about 4 minutes and
 the floorplan, scan swap, power grid and timing-driven placement about 12,
 and the sign-off function checks run beside them. `make signoff` runs every
 stage to GDS, the views, the released configuration's sign-off run and the
