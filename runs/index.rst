@@ -420,6 +420,20 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - as signoff-7
      - ``rebuild_11.rst``
+   * - rebuild-11q
+     - 7dd54d8
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` of
+       ``dbc0976`` from a clean checkout into an empty build folder, machine
+       idle, 4 h 28 min: every stage's figures equal those of place-9 to
+       finish-7; ``SIGNOFF PASS``, 27 checks (``lock`` and ``record`` not
+       applicable); own checks pass; ``runs/signoff.csv`` unchanged
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 0 (global route)
+     - 0 (router)
+     - as signoff-7
+     - ``rebuild_11.rst``
    * - leakage-eco-2
      - 7dd54d8
      - ``make leakage_eco`` again with the committed ECO scripts, into a

@@ -94,6 +94,31 @@ and 184.8 ps) (``runs/excerpts/signoff_11_own_checks.txt``). Build, sign-off
 run and own checks together are what ``make signoff`` of ``v1.1`` runs, in
 three commands instead of one.
 
+Quiet-machine run (rebuild-11q)
+-------------------------------
+
+Run rebuild-11q is ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``
+of ``v1.1``, from a clean checkout of ``dbc0976`` into an empty build folder,
+with the machine otherwise idle. It took 4 hours 28 minutes: synthesis to GDS
+and the views 3 hours 50 minutes, the sign-off run and the own checks 37
+minutes. Its log is not kept in the repository; the lines and figures here
+are those it printed. It ended::
+
+    SIGNOFF PASS pilaster_icu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGN-OFF TARGET: sign-off run and own checks passed
+
+``lock`` was not applicable because no locked folder stood beside that
+checkout, and ``record`` because ``--record`` writes the run's figures into
+``runs/signoff.csv`` instead of comparing them, so neither was judged in
+that run (signoff-11 judged ``record`` on the same build).
+Every stage printed the figures of place-9 to finish-7 (placed -7.2 ps, after
+the tree -12.2, global route -55.0, routed -45.2, eco stage -16.8, threshold
+ECO +5.0 ps in the flow's timer), ``--record`` left ``runs/signoff.csv``
+unchanged, and the own checks gave the figures of the release (skew 35.9 ps,
+latest arrival 322.0 ps, SLVT 18.10%, port registers 273.1 and 184.8 ps).
+With rebuild-11 it shows that one command builds and signs off the released
+block from its commit alone, on a machine with nothing else running.
+
 Stage keys
 ----------
 

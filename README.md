@@ -62,7 +62,11 @@ place-9 to finish-7 line for line. A sign-off run of the released
 configuration on that build, `signoff-11`, ended `SIGNOFF PASS` with 29
 checks, its `record` check finding all 16 figures within 2% of
 `runs/signoff.csv`, so the released configuration is still signed off from
-its commit alone.
+its commit alone. Run `rebuild-11q`, one `make signoff` of `v1.1` from a
+clean checkout into an empty build folder on an otherwise idle machine, took
+4 hours 28 minutes (3 hours 50 minutes to the views), ended `SIGNOFF PASS`
+with 27 checks and its own checks passed, with every stage's figures those of
+the release (`runs/rebuild_11.rst`).
 
 **The leakage ECO** gives the cells that do not need their speed the next
 slower threshold, with no cell or wire moved (`runs/leakage_eco_1.rst`).
