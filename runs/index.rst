@@ -446,3 +446,16 @@ clocks are ideal and the parasitics are placement estimates
      - 0 slew and cap misses
      - as leakage-eco-1
      - ``leakage_eco_1.rst``
+   * - rebuild-12
+     - 7dd54d8
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a clean
+       checkout of ``317c039`` into an empty build folder, as the base of
+       release 1.2's run; through the eco stage's route session at the time
+       of its record, every stage's figures equal to place-9 to eco-7
+     - -45.2 before the eco stage's repair (flow's timer)
+     - 
+     - +16.2 (FF, global route)
+     - 0 (global route)
+     - 
+     - as signoff-7
+     - ``rebuild_12.rst``

@@ -81,11 +81,15 @@ missed. Its views add the `shift` mode and the `rst_n` bound
 (`runs/views_shift.rst`).
 
 **Release 1.2**, the ECO as released, is open: one `make signoff` from a
-clean checkout of the release commit has not been run. It will take the
-stages from synthesis to the views from the build of `rebuild-11`, whose
-stamps equal the stage keys of a checkout at the same path, and build the
-ECO and its views and run both sign-off runs and the own checks, about 3
-hours.
+clean checkout of the release commit has not been run. The build of
+`rebuild-11` is gone, so run `rebuild-12` builds the base stages of the
+release commit's code (`317c039`; later commits change only this file and
+`runs/`) into an empty folder (`runs/rebuild_12.rst`). On this machine
+those stages take about 6 hours, so the release run will take the stages
+from synthesis to finish from that build, whose stamps equal its stage
+keys, and build the released views, the ECO and its views and run both
+sign-off runs and the own checks itself, about 3 hours. Rebuild-12's stages
+so far printed the release's figures.
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
 |---|---|---|---|---|
@@ -186,7 +190,7 @@ Open items that are not in the table:
 
 - Release 1.2 has no release run yet: one `make signoff` from a clean
   checkout of the release commit, taking the base stages from the build of
-  `rebuild-11`. Until then the ECO's figures are those of `leakage-eco-1`
+  `rebuild-12`. Until then the ECO's figures are those of `leakage-eco-1`
   and `signoff-eco-1`, on the release build of `signoff-7`, whose final
   database equals that of `rebuild-11` byte for byte.
 - The stage keys hash the RTL file list with absolute paths, so a checkout
