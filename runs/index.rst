@@ -450,12 +450,12 @@ clocks are ideal and the parasitics are placement estimates
      - 7dd54d8
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a clean
        checkout of ``317c039`` into an empty build folder, as the base of
-       release 1.2's run; through the eco stage's route session at the time
-       of its record, every stage's figures equal to place-9 to eco-7
-     - -45.2 before the eco stage's repair (flow's timer)
-     - 
-     - +16.2 (FF, global route)
+       release 1.2's run; synthesis to finish in 6 h 39 min, every
+       stage's figures equal to place-9 to finish-7
+     - +5.0 (flow's timer)
+     - 0
+     - +6.0 (FF)
      - 0 (global route)
-     - 
+     - not run
      - as signoff-7
      - ``rebuild_12.rst``

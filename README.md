@@ -88,8 +88,9 @@ release commit's code (`317c039`; later commits change only this file and
 those stages take about 6 hours, so the release run will take the stages
 from synthesis to finish from that build, whose stamps equal its stage
 keys, and build the released views, the ECO and its views and run both
-sign-off runs and the own checks itself, about 3 hours. Rebuild-12's stages
-so far printed the release's figures.
+sign-off runs and the own checks itself, about 3 hours. Rebuild-12 built
+synthesis to finish in 6 hours 39 minutes, and every stage printed the
+release's figures.
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
 |---|---|---|---|---|
