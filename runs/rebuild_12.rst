@@ -100,8 +100,10 @@ with:
 Not done
 --------
 
-- At the time of this record the released views were being written; the
-  sign-off runs and the own checks had not run. The session that started
+- The released views were stamped at 16:46:16 UTC (23.8 minutes, against
+  9.9 in rebuild-11), and the released configuration's sign-off run then
+  started; the sign-off runs and the own checks had not ended at the time
+  of this record. The session that started
   the run ends before its sign-off runs can finish, so its ``make signoff``
   is not a release run; only its stamped stages are kept.
 - The files were not compared with those of the release build, which is
