@@ -82,15 +82,17 @@ missed. Its views add the `shift` mode and the `rst_n` bound
 
 **Release 1.2**, the ECO as released, is open: one `make signoff` from a
 clean checkout of the release commit has not been run. The build of
-`rebuild-11` is gone, so run `rebuild-12` builds the base stages of the
-release commit's code (`317c039`; later commits change only this file and
-`runs/`) into an empty folder (`runs/rebuild_12.rst`). On this machine
-those stages take about 6 hours, so the release run will take the stages
-from synthesis to finish from that build, whose stamps equal its stage
-keys, and build the released views, the ECO and its views and run both
-sign-off runs and the own checks itself, about 3 hours. Rebuild-12 built
-synthesis to finish in 6 hours 39 minutes, and every stage printed the
-release's figures.
+`rebuild-11` is gone, so run `rebuild-12` built the base stages of the
+release commit's code (`317c039`; later commits change only this file,
+`runs/` and nothing that a stage key reads) into an empty folder in 6 hours
+39 minutes, every stage printing the release's figures
+(`runs/rebuild_12.rst`). Its cache folder was lost before the release run
+could use it, so run `rebuild-13` builds the same stages again from a clean
+checkout of `1ba514e` into an empty folder (`runs/rebuild_13.rst`). The
+release run will take the stages from synthesis to finish from that build,
+whose stamps equal its stage keys, and build the released views, the ECO
+and its views and run both sign-off runs and the own checks itself, about 3
+hours on this machine.
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
 |---|---|---|---|---|
@@ -165,13 +167,19 @@ placed database, and the lock check of the ECO's configuration.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 962 s (16 minutes) on commit `9c0f8ba`, alone on the machine with an
-empty `HOME` and an empty build folder, 8 steps passed: its short steps run
-beside synthesis, and the checks on the placed database beside sign-off's
-early checks (1,061 s on `535aecc`, 1,345 s on `1be553c` before that).
-The flow through placement sets that time: synthesis of the 114,000-cell design takes about 4 minutes and
-the floorplan, scan swap, power grid and timing-driven placement about 12,
-and the sign-off function checks run beside them. `make signoff` runs every
+CI took 962 s (16 minutes) on commit `9c0f8ba`, alone on a machine with
+faster cores, with an empty `HOME` and an empty build folder, 8 steps passed:
+its short steps run beside synthesis, and the checks on the placed database
+beside sign-off's early checks (1,061 s on `535aecc`, 1,345 s on `1be553c`
+before that). On the present machine (15 cores at 2.0 GHz) it took 2,609 s
+(43 minutes) on commit `1ba514e`, over its aim of 20 minutes. Its parts,
+timed here on that commit: synthesis 7.0 minutes, floorplan, scan swap and
+power grid 1.2, the placement stage 19.2 on six threads and 18.6 on eight
+(global placement 15.0 of it, with 20 routability iterations), then the checks on the placed database (170 s)
+beside sign-off's early checks (298 s on three cores), with the sign-off
+function checks (273 s) beside synthesis. Global placement took as long on
+six threads as on eight and wrote the same database byte for byte, so more
+threads do not shorten CI. `make signoff` runs every
 stage to GDS, the views, the released configuration's sign-off run and the
 project's own checks (clock skew and insertion on the routed design,
 floorplan and scan targets, scan shift through every chain, four-state reset
@@ -191,9 +199,14 @@ Open items that are not in the table:
 
 - Release 1.2 has no release run yet: one `make signoff` from a clean
   checkout of the release commit, taking the base stages from the build of
-  `rebuild-12`. Until then the ECO's figures are those of `leakage-eco-1`
+  `rebuild-13`. Until then the ECO's figures are those of `leakage-eco-1`
   and `signoff-eco-1`, on the release build of `signoff-7`, whose final
   database equals that of `rebuild-11` byte for byte.
+- CI runs past its aim of 20 minutes on the present machine (43 minutes on
+  `1ba514e`), and the flow through placement alone takes 27 minutes of it.
+  Its global placement runs 20 routability iterations and does not speed up
+  with more threads. Shortening it changes the released placement stage and
+  its key, so it waits for a job that rebuilds the base.
 - The stage keys hash the RTL file list with absolute paths, so a checkout
   at another path rebuilds every stage (`runs/rebuild_11.rst`). Changing that
   changes the released stages' keys, so it waits for a job that rebuilds the
