@@ -464,12 +464,12 @@ clocks are ideal and the parasitics are placement estimates
      - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a clean
        checkout of ``1ba514e`` into an empty build folder, as the base of
        release 1.2's run, since the build of rebuild-12 was lost; synthesis
-       to global route equal to rebuild-12 (``synth.v`` and ``placed.odb``
-       byte for byte)
+       to detailed route equal to rebuild-12 (``synth.v``, ``placed.odb``
+       and ``route.odb`` byte for byte)
      - -55.0 (global route)
      - -16.7
      - +16.2 (FF, global route)
      - 0 (global route)
-     - not run yet
+     - 0 (router)
      - as signoff-7
      - ``rebuild_13.rst``

@@ -39,14 +39,18 @@ keys are those of rebuild-12. Stage times, from the stamps:
    * - global route with hold repair
      - 45.0
      - 48.0
+   * - detailed route
+     - 131.9
+     - 144.5
 
-Summary lines so far, equal to those of rebuild-12 and of place-9 to
-groute-4 line for line::
+Summary lines so far, equal to those of rebuild-12 (and so of the release)
+line for line::
 
     PLACE setup worst_slack_ps -7.2 tns_ps -153.4
     GROUTE routed slow setup worst_slack_ps -55.0 tns_ps -16939.6
     GROUTE repaired slow setup worst_slack_ps -55.0 tns_ps -16721.0
     GROUTE repaired fast hold worst_slack_ps 16.2 tns_ps 0.0
+    ROUTE drc_violations 0
 
 The first files equal those of rebuild-12 byte for byte (SHA-256, first 16
 digits):
@@ -63,6 +67,9 @@ digits):
    * - ``placed.odb``
      - ``4eb5423b30b3bd45``
      - ``4eb5423b30b3bd45``
+   * - ``route.odb``
+     - ``0a47eb292ad2224e``
+     - ``0a47eb292ad2224e``
 
 Placement on six threads
 ------------------------
@@ -77,5 +84,5 @@ up with more threads.
 Not done
 --------
 
-- Detailed route, the eco stage, the threshold ECO stage and finish were
-  running at the time of this record.
+- The eco stage, the threshold ECO stage and finish were running at the
+  time of this record (detailed route stamped 21:55:47 UTC).
