@@ -84,5 +84,16 @@ up with more threads.
 Not done
 --------
 
-- The eco stage, the threshold ECO stage and finish were running at the
-  time of this record (detailed route stamped 21:55:47 UTC).
+- The eco stage was in its second route session at the time of this record
+  (23:45 UTC), after the same DRT-1231 stop as in the release run and in
+  rebuild-12. Its lines so far equal rebuild-12's::
+
+      ECO before func slow setup worst_slack_ps -45.2 tns_ps -4983.1
+      ECO new or resized cells 471
+      ECO phase repair 20.9 min
+      ECO DRT-1231 net scan_enable_0_235_net: wire to be destroyed, route again
+      ECO phase route 17.6 min
+
+  The threshold ECO stage and finish had not started. The session that
+  started the run ends before its sign-off runs can finish, so its ``make
+  signoff`` is not a release run; only its stamped stages are kept.
