@@ -86,10 +86,13 @@ Not done
 
 - The eco stage was in its second route session at the time of this record
   (23:45 UTC), after the same DRT-1231 stop as in the release run and in
-  rebuild-12. Its lines so far equal rebuild-12's::
+  rebuild-12. Its slack line equals rebuild-12's, and its cell and net
+  changes and the net of the retry are those of signoff-6 (471 cells, 1,402
+  nets)::
 
       ECO before func slow setup worst_slack_ps -45.2 tns_ps -4983.1
       ECO new or resized cells 471
+      ECO changed nets 1402, wires destroyed 9
       ECO phase repair 20.9 min
       ECO DRT-1231 net scan_enable_0_235_net: wire to be destroyed, route again
       ECO phase route 17.6 min
