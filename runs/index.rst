@@ -465,7 +465,8 @@ clocks are ideal and the parasitics are placement estimates
        checkout of ``1ba514e`` into an empty build folder, as the base of
        release 1.2's run, since the build of rebuild-12 was lost; synthesis
        to detailed route equal to rebuild-12 (``synth.v``, ``placed.odb``
-       and ``route.odb`` byte for byte)
+       and ``route.odb`` byte for byte); the session's stop ended it in the
+       eco stage, before that stage's stamp
      - -55.0 (global route)
      - -16.7
      - +16.2 (FF, global route)

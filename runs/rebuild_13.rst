@@ -84,11 +84,11 @@ up with more threads.
 Not done
 --------
 
-- The eco stage was in its second route session at the time of this record
-  (23:45 UTC), after the same DRT-1231 stop as in the release run and in
-  rebuild-12. Its slack line equals rebuild-12's, and its cell and net
-  changes and the net of the retry are those of signoff-6 (471 cells, 1,402
-  nets)::
+- The eco stage was in its second route session at the time of the record
+  before this one (23:45 UTC), after the same DRT-1231 stop as in the
+  release run and in rebuild-12. Its slack line equals rebuild-12's, and its
+  cell and net changes and the net of the retry are those of signoff-6 (471
+  cells, 1,402 nets)::
 
       ECO before func slow setup worst_slack_ps -45.2 tns_ps -4983.1
       ECO new or resized cells 471
@@ -97,6 +97,10 @@ Not done
       ECO DRT-1231 net scan_enable_0_235_net: wire to be destroyed, route again
       ECO phase route 17.6 min
 
-  The threshold ECO stage and finish had not started. The session that
-  started the run ends before its sign-off runs can finish, so its ``make
-  signoff`` is not a release run; only its stamped stages are kept.
+  The session's stop ended the run in that route session's post-processing,
+  before the eco stage wrote its database or stamp; the last line of its
+  log is ``[INFO DRT-0180] Post processing.``. The threshold ECO stage,
+  finish, the views and both sign-off runs did not run, so this ``make
+  signoff`` is not a release run. Its stamped stages, synthesis to detailed
+  route, are kept; the release run of 1.2 takes them and runs the eco stage
+  again from ``route.odb`` (``release_12.rst``).
