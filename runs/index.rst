@@ -474,3 +474,19 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router)
      - as signoff-7
      - ``rebuild_13.rst``
+   * - release-12
+     - 7dd54d8
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` from a clean
+       checkout of ``9ebe243``, synthesis to detailed route from
+       rebuild-13, the ECO and its views from ``make leakage_eco`` and
+       ``make -j2 eco_views`` beside it; eco stage to finish equal to
+       rebuild-12 byte for byte; released configuration ``SIGNOFF PASS``,
+       28 checks, own checks pass; the ECO's sign-off run not ended at the
+       time of this record
+     - +3.0
+     - 0
+     - +6.0 (FF)
+     - 0 (global route)
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - as signoff-7
+     - ``release_12.rst``

@@ -80,19 +80,25 @@ port registers keep the release's figures or better, and no limit is
 missed. Its views add the `shift` mode and the `rst_n` bound
 (`runs/views_shift.rst`).
 
-**Release 1.2**, the ECO as released, is open: one `make signoff` from a
-clean checkout of the release commit has not been run. The build of
-`rebuild-11` is gone, so run `rebuild-12` built the base stages of the
-release commit's code (`317c039`; later commits change only this file,
-`runs/` and nothing that a stage key reads) into an empty folder in 6 hours
-39 minutes, every stage printing the release's figures
-(`runs/rebuild_12.rst`). Its cache folder was lost before the release run
-could use it, so run `rebuild-13` builds the same stages again from a clean
-checkout of `1ba514e` into an empty folder (`runs/rebuild_13.rst`). The
-release run will take the stages from synthesis to finish from that build,
-whose stamps equal its stage keys, and build the released views, the ECO
-and its views and run both sign-off runs and the own checks itself, about 3
-hours on this machine.
+**Release 1.2**, the ECO as released, is open until its release run ends.
+The base stages of its code take about 6 hours 40 minutes on this machine
+(15 cores at 2.0 GHz), more than fits beside the rest in one session, so
+run `rebuild-12` built them first from `317c039`, the last commit that
+changed the code (later commits change only this file and `runs/`, which
+no stage key reads), every stage printing the release's figures
+(`runs/rebuild_12.rst`). That build was lost with its cache folder, and run
+`rebuild-13` built synthesis to detailed route again, byte for byte the
+same (`runs/rebuild_13.rst`). Run `release-12`, `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of
+`9ebe243`, took those stages from rebuild-13, built the eco stage, the
+threshold ECO stage, finish and the released views itself, with databases
+equal to rebuild-12's byte for byte, and took the ECO and its views from
+`make leakage_eco` and `make -j2 eco_views` run beside it in the same
+checkout, whose lines equal those of `leakage-eco-1`. Its released
+configuration's sign-off run ended `SIGNOFF PASS` with 28 checks (`lock`
+among them) and the figures of `signoff-7`, and its own checks passed with
+the release's figures. The ECO's sign-off run, its own checks and the
+leakage report had not ended when this was written (`runs/release_12.rst`).
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
 |---|---|---|---|---|
@@ -191,17 +197,22 @@ from synthesis to the views into an empty folder in 3 hours on eight
 threads, with detailed routing 59 minutes and the eco stage 52 minutes in up
 to 42 GB (`runs/rebuild_11.rst`). On the built stages, the ECO takes 18
 minutes on four threads (6.4 GB), its views 16 minutes with `-j2`, and its
-sign-off run 21 minutes on eight cores. Each sign-off run and the eco and
+sign-off run 21 minutes on eight cores. On the present machine, in run
+`release-12`, the eco stage took 129 minutes, the ECO 39.5 minutes on eight
+threads beside the released views, its views 23.4 minutes, the released
+sign-off run 71 minutes on 12 cores (its `routing` check alone 4,263 s) and
+the own checks 21 minutes. Each sign-off run and the eco and
 route stages need most of the machine's 48 GB between them: a sign-off run
 beside the eco stage's routing was stopped by the memory limit.
 
 Open items that are not in the table:
 
-- Release 1.2 has no release run yet: one `make signoff` from a clean
-  checkout of the release commit, taking the base stages from the build of
-  `rebuild-13`. Until then the ECO's figures are those of `leakage-eco-1`
-  and `signoff-eco-1`, on the release build of `signoff-7`, whose final
-  database equals that of `rebuild-11` byte for byte.
+- Release 1.2 has no finished release run yet: run `release-12` had passed
+  the released configuration's sign-off run and own checks, and was in the
+  ECO's sign-off run, when this was written. Until it ends, the ECO's
+  figures are those of `leakage-eco-1` and `signoff-eco-1`, on the release
+  build of `signoff-7`, whose final database equals that of `rebuild-11`
+  byte for byte; release-12's ECO printed the same lines.
 - CI runs past its aim of 20 minutes on the present machine (43 minutes on
   `1ba514e`), and the flow through placement alone takes 27 minutes of it.
   Its global placement runs 20 routability iterations and does not speed up
