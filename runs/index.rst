@@ -481,8 +481,9 @@ clocks are ideal and the parasitics are placement estimates
        rebuild-13, the ECO and its views from ``make leakage_eco`` and
        ``make -j2 eco_views`` beside it; eco stage to finish equal to
        rebuild-12 byte for byte; released configuration ``SIGNOFF PASS``,
-       28 checks, own checks pass; the ECO's sign-off run not ended at the
-       time of this record
+       28 checks, own checks pass; ECO configuration ``SIGNOFF PASS``, 29
+       checks, ``frozen`` 25 of 25, goals 4 of 4; the ECO's own checks not
+       ended at the time of this record
      - +3.0
      - 0
      - +6.0 (FF)

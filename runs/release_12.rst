@@ -148,12 +148,28 @@ with ``--modes func`` (171 checks), and the port registers' mean arrival
 273.1 ps at SS and 184.8 ps at FF. These are the figures of signoff-7 and
 rebuild-11q.
 
+ECO configuration
+-----------------
+
+Its sign-off run started at 04:53:46 UTC and ended at about 06:01 in 4,030 s
+of its ``routing`` check (``runs/excerpts/release_12_eco_summary.txt``)::
+
+    PASS  frozen       25 of 25 items passed, 799 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pilaster_icu-leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are those of signoff-eco-1: leakage 1.288 mW and power
+111.899 mW (goals at most 1.30 and 112.71 mW), setup +3.019 ps at SS,
++86.0 ps at TT and +128.2 ps at FF, hold +16.8, +11.3 and +6.0 ps, shift
+setup +523.2 ps at SS, clock pin slew 57.6 ps. ``--record`` wrote
+``runs/signoff.csv`` with the same rows, so the file did not change.
+
 Not done at the time of this record
 -----------------------------------
 
-- The ECO's sign-off run (``signoff run signoff/pilaster_icu_eco.toml -j 12
-  --record``) started at 04:53:46 UTC and had not ended, and the own checks
-  on the ECO's database and views and the leakage report come after it.
-  The released configuration's run took 71 minutes, so the ECO's run, its
-  checks and the report end after the time at which this session lands its
-  work. Release 1.2 stays open until they have ended and are recorded here.
+- The own checks on the ECO's database and views and the leakage report
+  run after the ECO's sign-off run and had not ended when this session
+  landed its work, six hours after it started; nor had the run's last line
+  (``SIGN-OFF TARGET ...``). Release 1.2 stays open until they have ended
+  and are recorded here.

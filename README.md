@@ -97,7 +97,9 @@ equal to rebuild-12's byte for byte, and took the ECO and its views from
 checkout, whose lines equal those of `leakage-eco-1`. Its released
 configuration's sign-off run ended `SIGNOFF PASS` with 28 checks (`lock`
 among them) and the figures of `signoff-7`, and its own checks passed with
-the release's figures. The ECO's sign-off run, its own checks and the
+the release's figures. The ECO's sign-off run then ended `SIGNOFF PASS`
+with 29 checks, `frozen` 25 of 25 and its four goals among them, and the
+figures of `signoff-eco-1`. The own checks on the ECO's database and the
 leakage report had not ended when this was written (`runs/release_12.rst`).
 
 | target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
@@ -208,8 +210,8 @@ beside the eco stage's routing was stopped by the memory limit.
 Open items that are not in the table:
 
 - Release 1.2 has no finished release run yet: run `release-12` had passed
-  the released configuration's sign-off run and own checks, and was in the
-  ECO's sign-off run, when this was written. Until it ends, the ECO's
+  both sign-off runs and the released configuration's own checks, and was
+  in the own checks on the ECO's database, when this was written. Until it ends, the ECO's
   figures are those of `leakage-eco-1` and `signoff-eco-1`, on the release
   build of `signoff-7`, whose final database equals that of `rebuild-11`
   byte for byte; release-12's ECO printed the same lines.
