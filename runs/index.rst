@@ -482,12 +482,37 @@ clocks are ideal and the parasitics are placement estimates
        ``make -j2 eco_views`` beside it; eco stage to finish equal to
        rebuild-12 byte for byte; released configuration ``SIGNOFF PASS``,
        28 checks, own checks pass; ECO configuration ``SIGNOFF PASS``, 29
-       checks, ``frozen`` 25 of 25, goals 4 of 4; the ECO's own checks not
-       ended at the time of this record
+       checks, ``frozen`` 25 of 25, goals 4 of 4; a session's stop ended
+       that first invocation before the ECO's own checks, and a second
+       invocation in the same checkout, building nothing, passed both
+       sign-off runs again, every own check on both databases (ECO: SLVT
+       5.03%, 372 view checks with modes ``func`` and ``shift``) and the
+       leakage report (standard cells 0.9321 mW at SS, 0.1279 at TT), and
+       ended ``SIGN-OFF TARGET: both sign-off runs and own checks passed``;
+       release 1.2 is ``9ebe243`` with this run
      - +3.0
      - 0
      - +6.0 (FF)
      - 0 (global route)
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - as signoff-7
+     - ``release_12.rst``
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - record
+   * - 1.1 (tag ``v1.1``)
+     - ``dbc0976``
+     - signoff-7 and the release-bar run release-7
+     - ``signoff_7.rst``
+   * - 1.2 (tag ``v1.2``): the leakage ECO on 1.1
+     - ``9ebe243``
+     - release-12
      - ``release_12.rst``

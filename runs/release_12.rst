@@ -7,6 +7,14 @@ commit: the released stages, the released configuration's sign-off run and
 own checks, then the ECO, its views, its own sign-off run and the same
 checks on its database with the leakage report.
 
+Result: both configurations ended ``SIGNOFF PASS`` (28 and 29 checks, the
+ECO's ``frozen`` 25 of 25 and its four goals among them), every own check
+passed on both databases, and the run's last line was ``SIGN-OFF TARGET:
+both sign-off runs and own checks passed``. Release 1.2 is commit
+``9ebe243`` with this run. The run took two invocations of the same command
+in the same checkout, since a session's stop ended the first after both
+sign-off runs had passed (see below).
+
 Run
 ---
 
@@ -165,11 +173,85 @@ Its figures are those of signoff-eco-1: leakage 1.288 mW and power
 setup +523.2 ps at SS, clock pin slew 57.6 ps. ``--record`` wrote
 ``runs/signoff.csv`` with the same rows, so the file did not change.
 
-Not done at the time of this record
+The first invocation ended here
+-------------------------------
+
+The session's stop ended the first invocation at 06:01:28 UTC, as the ECO's
+clock report started, after both sign-off runs had passed: the ECO's own
+checks, the leakage report and the run's last line had not run.
+
+Second invocation
+-----------------
+
+The same command, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12``,
+ran again in the same checkout of ``9ebe243`` at the start of the next
+session, from 07:10:54 to 10:32:14 UTC (3 h 21 min), with the machine
+otherwise quiet. ``make -q views`` and ``make -q leakage_eco`` had reported
+every stage and the ECO up to date, and the run built nothing: it ran both
+sign-off runs and every own check again, to the end of its recipe
+(``runs/excerpts/release_12_second_summary.txt``)::
+
+    SIGNOFF PASS pilaster_icu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pilaster_icu-leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGN-OFF TARGET: both sign-off runs and own checks passed
+
+Both sign-off runs printed the same ``figures`` lines as in the first
+invocation, and ``--record`` again left ``runs/signoff.csv`` unchanged. The
+released configuration's own checks printed the lines of the first
+invocation (skew 35.9 ps, latest arrival 322.0 ps, floorplan 36 of 36,
+shift, 90 reset edges, SLVT 18.10%, 171 view checks, port registers 273.1
+and 184.8 ps). The final databases' sums were read again after the run and
+are those given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the second invocation
+     - minutes
+   * - released configuration's sign-off run, 12 cores (``routing`` 4,026 s)
+     - 67.3
+   * - own checks on the released database and views
+     - 19
+   * - ECO configuration's sign-off run, 12 cores (``routing`` 4,461 s)
+     - 74
+   * - own checks on the ECO's database and views, and the leakage report
+     - 41
+
+ECO's own checks and leakage report
 -----------------------------------
 
-- The own checks on the ECO's database and views and the leakage report
-  run after the ECO's sign-off run and had not ended when this session
-  landed its work, six hours after it started; nor had the run's last line
-  (``SIGN-OFF TARGET ...``). Release 1.2 stays open until they have ended
-  and are recorded here.
+They passed in the second invocation
+(``runs/excerpts/release_12_eco_own_checks.txt``):
+
+- ``make eco_clock_report``: skew 35.9 ps and latest arrival 322.0 ps at SS
+  on the routed tree with extracted parasitics, the release's figures, since
+  the tree's cells kept their thresholds.
+- ``scripts/scan_shift.sh``: 17,012 flops on eight chains of 2,126 and 2,127
+  flops, and the shift through every chain of the ECO's final netlist.
+- ``scripts/reset_xcheck.sh --netlist``: no X on the control outputs after
+  reset, 90 edges, on the ECO's final netlist.
+- ``scripts/vt_share.py``: SLVT 6,142 of 122,093 cells, 5.03% (limit 25%);
+  LVT 12,722, RVT 103,229.
+- ``scripts/check_views.sh --modes func,shift --rst-bound``: 372 checks
+  passed on the ECO's views, with both modes and the ``rst_n`` bound; no
+  check failed.
+- ``make eco_port_insertion``: the port registers' mean clock arrival
+  273.1 ps at SS and 184.8 ps at FF, the release's figures.
+- ``make leakage_report`` (the slow corner's Liberty at 100 C and the
+  workload activity of the ECO's sign-off run): standard-cell leakage from
+  1.9141 to 0.9321 mW at SS (-51.3%) and from 0.2895 to 0.1279 mW at TT
+  (-55.8%); SLVT cells from 1.6163 to 0.6195 mW at SS. The SRAM macros'
+  1.1601 mW comes from their typical views at both corners. Every line of
+  the report but the file paths equals that of leakage-eco-1
+  (``runs/excerpts/leakage_report_eco_1.txt``).
+
+What was not checked
+--------------------
+
+- The run is one command in two invocations: the session's stop ended the
+  first, and the second took every stage from it. Neither built synthesis
+  to detailed route, which came from rebuild-13 (a run into an empty folder
+  at the same stage keys), as the Run section says.
+- The released views still carry mode ``func`` only and no ``rst_n`` bound;
+  the ``shift`` mode and the bound are in the ECO's views only.
+- Flat timing of a chip with 32 copies of the block was not run.

@@ -8,8 +8,8 @@ expansion over up to three neighbors per constraint, then a rotation
 correction), corrects positions and velocities, and streams the corrected
 positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
 nine SRAM macros: eight constraint banks and one atom RAM. Release 1.1 is
-signed off; a leakage ECO on it, signed off on its own configuration, is to
-become release 1.2.
+signed off, and release 1.2 (commit `9ebe243`, run `release-12`) is a
+leakage ECO on it, signed off on its own configuration.
 
 ![routed layout](runs/routed.png)
 
@@ -80,29 +80,32 @@ port registers keep the release's figures or better, and no limit is
 missed. Its views add the `shift` mode and the `rst_n` bound
 (`runs/views_shift.rst`).
 
-**Release 1.2**, the ECO as released, is open until its release run ends.
-The base stages of its code take about 6 hours 40 minutes on this machine
-(15 cores at 2.0 GHz), more than fits beside the rest in one session, so
-run `rebuild-12` built them first from `317c039`, the last commit that
-changed the code (later commits change only this file and `runs/`, which
-no stage key reads), every stage printing the release's figures
-(`runs/rebuild_12.rst`). That build was lost with its cache folder, and run
-`rebuild-13` built synthesis to detailed route again, byte for byte the
-same (`runs/rebuild_13.rst`). Run `release-12`, `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a clean checkout of
-`9ebe243`, took those stages from rebuild-13, built the eco stage, the
-threshold ECO stage, finish and the released views itself, with databases
-equal to rebuild-12's byte for byte, and took the ECO and its views from
-`make leakage_eco` and `make -j2 eco_views` run beside it in the same
-checkout, whose lines equal those of `leakage-eco-1`. Its released
-configuration's sign-off run ended `SIGNOFF PASS` with 28 checks (`lock`
-among them) and the figures of `signoff-7`, and its own checks passed with
-the release's figures. The ECO's sign-off run then ended `SIGNOFF PASS`
-with 29 checks, `frozen` 25 of 25 and its four goals among them, and the
-figures of `signoff-eco-1`. The own checks on the ECO's database and the
-leakage report had not ended when this was written (`runs/release_12.rst`).
+**Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is signed
+off: one `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` from a
+clean checkout of `9ebe243` ended `SIGN-OFF TARGET: both sign-off runs and
+own checks passed` (`runs/release_12.rst`). The released configuration
+ended `SIGNOFF PASS` with 28 checks (`lock` among them) and the figures of
+`signoff-7`; the ECO's configuration ended `SIGNOFF PASS` with 29 checks,
+`frozen` 25 of 25 and its four goals among them, and the figures of
+`signoff-eco-1`; the own checks passed on both databases, and the leakage
+report gave the figures of `leakage-eco-1`. `--record` left
+`runs/signoff.csv` unchanged. The base stages of its code take about 6
+hours 40 minutes on this machine (15 cores at 2.0 GHz), more than fits
+beside the rest in one session, so the run took synthesis to detailed
+route from run `rebuild-13`, a build into an empty folder at the same stage
+keys (`runs/rebuild_13.rst`); `9ebe243` differs from `317c039`, the last
+commit that changed the code, only in this file and `runs/`, which no stage
+key reads. The run built the eco stage, the threshold ECO stage, finish and
+the released views itself, with databases equal to those of `rebuild-12`
+byte for byte, and took the ECO and its views from `make leakage_eco` and
+`make -j2 eco_views` run beside it in the same checkout, whose lines equal
+those of `leakage-eco-1`. A session's stop ended that first invocation
+after both sign-off runs had passed, before the ECO's own checks; the same
+command, run again in the same checkout, built nothing, passed both
+sign-off runs again with the same figures and ran every own check and the
+leakage report to the last line.
 
-| target | limit | release 1.1 (`signoff-7`, `dbc0976`) | leakage ECO (`signoff-eco-1`, `4b54813`) | state |
+| target | limit | release 1.1 (`signoff-7`, `dbc0976`) | release 1.2, leakage ECO (`release-12`, `9ebe243`; as `signoff-eco-1`) | state |
 |---|---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | 15 of 15 | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | 24 of 24 | met (`gatesim`) |
@@ -180,7 +183,8 @@ faster cores, with an empty `HOME` and an empty build folder, 8 steps passed:
 its short steps run beside synthesis, and the checks on the placed database
 beside sign-off's early checks (1,061 s on `535aecc`, 1,345 s on `1be553c`
 before that). On the present machine (15 cores at 2.0 GHz) it took 2,609 s
-(43 minutes) on commit `1ba514e`, over its aim of 20 minutes. Its parts,
+(43 minutes) on commit `1ba514e`, over its aim of 20 minutes, and CI's
+own run on commit `8a8e954` passed in 2,242 s (37 minutes). Its parts,
 timed here on that commit: synthesis 7.0 minutes, floorplan, scan swap and
 power grid 1.2, the placement stage 19.2 on six threads and 18.6 on eight
 (global placement 15.0 of it, with 20 routability iterations), then the checks on the placed database (170 s)
@@ -203,20 +207,17 @@ sign-off run 21 minutes on eight cores. On the present machine, in run
 `release-12`, the eco stage took 129 minutes, the ECO 39.5 minutes on eight
 threads beside the released views, its views 23.4 minutes, the released
 sign-off run 71 minutes on 12 cores (its `routing` check alone 4,263 s) and
-the own checks 21 minutes. Each sign-off run and the eco and
+the own checks 21 minutes; in its second invocation, on built stages, the
+ECO's sign-off run took 74 minutes on 12 cores (`routing` 4,461 s), and its
+own checks with the leakage report 41 minutes, so `make signoff` on built
+stages takes 3 hours 21 minutes here. Each sign-off run and the eco and
 route stages need most of the machine's 48 GB between them: a sign-off run
 beside the eco stage's routing was stopped by the memory limit.
 
 Open items that are not in the table:
 
-- Release 1.2 has no finished release run yet: run `release-12` had passed
-  both sign-off runs and the released configuration's own checks, and was
-  in the own checks on the ECO's database, when this was written. Until it ends, the ECO's
-  figures are those of `leakage-eco-1` and `signoff-eco-1`, on the release
-  build of `signoff-7`, whose final database equals that of `rebuild-11`
-  byte for byte; release-12's ECO printed the same lines.
-- CI runs past its aim of 20 minutes on the present machine (43 minutes on
-  `1ba514e`), and the flow through placement alone takes 27 minutes of it.
+- CI runs past its aim of 20 minutes (43 minutes on `1ba514e` on the
+  present machine, 37 minutes in CI's own run on `8a8e954`), and the flow through placement alone takes 27 minutes of it.
   Its global placement runs 20 routability iterations and does not speed up
   with more threads. Shortening it changes the released placement stage and
   its key, so it waits for a job that rebuilds the base.
