@@ -426,6 +426,23 @@ def small_box(seed=3):
     return box
 
 
+class PairBox(Box):
+    """Every constraint joins the same two atoms and lists no neighbor, which
+    the host may do; the unit then solves each one alone."""
+
+    def neighbors(self, index):
+        return []
+
+
+def pair_box(num_constraints, seed=9):
+    rng = random.Random(seed)
+    box = PairBox()
+    atom_a, atom_b = place(box, rng, grid_centre(0), [(0, 0, 0), (0.4, 0.2, 0.1)], [OXYGEN, HYDROGEN])
+    for index in range(num_constraints):
+        box.add_bond(index // 32, atom_a, atom_b, 0.45 * UNIT, index=index)
+    return box
+
+
 def sulfate_water_box(seed=4, bank=0, box=None, first_centre=0):
     rng = random.Random(seed)
     box = Box() if box is None else box
@@ -642,15 +659,24 @@ def case_partial(lanes):
     rng = random.Random(12)
     box = partial_box()
     second = small_box()
-    stream = Stream("partial", lanes, "100 atoms and 70 constraints, then %d atoms and %d constraints"
-                    % (second.num_atoms, second.num_constraints))
+    stream = Stream("partial", lanes, "100 atoms and 70 constraints, then %d atoms and %d constraints, "
+                    "then 2 atoms and 233 constraints on one pair" % (second.num_atoms, second.num_constraints))
     configure(stream, box, "configuration 100/70")
     run_steps(stream, rng, box, 2)
     stream.barrier()
     configure(stream, second, "configuration %d/%d" % (second.num_atoms, second.num_constraints))
     run_steps(stream, rng, second, 1)
     stream.barrier()
-    record_sizes(stream, box, second)
+
+    # With 233 constraints at six lanes, constraint 232 is alone in the last
+    # spare group, which the last round takes, and the spare group before it
+    # writes the same bank in the round before.
+    pair = pair_box(233)
+    stream.reset()
+    configure(stream, pair, "after a reset, configuration 2/233")
+    run_steps(stream, rng, pair, 1)
+    stream.barrier()
+    record_sizes(stream, box, second, pair)
     return stream
 
 

@@ -803,9 +803,10 @@ module icu_lane
   // COMPUTE STATE
   // Two lanes can hold groups of one spare bank in rounds that overlap, and
   // their writes could then meet on its single write port. In RHS and ROT a
-  // spare-bank round q writes only after round q + 1 has started (or when q
-  // is the last round), and round_ready stays low while its writes are
-  // pending and the next round would be q + 2.
+  // spare-bank round q writes only after round q + 1 has started, and
+  // round_ready stays low while its writes are pending and the next round
+  // would be q + 2. The last round waits for the closing round, which
+  // carries no group.
   // DIR would wait too long for round q + 1 that way. Its spare-bank writes of
   // round q issue only in the four-cycle window q mod 3, counted alike in
   // every lane from pass_start, and the block moves to round q + 3. Rounds
@@ -833,8 +834,7 @@ module icu_lane
     if (pass_q == PASS_DIR) begin
       write_allowed <= !spare_round || spare_window_next == compute_window_q;
     end else begin
-      write_allowed <= !spare_round || round_count_q >= compute_round_q + 4'd2
-                       || compute_round_q == 4'(POSITIONS - 1);
+      write_allowed <= !spare_round || round_count_q >= compute_round_q + 4'd2;
     end
   end
 

@@ -357,7 +357,13 @@ module icu_step_seq
   assign lanes_ready = &round_ready;
   assign round_pass = (pass_id == PASS_DIR) | (pass_id == PASS_RHS) | (pass_id == PASS_ROT)
                     | (pass_id == PASS_SCATTER);
-  assign rounds_done = rounds_started == 4'(POSITIONS);
+  // RHS and ROT end with a closing round that carries no group. The spare-bank
+  // writes of the last round wait for it, and it cannot start while a lane
+  // still has spare-bank writes of the round before pending.
+  logic [3:0] rounds_total;
+
+  assign rounds_total = ((pass_id == PASS_RHS) | (pass_id == PASS_ROT)) ? 4'(POSITIONS + 1) : 4'(POSITIONS);
+  assign rounds_done = rounds_started == rounds_total;
 
   // Every lane is idle when a pass starts, so its round_ready is already 1
   // and the first round goes out in the cycle after pass_start, without the
