@@ -4,9 +4,11 @@ Pilaster-ICU interface specification
 Pilaster-ICU has one clock, one reset, a force input stream from the force
 array, a position output stream to the halo-exchange block, two status
 outputs and the scan pins. Both streams use valid/ready: a transfer happens
-on a rising edge of ``clk`` where valid and ready are both 1. Everything here
-is seen at the ports and is enough to predict every output cycle-free, that
-is, the order and contents of every packet and flag, given the inputs.
+on a rising edge of ``clk`` where valid and ready are both 1. A source holds
+valid and its data from the cycle it raises valid until the transfer.
+Everything here is seen at the ports and is enough to predict every output
+cycle-free, that is, the order and contents of every packet and flag, given
+the inputs.
 
 Ports
 -----
@@ -137,7 +139,8 @@ Control opcodes:
    * - 0x01
      - CFG_DONE
      - none
-     - completes the configuration, if a CFG_START came since the last reset
+     - completes the configuration while loading; otherwise it is dropped
+       with ``status_error[1]``
    * - 0x02
      - ERR_CLEAR
      - none
@@ -178,11 +181,12 @@ Steps 3 to 5 may come in any order after SIZES. Between CFG_START and
 CFG_DONE the unit is loading: configuration packets are taken, force packets
 are dropped with ``status_error[1]``. After CFG_DONE it is configured. A
 CFG_START when configured and idle starts a new configuration and clears the
-configured state. CFG_DONE that does not follow a CFG_START since the last
-reset is dropped with ``status_error[1]``, so a stale CFG_DONE cannot arm the
-unit after a reset. Mass classes, constraint words and atom state keep their
-contents through a reset but are not trusted until a new configuration
-completes. SIZES resets to N_A = 0 and N_C = 0.
+configured state. It keeps N_A, N_C, ATOM_FIELD, the mass classes, the
+constraint words and the atom state. A CFG_DONE while not loading is dropped,
+so a stale CFG_DONE cannot arm the unit after a reset. Mass classes,
+constraint words and atom state keep their contents through a reset but are
+not trusted until a new configuration completes. SIZES resets to N_A = 0 and
+N_C = 0.
 
 ATOM_FIELD resets to position. ATOM writes change only the chosen field of the
 atom.
@@ -202,12 +206,16 @@ Packets that meet
 -----------------
 
 The unit decides a packet in the cycle after its transfer, or later when the
-packet before it is still held at the head. A step runs from the decision on
-its first force packet to the edge that transfers its last position packet.
-``status_idle`` rises at the next edge. A packet transferred in the same edge
-as the last position packet is still decided inside the step, and a packet
-transferred at any later edge is decided outside it, so the host need not
-wait for ``status_idle`` before it sends the next packet.
+packet before it is still held at the head. An ATOM packet holds the atom RAM
+for a read-modify-write, so the next ATOM packet is decided five cycles after
+it at the earliest, and the force packet that starts a step seven cycles after
+it. A step runs from the decision on its first force packet to the edge that
+transfers its last position packet. ``status_idle`` rises at the next edge. A
+force packet held at the head then starts the next step, so ``status_idle`` is
+1 for one cycle. A packet transferred in the same edge as the last position
+packet is still decided inside the step, and a packet transferred at any later
+edge is decided outside it, so the host need not wait for ``status_idle``
+before it sends the next packet.
 
 The table gives the outcome wherever packets meet a step, a reset or each
 other at the force port. The last column names the testbench cases
@@ -264,7 +272,7 @@ other at the force port. The last column names the testbench cases
      - dropped, ``status_error[1]``
      - badpkt
    * - unknown opcode, ATOM_FIELD 3, SIZES out of range, MASS with bit 51
-       set, CFG_DONE without CFG_START
+       set, CFG_DONE while not loading
      - dropped, ``status_error[1]``
      - badpkt, reset_kick
    * - packet transferred after ``rst_n`` falls and before ``force_ready``

@@ -85,7 +85,7 @@ Number formats
 
 One position unit is one LSB of Q2.18, so a position difference is already a
 solver value once it is saturated to 20 bits. The host chooses the length
-unit so that every bond is shorter than 1.0 (2^18 position units).
+unit so that every bond lies between 0.1 and 1.0 (2^18 position units).
 
 Two operators define every rounding:
 
@@ -108,10 +108,14 @@ shifts in the products that use it:
 
 Right-hand sides, solutions and coupling coefficients are stored at full
 value. The supported range follows: ``S_i < 8``, so ``w_a + w_b >= 1/64``
-for every constraint, and ``d_i < 1``. In a unit system where hydrogen has
-``w`` near 1.98, this allows atoms up to about 250 times the mass of hydrogen.
-The model's range test runs the extremes of this range against floating
-point.
+for every constraint, and ``0.1 <= d_i < 1``. In a unit system where
+hydrogen has ``w`` near 1.98, this allows atoms up to about 250 times the mass
+of hydrogen. The model's range test runs both extremes of ``S_i`` against
+floating point, with bonds of 0.3 to 0.9, and runs no bond shorter than 0.3.
+The right-hand side ``S_i (l_i - d_i)`` and ``u = S_i B_i sol`` saturate at
+2, so one step corrects a deviation from the reference length in full up to
+the smaller of ``2 (w_a + w_b)`` and ``2 sqrt(w_a + w_b)``, and a larger one
+in part.
 
 Pass arithmetic
 ~~~~~~~~~~~~~~~
@@ -310,7 +314,9 @@ Bank words. Constraint c lives in bank ``c[7:5]`` at addresses
      - 61:60, 62, 63
      - zero, neg_2, side_2
 
-The host writes every word once per configuration. The unit writes D (DIR),
+Neighbor indices at or above N_C other than the constraint's own, atom
+indices at or above N_A and nonzero bits 61:60 of word 3 are forbidden. The
+host writes every word once per configuration. The unit writes D (DIR),
 A (COUPLE), the solution and both right-hand sides (RHS, EXPAND, ROT); it
 writes no other field. An expansion term reads five words per constraint:
 its own words 0 and 1, and word 0 (odd terms) or word 3 (even terms) of each
