@@ -305,9 +305,12 @@ and on the status bits. The outcomes below hold in every step.
        the cycle they are written.
      - none provokes it
    * - two lanes write one spare bank in one cycle
-     - does not occur, because spare-bank writes are held to their round
-       windows. The bank's simulation assertion checks it.
-     - none provokes it
+     - does not occur, because the lanes hold back their spare-bank writes
+       by round in every pass, the last round included (Pilaster-ICU
+       specification, section Lanes and constraint assignment). The partial
+       case sets it up, with lanes 3 and 4 on bank 7 in the last two rounds,
+       and the bank's simulation assertion checks it.
+     - partial
    * - configuration write and lane write to one bank in one cycle
      - does not occur, because configuration packets are dropped during a
        step. The bank's simulation assertion checks it.

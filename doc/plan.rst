@@ -380,9 +380,12 @@ position. Lanes never collide on their own rows, and a spare bank's write port
 sees one lane at a time. This replaces dealing spare constraints one by one,
 which had all lanes read the same spare bank in one slot. Because a lane
 gathers the next round while it computes the current one, its writes to a
-spare bank for round q are held until round q + 1 has started (in DIR they
-go out in a four-cycle window chosen by q mod 3), so two lanes never write
-one spare bank in a cycle.
+spare bank for round q are held until round q + 1 has started, and the
+sequencer starts no round q + 2 while they are pending. This includes the
+last round, whose writes wait for the closing round of RHS and ROT.
+DIR would wait too long that way, so its writes of round q go out only in a
+four-cycle window chosen by q mod 3, and round q + 3 waits for them. Two
+lanes therefore never write one spare bank in a cycle, in any pass.
 
 Lane pipeline
 -------------
@@ -473,7 +476,8 @@ coefficients.
 Atom-bound passes
 -----------------
 
-DIR, RHS, ROT and SCATTER run in rounds, one position per round. The
+DIR, RHS, ROT and SCATTER run in rounds, one position per round. RHS and ROT
+end with a closing round that carries no group, so they take P + 1 rounds. The
 sequencer starts a round in all lanes on one cycle once every lane can take
 it. In a round each lane reads its own words for the four threads, and for
 DIR, RHS and ROT hands its four atom pairs to the atom update unit, which
