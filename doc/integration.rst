@@ -535,8 +535,9 @@ end.
 Power
 -----
 
-``VDD`` and ``VSS`` enter on the M9 straps. Sign-off's figures are for the
-workload run of the testbench (27,703.9 ns) in mode ``func`` at 889 ps and the
+``VDD`` and ``VSS`` enter on the M9 straps. Sign-off's figures below are for
+the workload run of the testbench on the box of eight ring molecules, whose
+corrections merge (27,703.9 ns), in mode ``func`` at 889 ps and the
 TT corner, with activity from a simulation without cell delays, so glitch
 power is left out. The SRAM power is what their typical Liberty views give
 plus the figures of the sign-off configuration at full activity (3.0 mW for
@@ -544,7 +545,7 @@ the atom RAM, 1.2 mW per bank). The standard cells depend on those views too,
 through the RAM outputs' slews and activity, so all power and IR drop figures
 below are estimates.
 
-.. list-table:: Power, workload run, TT, run signoff-7 (estimates)
+.. list-table:: Power, workload run on the ring-molecule box, TT, run signoff-7 (estimates)
    :header-rows: 1
 
    * - part

@@ -386,9 +386,10 @@ the clock arrival at the port registers.
    * - item
      - figure
      - run
-   * - step of the workload run (256 atoms, 256 constraints)
-     - 6,534 cycles, 5.81 us at 889 ps (at most 6,608 cycles)
-     - ``signoff-7`` (bench)
+   * - step of the workload run (256 atoms, 256 constraints, no correction
+       merges)
+     - 7,022 cycles, 6.24 us at 889 ps; the limit of 6,608 cycles is missed
+     - ``step-1`` (bench)
    * - slack of the worst port endpoint, setup at SS
      - +3.0 ps (``force_data[5]``); every other port group +6.3 ps or more
      - ``signoff-7``

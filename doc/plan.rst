@@ -505,7 +505,11 @@ rule.
 The workload run of the testbench prints ``FIGURE step_cycles N``: the longest
 interval between the last position packets of successive steps, with a force
 source that presents the next step's packets as soon as the last position has
-left and a sink that is always ready.
+left and a sink that is always ready. Its box is the slowest placement the
+host may choose: each bank holds one ring of 32 atoms, with bond e at group
+e mod 8 and thread e div 8, so no two constraints of a group share an atom
+and no correction merges. The model's tests check that its merge pattern
+has no merge at 6, 7 and 8 lanes.
 
 Clocking, reset and test
 ------------------------
@@ -578,12 +582,17 @@ about 560 ps of 889.
 
 Throughput. The atom RAM port sets the step: DIR, RHS and ROT read two words
 per constraint (512 cycles each), KICK reads and writes each atom (512),
-each SCATTER reads and writes each corrected atom (704 after merging in the
-workload), OUT reads each atom (256). The lane-bound passes are the eight
-expansion terms, P x 20 slots and a drain each (8 x 234 at six lanes), and
-ROT, which at six lanes needs 11 positions of 18 ops for four threads. The
-model's schedule gives 6,395 cycles for six lanes against the restated limit
-of 6,608; the bench measures 6,534 (section Step schedule and throughput).
+each SCATTER reads and writes both atoms of every constraint (1,024 accesses,
+fewer where corrections to one atom merge in the merge buffer), OUT reads
+each atom (256). The lane-bound passes are the eight expansion terms, P x 20
+slots and a drain each (8 x 234 at six lanes), and ROT, which at six lanes
+needs 11 positions of 18 ops for four threads. For the workload box, which
+merges no correction, the model's schedule gives 7,023 cycles at six lanes
+and the bench measures 7,022 (run ``step-1``), so the step misses the
+restated limit of 6,608 by 414 cycles. Each SCATTER takes 1,067 cycles
+there. A box whose corrections merge as those of eight ring molecules do
+(702 accesses a SCATTER) measures 6,534 cycles. At seven and eight lanes the
+workload box measures 6,643 and 6,183 cycles against 6,342 and 6,144.
 
 Core area. The first placement of the six-lane RTL measured 16,462 um2 of
 standard cells with taps (120,540 cells). The nine macros with the parts of
@@ -630,8 +639,8 @@ extent.
      - run
    * - step cycles, workload run
      - at most 6,608
-     - 6,534
-     - ``signoff-7`` (bench)
+     - 7,022, missed
+     - ``step-1`` (bench, RTL ``dfe3b26``)
    * - cells at synthesis
      - about 52,000
      - 114,079
@@ -668,13 +677,14 @@ extent.
      - 3%
      - 1.61%, 1.50%
      - ``signoff-7``
-   * - power, workload run at TT
+   * - power at TT, workload run on the ring-molecule box
      - none
      - 112.7 mW
      - ``signoff-7``
 
-Every target with a limit is met except the cell count, which is an
-estimate: synthesis gives 114,079 cells at six lanes, more than twice the
+Every target with a limit is met except the step cycles of the workload
+box, which merges no correction (section Sizes and margins), and the cell
+count, which is an estimate: synthesis gives 114,079 cells at six lanes, more than twice the
 estimate of about 52,000 (run record First synthesis and the lane count). Setup
 at SS was the last target met. The eco stage's repair reads the nets it
 touches on global-route estimates, which were optimistic by about 22 ps on
@@ -713,7 +723,7 @@ power at TT.
      - 1.914 mW
      - 0.932 mW
      - ``leakage-eco-1`` (``scripts/leakage_report.py``)
-   * - power, workload run at TT
+   * - power at TT, workload run on the ring-molecule box
      - 112.7 mW
      - 111.9 mW
      - ``signoff-7``, ``signoff-eco-1``

@@ -210,6 +210,24 @@ def ring_molecule(box, rng, bank, centre):
         box.add_bond(bank, oxygen, hydrogen, BOND * UNIT)
 
 
+# Repeat unit of the macrocycle, eight atoms, four times round the ring
+MACROCYCLE_CLASSES = [CARBON, CARBON, OXYGEN, CARBON, CARBON, NITROGEN, CARBON, CARBON]
+
+
+def macrocycle(box, rng, bank, centre):
+    """Ring of 32 atoms filling one bank. Bond e is placed at constraint
+    4 * (e mod 8) + e div 8 of the bank, which puts the four bonds of a group
+    a quarter turn apart. No two corrections in the merge buffer name one
+    atom, and SCATTER makes a read-modify-write for each end of each bond."""
+    radius = BOND / (2 * math.sin(math.pi / 32))
+    shape = [(radius * math.cos(2 * math.pi * k / 32), radius * math.sin(2 * math.pi * k / 32), 0.0)
+             for k in range(32)]
+    atoms = place(box, rng, centre, shape, MACROCYCLE_CLASSES * 4)
+    for edge in range(32):
+        index = 32 * bank + 4 * (edge % 8) + edge // 8
+        box.add_bond(bank, atoms[edge], atoms[(edge + 1) % 32], BOND * UNIT, index=index)
+
+
 def water(box, rng, bank, centre, velocity=300):
     angle = math.radians(104.5)
     oh = 0.48
@@ -381,6 +399,14 @@ def record_sizes(stream, *boxes):
 # BOXES
 
 def workload_box(seed=1):
+    rng = random.Random(seed)
+    box = Box()
+    for bank in range(8):
+        macrocycle(box, rng, bank, grid_centre(bank, spacing=8.0))
+    return box
+
+
+def ring_molecule_box(seed=1):
     rng = random.Random(seed)
     box = Box()
     for bank in range(8):
@@ -647,7 +673,8 @@ def tie_forces(rng, box, turn=0):
 def case_workload(lanes):
     rng = random.Random(11)
     box = workload_box()
-    stream = Stream("workload", lanes, "full box, 8 ring molecules, 4 steps back to back")
+    stream = Stream("workload", lanes, "full box, one 32-atom ring per bank with no two bonds of a "
+                    "group on one atom, so no correction merges; 4 steps back to back")
     configure(stream, box)
     run_steps(stream, rng, box, 4)
     stream.barrier()
@@ -774,7 +801,7 @@ def case_badpkt(lanes):
 
 def case_reset_kick(lanes):
     rng = random.Random(16)
-    box = workload_box()
+    box = ring_molecule_box()
     stream = Stream("reset_kick", lanes, "reset after 100 forces, stale force and CFG_DONE, reload and step")
     packets = configure(stream, box)
     stream.label("reset in KICK")
@@ -791,7 +818,7 @@ def case_reset_kick(lanes):
 
 def case_reset_out(lanes):
     rng = random.Random(17)
-    box = workload_box()
+    box = ring_molecule_box()
     stream = Stream("reset_out", lanes, "reset after 40 position packets, reload and step")
     packets = configure(stream, box)
     stream.label("reset in OUT")
@@ -850,7 +877,7 @@ def restart(stream, rng, box, packets):
 
 def case_reset_pass(lanes):
     rng = random.Random(20)
-    box = workload_box()
+    box = ring_molecule_box()
     stream = Stream("reset_pass", lanes, "reset under configuration packets and in every pass of a step; "
                     "CFG_START in the first cycle after each reset, then a reload and a whole step")
     packets = configure(stream, box)
@@ -866,8 +893,8 @@ def case_reset_pass(lanes):
         restart(stream, rng, box, packets)
 
     # Resets fall this many cycles after the first force (DIR) or the last
-    # force. In the workload run on the six-lane RTL, without gaps, the passes
-    # after the last force start at: RHS 47, EXPAND 605, SCATTER 1557, ROT
+    # force. With the ring-molecule box on the six-lane RTL, without gaps, the
+    # passes after the last force start at: RHS 47, EXPAND 605, SCATTER 1557, ROT
     # 2392, EXPAND 3234, SCATTER 4186 and OUT 5021. The bench cannot see the
     # passes, so a schedule change moves these resets without a failure.
     for label, count, delay in (("DIR", 1, 300), ("KICK", 150, 2), ("RHS", 256, 300),

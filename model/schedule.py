@@ -164,7 +164,7 @@ def out_pass():
 
 def merge_pattern(lanes, box=None):
     """Read-modify-writes that each correction causes (1 or 0) when the
-    corrections of the ring workload pass a four-entry merge buffer in the
+    corrections of the workload box pass a four-entry merge buffer in the
     order the lanes deliver them, oldest entry written back first."""
     if box is None:
         from gen_cases import workload_box

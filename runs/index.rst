@@ -498,6 +498,42 @@ clocks are ideal and the parasitics are placement estimates
      - as signoff-7
      - ``release_12.rst``
 
+   * - spare-1
+     - 678ac09, dfe3b26
+     - bench (``signoff run --only bench``) with the partial case's 2-atom,
+       233-constraint configuration: released RTL fails on bank 7's
+       spare-write assertion, ``dfe3b26`` passes 15 of 15
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 
+     - ``spare_write_1.rst``
+   * - sweep-1
+     - 678ac09, dfe3b26
+     - ``scripts/spare_write_sweep.py`` at 6, 7 and 8 lanes, 306 boxes each:
+       released RTL fails N_C = 233 at six lanes, ``dfe3b26`` passes all
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 
+     - ``spare_write_1.rst``
+   * - step-1
+     - dfe3b26
+     - bench with the workload box that merges no correction: 7,022 cycles
+       at six lanes against 6,608 (6,643 and 6,183 at seven and eight
+       lanes in scratch builds)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 
+     - ``step_cycles_1.rst``
+
 Releases
 ========
 

@@ -115,11 +115,11 @@ leakage report to the last line.
 | final netlist against the RTL | proved | all 7 items; 17 of 53,905 points on random cycles | the same | met (`rtl`, `runs/rtl_check.rst`) |
 | ECO against the released database | only thresholds change | | 23,522 cells resized; none added, removed or moved; no net rerouted; every routing layer and via unchanged | met (`frozen`, 25 of 25) |
 | structure, crossings | pass | pass | pass | met |
-| step cycles, workload run | at most 6,608 | 6,534 | 6,534 | met (`goals`) |
+| step cycles, workload run | at most 6,608 | 6,534 on the ring-molecule box | the same | missed: 7,022 on a box whose corrections do not merge (run `step-1`, RTL `dfe3b26`); pending in `tb/pending` |
 | die area | at most 44,163 um2 | 44,162.7 um2 | 44,162.7 um2 | met (`goals`) |
-| leakage, workload run at TT | ECO: at most 1.30 mW | 1.450 mW (standard cells 0.2895) | 1.288 mW (standard cells 0.1279) | met (`goals`); estimates, the SRAM views are typical only |
-| power, workload run at TT | ECO: at most 112.71 mW | 112.70 mW | 111.90 mW | met (`goals`); estimates |
-| standard-cell leakage at SS, workload activity | none | 1.914 mW | 0.932 mW | `scripts/leakage_report.py` |
+| leakage, workload run (ring-molecule box) at TT | ECO: at most 1.30 mW | 1.450 mW (standard cells 0.2895) | 1.288 mW (standard cells 0.1279) | met (`goals`); estimates, the SRAM views are typical only |
+| power, workload run (ring-molecule box) at TT | ECO: at most 112.71 mW | 112.70 mW | 111.90 mW | met (`goals`); estimates |
+| standard-cell leakage at SS, workload activity (ring-molecule box) | none | 1.914 mW | 0.932 mW | `scripts/leakage_report.py` |
 | cells at synthesis | about 52,000 | 114,079 (six lanes) | the same netlist | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.8% | unchanged | met at placement (`make check`, run `place-9`) |
 | scan chains | 8, within 10% | 2,126 to 2,127 flops; shift passes | shift passes | met (`scripts/scan_shift.sh`) |
