@@ -1,10 +1,7 @@
 # Pilaster-ICU build. Every result lands under build/, which may be a link.
 SIGNOFF_CONFIG := signoff/pilaster_icu.toml
-ECO_CONFIG     := signoff/pilaster_icu_eco.toml
-# The released views carry mode func alone and no rst_n bound; the ECO's views
-# carry both modes and the bound.
-CHECK_VIEWS_RELEASED := --modes func
-CHECK_VIEWS_ECO      := --modes func,shift --rst-bound
+# The views carry mode func alone and no rst_n bound.
+CHECK_VIEWS    := --modes func
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 PYTHON         ?= python3
@@ -12,7 +9,6 @@ PYTHON         ?= python3
 
 include flow/flow.mk
 include flow/backend.mk
-include eco/eco.mk
 
 .PHONY: help model cases bench function early xcheck check ci signoff
 
@@ -26,8 +22,7 @@ help:
 	@echo "xcheck    four-state reset simulation"
 	@echo "check     floorplan and scan targets on the placed database"
 	@echo "ci        what CI runs"
-	@echo "leakage_eco eco_views   threshold ECO on the released database and its views"
-	@echo "signoff   every stage, the ECO and both sign-off runs"
+	@echo "signoff   every stage, the sign-off run and the own checks"
 
 # MODEL
 model:
@@ -57,11 +52,9 @@ ci:
 	bash .ci/run
 
 # SIGN-OFF
-# Every stage to GDS and the views, then the released configuration's sign-off
-# run and the project's own checks on its final layout and netlist; then the
-# leakage ECO on that database, its views, its own sign-off run and the same
-# checks on its database. Each check runs even when one before it failed, and
-# the target fails if any did.
+# Every stage to GDS and the views, then the sign-off run and the project's own
+# checks on the final layout and netlist. Each check runs even when one before
+# it failed, and the target fails if any did.
 signoff: views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
@@ -71,22 +64,8 @@ signoff: views
 	scripts/reset_xcheck.sh --netlist $(ICU_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_final \
 	  || failed="$$failed reset_xcheck"; \
 	$(PYTHON) scripts/vt_share.py $(ICU_BUILD)/final/final.odb || failed="$$failed vt_share"; \
-	scripts/check_views.sh --work build/check_views --threads 4 $(CHECK_VIEWS_RELEASED) $(ICU_BUILD)/views $(ICU_BUILD)/final/final.gds \
+	scripts/check_views.sh --work build/check_views --threads 4 $(CHECK_VIEWS) $(ICU_BUILD)/views $(ICU_BUILD)/final/final.gds \
 	  || failed="$$failed check_views"; \
 	$(MAKE) --no-print-directory port_insertion || failed="$$failed port_insertion"; \
-	if $(MAKE) --no-print-directory -j2 eco_views; then \
-	  signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed eco_signoff"; \
-	  $(MAKE) --no-print-directory eco_clock_report || failed="$$failed eco_clock_report"; \
-	  scripts/scan_shift.sh --work build/scan_shift_eco $(ECO_BUILD)/final/final.odb || failed="$$failed eco_scan_shift"; \
-	  scripts/reset_xcheck.sh --netlist $(ECO_BUILD)/views/pilaster_icu.v --work build/reset_xcheck_eco \
-	    || failed="$$failed eco_reset_xcheck"; \
-	  $(PYTHON) scripts/vt_share.py $(ECO_BUILD)/final/final.odb || failed="$$failed eco_vt_share"; \
-	  scripts/check_views.sh --work build/check_views_eco --threads 4 $(CHECK_VIEWS_ECO) $(ECO_BUILD)/views $(ECO_BUILD)/final/final.gds \
-	    || failed="$$failed eco_check_views"; \
-	  $(MAKE) --no-print-directory eco_port_insertion || failed="$$failed eco_port_insertion"; \
-	  $(MAKE) --no-print-directory leakage_report || failed="$$failed leakage_report"; \
-	else \
-	  failed="$$failed leakage_eco"; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF TARGET: both sign-off runs and own checks passed"
+	echo "SIGN-OFF TARGET: sign-off run and own checks passed"

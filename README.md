@@ -7,9 +7,11 @@ drift, solves the constraints by P-LINCS on six solver lanes (a fourth-order
 expansion over up to three neighbors per constraint, then a rotation
 correction), corrects positions and velocities, and streams the corrected
 positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
-nine SRAM macros: eight constraint banks and one atom RAM. Release 1.1 is
-signed off, and release 1.2 (commit `9ebe243`, run `release-12`) is a
-leakage ECO on it, signed off on its own configuration.
+nine SRAM macros: eight constraint banks and one atom RAM. Release 1.2
+(commit `9ebe243`, run `release-12`), a leakage ECO on release 1.1, is the
+signed-off release. The RTL at this commit mends a fault of both releases,
+two lanes writing one spare bank in one cycle (`runs/spare_write_1.rst`),
+and its new layout is not signed off yet.
 
 ![routed layout](runs/routed.png)
 
@@ -40,15 +42,12 @@ The die area is a locked goal (at most 44,163 um2).
 
 ## Releases and status
 
-Two sign-off configurations stand side by side. `signoff/pilaster_icu.toml`
-signs off the released block, built by the flow's stages (`flow/`) from the
-frozen RTL. `signoff/pilaster_icu_eco.toml` signs off the leakage ECO, a
-script of its own (`eco/leakage.tcl`) that reads the released final database
-and writes a new database, GDS and views into `build/pilaster_icu_eco`. The
-ECO leaves the RTL, the constraints and every stage script as released, so
-`make` still builds the released database with the release's stage keys,
-and `make signoff` signs off the released configuration first and then the
-ECO.
+`signoff/pilaster_icu.toml` signs off the block that the flow's stages
+(`flow/`) build from the RTL, and `make signoff` builds and signs off the
+RTL of its own commit. The leakage ECO of release 1.2 (`eco/`, `eco/eco.mk`
+and its configuration `signoff/pilaster_icu_eco.toml`) reads the final
+database of release 1.1 and is outside the build and CI: it runs at commit
+`9ebe243`, where `make signoff` rebuilds release 1.2 with it.
 
 **Release 1.1** (tag `v1.1`, commit `dbc0976`, RTL `7dd54d8`) is signed
 off: sign-off run `signoff-7` ended `SIGNOFF PASS` with 28 checks and none
@@ -155,7 +154,7 @@ The test command is `make ci` (it runs `.ci/run`): model tests, the
 four-state reset check, the floorplan checker on a bad input, sign-off's
 lock, design, bench and mutant checks on the RTL, the flow through placement
 with its own checks, sign-off's early constraint and tap checks on the
-placed database, and the lock check of the ECO's configuration.
+placed database.
 
 | command | does |
 |---|---|
@@ -169,11 +168,8 @@ placed database, and the lock check of the ECO's configuration.
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
 | `scripts/check_views.sh --modes func[,shift] [--rst-bound] VIEWS GDS` | reads every hand-off view back and compares the timing models of each mode with the block |
-| `make leakage_eco` | the leakage ECO on the released final database, into `build/pilaster_icu_eco` |
-| `make eco_views` | the ECO's hand-off views, with modes `func` and `shift` and the `rst_n` bound (`-j2` runs the corners side by side) |
-| `make eco_clock_report eco_port_insertion` | the clock figures and the port registers' arrival on the ECO's database |
-| `make leakage_report` | standard-cell leakage at SS and TT of the released and the ECO's database, with the workload activity of the ECO's sign-off run |
-| `make signoff` | every stage, the released sign-off run and own checks, then the ECO, its views, its sign-off run and the same own checks on its database |
+| `scripts/spare_write_sweep.py` | the bench at 6, 7 and 8 lanes on a pair box for every N_C and on random boxes, counting spare-bank write collisions |
+| `make signoff` | every stage, the sign-off run and the own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
@@ -196,9 +192,7 @@ stage to GDS, the views, the released configuration's sign-off run and the
 project's own checks (clock skew and insertion on the routed design,
 floorplan and scan targets, scan shift through every chain, four-state reset
 check on the final netlist, SLVT share, the read-back of the views and the
-clock arrival at the port registers), then the leakage ECO, its views, its
-own sign-off run and the same checks on its database with the leakage
-report, and fails if any of them fails. Run `rebuild-11` built the stages
+clock arrival at the port registers), and fails if any of them fails. Run `rebuild-11` built the stages
 from synthesis to the views into an empty folder in 3 hours on eight
 threads, with detailed routing 59 minutes and the eco stage 52 minutes in up
 to 42 GB (`runs/rebuild_11.rst`). On the built stages, the ECO takes 18
@@ -246,9 +240,10 @@ Open items that are not in the table:
   passes no activity across that arc and 5,490 pins behind the read data
   would otherwise have none. The macros' own leakage is their typical
   figure at SS as well.
-- The spare-bank write rule for fewer than eight lanes rests on reasoning
-  and the bank's simulation assertion, since no bench run provokes a write
-  collision.
+- The spare-bank write rule is provoked at six lanes by the bench's
+  `partial` run and swept at 6, 7 and 8 lanes over a pair box for every
+  N_C and 50 random boxes a lane count (run `sweep-1`), with one bench
+  setting. Only a few random boxes reach a spare bank.
 - Two mutants rest on reasoning, since neither can show at a port. The
   mutant check on RTL `7dd54d8` with fifteen bench runs (one `reset_pass`
   and two `meet` runs among them) caught 29 of 30 and 20
