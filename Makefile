@@ -54,7 +54,8 @@ ci:
 # SIGN-OFF
 # Every stage to GDS and the views, then the sign-off run and the project's own
 # checks on the final layout and netlist. Each check runs even when one before
-# it failed, and the target fails if any did.
+# it failed, and the target fails if any did or if the verdict is not PASS
+# (SIGNOFF OPEN, with rows in a pending list, exits 0).
 signoff: views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
@@ -67,5 +68,8 @@ signoff: views
 	scripts/check_views.sh --work build/check_views --threads 4 $(CHECK_VIEWS) $(ICU_BUILD)/views $(ICU_BUILD)/final/final.gds \
 	  || failed="$$failed check_views"; \
 	$(MAKE) --no-print-directory port_insertion || failed="$$failed port_insertion"; \
+	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	  build/signoff/pilaster_icu/report.json 2>/dev/null); \
+	[ "$$verdict" = PASS ] || failed="$$failed verdict:$${verdict:-unread}"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAILED:$$failed"; exit 1; fi; \
-	echo "SIGN-OFF TARGET: sign-off run and own checks passed"
+	echo "SIGN-OFF TARGET: SIGNOFF PASS and own checks passed"
