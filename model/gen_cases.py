@@ -398,20 +398,21 @@ def record_sizes(stream, *boxes):
 
 # BOXES
 
-def workload_box(seed=1):
+def bank_filling_box(molecule, seed=1):
+    """One 32-bond molecule in each bank."""
     rng = random.Random(seed)
     box = Box()
     for bank in range(8):
-        macrocycle(box, rng, bank, grid_centre(bank, spacing=8.0))
+        molecule(box, rng, bank, grid_centre(bank, spacing=8.0))
     return box
+
+
+def workload_box(seed=1):
+    return bank_filling_box(macrocycle, seed)
 
 
 def ring_molecule_box(seed=1):
-    rng = random.Random(seed)
-    box = Box()
-    for bank in range(8):
-        ring_molecule(box, rng, bank, grid_centre(bank, spacing=8.0))
-    return box
+    return bank_filling_box(ring_molecule, seed)
 
 
 def partial_box(seed=2):
