@@ -534,6 +534,32 @@ clocks are ideal and the parasitics are placement estimates
      - 
      - ``step_cycles_1.rst``
 
+   * - layout-14
+     - dfe3b26
+     - ``make views`` into an empty build folder, 4 h 39 min: synthesis to
+       the views with the scripts of release 1.1; the eco stage needed three
+       route sessions (DRT-1231 twice)
+     - +5.1 (flow's timer)
+     - 0
+     - +2.7 (FF)
+     - not run
+     - 0 (router)
+     - 113,380 cells at synthesis; 45.7% of the free area
+     - ``layout_14.rst``
+   * - signoff-14
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml --record`` on the build of
+       layout-14: ``SIGNOFF FAIL``, 26 checks passed, ``clocks`` failed
+       (clock pin slew 69.3 ps at TT on 17 flops of lane 2), ``goals`` open
+       (step cycles 7,022); own checks pass
+     - +3.5
+     - 0
+     - +2.7 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,025.9 um2 of cells, die 44,162.7 um2
+     - ``layout_14.rst``
+
 Releases
 ========
 

@@ -68,6 +68,9 @@ streams written with ``gen_cases.py --lanes 7`` and ``--lanes 8``. Placements
      - 6,708
      - 6,277
 
+The released RTL (``678ac09``) measures the same 7,022 cycles on the workload
+box, so the closing round of RHS and ROT costs no cycle there.
+
 In the schedule's six-lane pass table only SCATTER grows, from 745 to 1,067
 cycles in each of the two series (702 to 1,024 atom RAM accesses). The
 single-port atom RAM takes one read and one write for each end of each
