@@ -7,6 +7,11 @@ at synthesis). The accelerator places 32 copies. The ports, packets and
 configuration are defined in the Pilaster-ICU interface specification, and the
 floorplan, power grid and scan in the Pilaster-ICU specification.
 
+These notes describe the hand-off of the signed-off releases, 1.1 and its
+leakage ECO 1.2. The layout of the later RTL ``dfe3b26`` (run ``layout-14``)
+is not signed off, and its figures stand in the Pilaster-ICU specification,
+section Measured results.
+
 Each figure in these notes names the run that made it. The figures come
 from sign-off run ``signoff-7``, which ended ``SIGNOFF PASS``: one ``make
 signoff`` from a clean checkout that reused the stages up to the eco stage

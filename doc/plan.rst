@@ -621,14 +621,13 @@ to it.
 Measured results
 ----------------
 
-The figures below are those of sign-off run ``signoff-7`` (RTL
-``7dd54d8``), which ended ``SIGNOFF PASS``: one ``make signoff`` from a
-clean checkout that reused the stages up to the eco stage from the build of
-the release run ``signoff-6`` by their content keys, then ran the threshold
-ECO stage, the finish stage, the views, the whole sign-off and the project's
-own checks, unless another run is named. Every timing and power figure rests
-in part on the typical-only SRAM views, so each one is an estimate to that
-extent.
+The figures below are those of sign-off run ``signoff-14`` (RTL
+``dfe3b26``) on the build of run ``layout-14``, with the project's own checks
+run beside it, unless another run is named. The run ended ``SIGNOFF FAIL``
+on clock pin slew at TT, and the step limit is missed, so this layout is not
+signed off. Release 1.1's figures (run ``signoff-7``, RTL ``7dd54d8``) are
+given beside them. Every timing and power figure rests in part on the
+typical-only SRAM views, so each one is an estimate to that extent.
 
 .. list-table::
    :header-rows: 1
@@ -636,69 +635,69 @@ extent.
    * - item
      - target
      - measured
-     - run
+     - release 1.1
    * - step cycles, workload run
      - at most 6,608
-     - 7,022, missed
-     - ``step-1`` (bench, RTL ``dfe3b26``)
+     - 7,022, missed (run ``step-1``)
+     - 6,534 on the ring-molecule box
    * - cells at synthesis
      - about 52,000
+     - 113,371
      - 114,079
-     - ``synth-11``
    * - die, core utilization
      - 44,163 um2, 46%
-     - 44,162.7 um2, 45.8%
-     - ``place-9``
+     - 44,162.7 um2, 45.7%
+     - 45.8%
    * - setup at SS, ``func``
      - 0 ps
+     - +3.5 ps
      - +3.0 ps
-     - ``signoff-7``
    * - hold at SS, TT, FF
      - 0 ps
+     - +13.5, +8.5, +2.7 ps
      - +13.7, +9.0, +6.0 ps
-     - ``signoff-7``
    * - clock skew, insertion at SS
      - 40 ps, 350 ps
+     - 33.3 ps, 317.3 ps (``make clock_report``)
      - 35.9 ps, 322.0 ps
-     - ``signoff-7`` (``make clock_report``)
    * - clock pin slew at TT
      - 60 ps
+     - 69.3 ps, missed on 17 flops of lane 2
      - 57.6 ps
-     - ``signoff-7``
    * - mean clock arrival at the port registers, SS and FF
      - none
+     - 277.3 ps, 185.4 ps (``make port_insertion``)
      - 273.1 ps, 184.8 ps
-     - ``signoff-7`` (``make port_insertion``)
    * - SLVT share
      - at most 25%
+     - 16.23% (``scripts/vt_share.py``)
      - 18.10%
-     - ``signoff-7`` (``scripts/vt_share.py``)
    * - static IR drop, VDD and VSS
      - 3%
+     - 1.62%, 1.50%
      - 1.61%, 1.50%
-     - ``signoff-7``
-   * - power at TT, workload run on the ring-molecule box
+   * - power at TT, workload run
      - none
-     - 112.7 mW
-     - ``signoff-7``
+     - 112.7 mW on the workload box
+     - 112.7 mW on the ring-molecule box
 
-Every target with a limit is met except the step cycles of the workload
-box, which merges no correction (section Sizes and margins), and the cell
-count, which is an estimate: synthesis gives 114,079 cells at six lanes, more than twice the
-estimate of about 52,000 (run record First synthesis and the lane count). Setup
-at SS was the last target met. The eco stage's repair reads the nets it
-touches on global-route estimates, which were optimistic by about 22 ps on
-the worst path (-16.8 ps in ``signoff-6``), and the threshold ECO stage then
-gave the cells on the paths below 5 ps their SLVT twins on the routed
-database, without moving a cell or a wire (run record Threshold ECO on the
-routed database).
+Two targets with a limit are missed. The step cycles of the workload box,
+which merges no correction, are bound by the atom RAM (section Sizes and
+margins). Clock pin slew fails behind one clock gate of lane 2, whose sinks
+the clock tree stage could not bring under 60 ps at any size it tries. The
+cell count is an estimate: synthesis gives 113,371 cells at six lanes, more
+than twice the estimate of about 52,000 (run record First synthesis and the
+lane count). The eco stage's repair reads the nets it touches on
+global-route estimates, and the threshold ECO stage then gives the cells on
+the paths below 5 ps their SLVT twins on the routed database, without moving
+a cell or a wire (run record Threshold ECO on the routed database).
 
 Leakage ECO
 -----------
 
 The chip shares its leakage budget among the 32 units, and the budget is set
-at SS and 100 C. We lower the block's standard-cell leakage by an ECO on the
-released final database that changes only cell thresholds: every core cell
+at SS and 100 C. Release 1.2 lowers release 1.1's standard-cell leakage by an
+ECO on its final database that changes only cell thresholds: every core cell
 off the clock tree that does not need its speed takes the next slower
 threshold, SLVT to LVT and then LVT to RVT, as long as setup at SS keeps
 5 ps in the flow's timer and hold at FF keeps 6 ps. The registers, the clock
@@ -706,7 +705,8 @@ gates and every cell on a clock net keep their cells, so insertion, skew and
 the port registers' arrival stay those of the release. The ECO has its own
 sign-off configuration, which holds it to the released database by a
 ``[frozen]`` table and sets its goals at 1.30 mW of leakage and 112.71 mW of
-power at TT.
+power at TT. The ECO runs at the commit of release 1.2 and is not part of
+the build of later RTL, so the layout of RTL ``dfe3b26`` has none.
 
 .. list-table::
    :header-rows: 1
