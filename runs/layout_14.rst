@@ -169,9 +169,15 @@ of the gate. The clock tree stage found no size that keeps its sinks under
     CTS untrimmed g_lane\[2\].u_lane.u_clock_gate.u_cell: sink slew above 60.0 ps at every size
 
 The stage's split of a leaf's flops below a buffer of their own serves only
-leaves that drive buffers as well, so this gate's flops stayed on it. Why
-its wiring gives that slew was not traced. The fix belongs in the clock tree
-stage, so the stages from there on run again.
+leaves that drive buffers as well, so this gate's flops stayed on it. A
+probe on the final database with its SPEF at SS (``make -f flow/flow.mk
+flow_script`` with ``report_net`` and pin slews) reads the net as a load
+problem, not a detour: 30 clock pins of 0.32 to 0.45 fF and 13.1 fF of wire,
+26.6 fF in all on one ICGx4, whose output slew is 77.7 ps at SS (88.1 ps at
+``pair_a[31]``). The clone step groups a gate's flops by count (at most 32)
+and location, not by load. The fix belongs in the clock tree stage (a second
+clone, or the gate's flops below a buffer of their own), so the stages from
+there on run again.
 
 Not done
 --------

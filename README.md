@@ -175,8 +175,10 @@ Open items that are not in the table:
   `g_lane[2].u_lane.u_clock_gate.u_cell`, an ICGx4 whose 30 sinks lie
   within 12 by 17 um of it. The clock tree stage reported that no size it
   tries keeps those sinks under 60 ps at SS and left the gate at the tree
-  builder's size, without splitting its sinks. The cause in the wiring has
-  not been traced, and no fix has been run.
+  builder's size, without splitting its sinks. Its net carries 26.6 fF
+  (13.1 fF of wire) and reads 77.7 ps at the gate's output at SS: the clone
+  step groups flops by count and location, not by load. The fix belongs in
+  the clock tree stage and has not been run.
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
