@@ -282,13 +282,13 @@ Open items that are not in the table:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, reset and scan benches, macro models |
+| `tb/` | top-level testbench, reset and scan benches, macro models (locked), and `tb/pending`, the open item of the sign-off (step cycles) |
 | `model/` | bit-exact Python model, schedule, vector generator, tests |
 | `tests/cases/` | vectors written by `model/gen_cases.py`, checker inputs |
 | `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the flow's own Tcl stages |
-| `signoff/` | sign-off configurations of the release and the leakage ECO, locked limits (no pending row) |
-| `eco/` | the leakage ECO, its shared threshold procedures and its view writers |
+| `signoff/` | sign-off configuration of the block, that of release 1.2's leakage ECO, locked limits |
+| `eco/` | release 1.2's leakage ECO, its threshold procedures and view writers, outside the build (they run at `9ebe243`) |
 | `scripts/` | the project's own checks and the layout picture |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, report excerpts |
