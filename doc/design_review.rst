@@ -138,17 +138,39 @@ tests by their test method in ``model/test_model.py``.
        most one lane works on a spare bank at a position.
      - position table in ``rtl/icu_pkg.sv``; model lane-count invariance
        test at 6, 7 and 8 lanes
+   * - R-6
+     - At six lanes with N_C = 233, lane 4 takes constraint 232 alone in
+       spare group 10 (bank 7) in the last round, which was exempt from the
+       spare-bank hold, and its write meets lane 3's held round-9 writes on
+       bank 7's write port in the cycle the last round starts.
+     - serious
+     - RHS and ROT end with a closing round that carries no group; no round
+       is exempt, and the closing round waits for pending spare-bank writes
+       of the round before.
+     - ``partial`` run (third configuration); ``scripts/spare_write_sweep.py``
+       at 6, 7 and 8 lanes (run ``sweep-1``)
+   * - R-7
+     - A full box whose corrections never merge (a ring per bank, no two
+       bonds of a group on one atom) makes 1,024 atom RAM accesses a SCATTER
+       and takes 7,022 cycles a step at six lanes against 6,608.
+     - serious
+     - none: SCATTER is bound by the single-port atom RAM; the miss stands
+       in the sign-off's pending list
+     - workload run on that box, ``FIGURE step_cycles`` (run ``step-1``);
+       model test of its merge pattern
 
 Figures at hand-off
 -------------------
 
 The fixes above hold in the routed design of sign-off run ``signoff-7``
-(one ``make signoff`` from a clean checkout, which ended ``SIGNOFF PASS``)
-and in the release run ``signoff-6`` before it. The workload step takes
-6,534 cycles against the 6,608 allowed (DR-1 to DR-3). Port budgets count
-from the mean clock arrival at the registers, 283.6 ps at SS and 194.1 ps at
-FF, and the 348 port registers lie within 16.4 ps of it at SS (R-3,
-integration notes). ``shift`` times ``scan_en`` with +529.3 ps of setup at
-SS. Setup at SS in ``func`` has +3.0 ps and hold at FF +6.0 ps, after the
-threshold ECO on the routed database. Every timing figure that rests on the SRAM views is an
+(release 1.1, which ended ``SIGNOFF PASS``) and in the layout of RTL
+``dfe3b26`` (sign-off run ``signoff-14``, which failed on clock pin slew and
+is not signed off). The workload step takes 7,022 cycles against the 6,608
+allowed on a box that merges no correction (R-7), and took 6,534 on the
+ring-molecule box of signoff-7 (DR-1 to DR-3). Port budgets count from the
+mean clock arrival at the registers, 280.3 ps at SS and 185.1 ps at FF in
+signoff-14, and the 348 port registers lie within 11.7 ps of it at SS (R-3,
+integration notes). ``shift`` times ``scan_en`` with +532.7 ps of setup at
+SS. Setup at SS in ``func`` has +3.5 ps and hold at FF +2.7 ps in
+signoff-14. Every timing figure that rests on the SRAM views is an
 estimate.
