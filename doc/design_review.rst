@@ -170,7 +170,6 @@ allowed on a box that merges no correction (R-7), and took 6,534 on the
 ring-molecule box of signoff-7 (DR-1 to DR-3). Port budgets count from the
 mean clock arrival at the registers, 280.3 ps at SS and 185.1 ps at FF in
 signoff-14, and the 348 port registers lie within 11.7 ps of it at SS (R-3,
-integration notes). ``shift`` times ``scan_en`` in every path and has +532.7
-ps of setup at SS. Setup at SS in ``func`` has +3.5 ps and hold at FF +2.7
-ps in signoff-14. Every timing figure that rests on the SRAM views is an
-estimate.
+integration notes). ``shift`` leaves ``scan_en`` free and has +532.7 ps of
+setup at SS. Setup at SS in ``func`` has +3.5 ps and hold at FF +2.7 ps in
+signoff-14. Every timing figure that rests on the SRAM views is an estimate.
