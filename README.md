@@ -149,9 +149,10 @@ placed database.
 `build/` holds every result and may be a link to a cache folder. Stages are
 keyed on the content of their inputs.
 
-CI took 962 s (16 minutes) on commit `9c0f8ba`, alone on a machine with
-faster cores, with an empty `HOME` and an empty build folder. On a machine
-of 15 cores at 2.0 GHz it took 2,609 s (43 minutes) on commit `1ba514e`,
+`.ci/run` took 858 s (14 minutes) on commit `76b1b31` in a clean clone
+with an empty `HOME` and an empty build folder, 7 steps passed, on the
+machine of run `layout-14`. It took 962 s on commit `9c0f8ba` on a machine
+with faster cores. On a machine of 15 cores at 2.0 GHz it took 2,609 s (43 minutes) on commit `1ba514e`,
 over its aim of 20 minutes, and CI's own run on commit `8a8e954` passed in
 2,242 s (37 minutes), with the placement stage 18.6 minutes of it (global
 placement 15.0, with 20 routability iterations, as long on six threads as
@@ -186,11 +187,12 @@ Open items that are not in the table:
 - Hold at FF is +2.7 ps in the flow's timer on the layout of this commit.
   The threshold ECO stage keeps 6 ps at FF for chip-level timing where it
   can, and four paths had no cell left to slow.
-- CI runs past its aim of 20 minutes (43 minutes on `1ba514e` on a machine
-  of 15 cores at 2.0 GHz, 37 minutes in CI's own run on `8a8e954`), and the
-  flow through placement takes most of it. Its global placement runs 20
-  routability iterations and does not speed up with more threads. The
-  layout of the spare-bank mend kept the placement stage's settings.
+- CI's time depends on the machine: 14 minutes on that of `layout-14`,
+  but 37 to 43 minutes on a machine of 15 cores at 2.0 GHz, over its aim of
+  20 minutes. The flow through placement takes most of it; its global
+  placement runs 20 routability iterations and does not speed up with more
+  threads. The layout of the spare-bank mend kept the placement stage's
+  settings.
 - The stage keys hash the RTL file list with absolute paths, so a checkout
   at another path rebuilds every stage (`runs/rebuild_11.rst`).
 - Flat timing of a chip with 32 copies of the block was not run.
