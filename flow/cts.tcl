@@ -457,24 +457,81 @@ set original {}
 foreach driver $trimmed {
   dict set original $driver [$driver getMaster]
 }
-foreach size $trim_sizes gate_size $gate_sizes {
-  set buffer_size [$db findMaster ${size}_ASAP7_75t_SL]
-  set gate_size [$db findMaster ${gate_size}_ASAP7_75t_SL]
-  foreach driver $trimmed {
-    $driver swapMaster [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_size : $buffer_size}]
-  }
-  update_clock_timing
-  foreach driver $trimmed {
-    set entry $driver
-    if {[dict exists $ram_drivers $driver]} {
-      set entry [lindex [dict get $ram_drivers $driver] 0]
+proc time_sizes {drivers} {
+  global db trim_sizes gate_sizes ram_drivers slew_limit delays
+  foreach size $trim_sizes gate_size $gate_sizes {
+    set buffer_size [$db findMaster ${size}_ASAP7_75t_SL]
+    set gate_size [$db findMaster ${gate_size}_ASAP7_75t_SL]
+    foreach driver $drivers {
+      $driver swapMaster [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_size : $buffer_size}]
     }
-    lassign [driver_timing $driver $entry] sinks slew input
-    if {$slew <= $slew_limit} {
-      dict set delays $driver [$driver getMaster] [expr {$sinks - $input}]
+    update_clock_timing
+    foreach driver $drivers {
+      set entry $driver
+      if {[dict exists $ram_drivers $driver]} {
+        set entry [lindex [dict get $ram_drivers $driver] 0]
+      }
+      lassign [driver_timing $driver $entry] sinks slew input
+      if {$slew <= $slew_limit} {
+        dict set delays $driver [$driver getMaster] [expr {$sinks - $input}]
+      }
     }
   }
 }
+time_sizes $trimmed
+
+# A clock gate whose sinks break the slew limit at every size is split: half
+# of its flops, cut along the longer side of their box, move to a second gate
+# beside them on the same clock, enable and test enable, and both are timed
+# again. In run layout-14 a gate with 30 flops in a 29 um box carried 26.6 fF
+# and broke the limit at TT after routing.
+set split_count 0
+foreach driver $trimmed {
+  if {[dict exists $delays $driver] || ![string match ICG* [[dict get $original $driver] getName]]} {
+    continue
+  }
+  set gated_net [[$driver findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  lassign [halve $sinks [expr {([llength $sinks] + 1) / 2}] [expr {1 << 30}]] first second
+  set split [odb::dbInst_create $block $clone_master "[$driver getName]_split"]
+  foreach pin {CLK ENA SE} {
+    [$split findITerm $pin] connect [[$driver findITerm $pin] getNet]
+  }
+  set split_net [odb::dbNet_create $block "[$gated_net getName]_split_net"]
+  $split_net setSigType CLOCK
+  [$split findITerm GCLK] connect $split_net
+  foreach group [list $first $second] gate [list $driver $split] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      if {$gate eq $split} {
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+  }
+  dict set original $split $clone_master
+  lappend trimmed $split
+  lappend all_leaves $split
+  time_sizes [list $driver $split]
+  puts "CTS split [$driver getName]: [llength $first] and [llength $second] flops"
+  incr split_count
+}
+puts "CTS split gates $split_count"
+
 # A leaf that breaks the slew limit at every size keeps the builder's size
 # and stays out of the trim.
 set kept {}

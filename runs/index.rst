@@ -560,6 +560,19 @@ clocks are ideal and the parasitics are placement estimates
      - 17,025.9 um2 of cells, die 44,162.7 um2
      - ``layout_14.rst``
 
+   * - cts-15
+     - dfe3b26
+     - clock tree stage alone with the gate split at the leaf trim, on
+       layout-14's placed database: one gate split (15 and 15 flops), no
+       leaf untrimmed
+     - -22.8
+     - -0.11
+     - +9.8 (FF)
+     - not run
+     - not run
+     - as layout-14
+     - ``cts_15.rst``
+
 Releases
 ========
 

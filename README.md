@@ -178,8 +178,10 @@ Open items that are not in the table:
   tries keeps those sinks under 60 ps at SS and left the gate at the tree
   builder's size, without splitting its sinks. Its net carries 26.6 fF
   (13.1 fF of wire) and reads 77.7 ps at the gate's output at SS: the clone
-  step groups flops by count and location, not by load. The fix belongs in
-  the clock tree stage and has not been run.
+  step groups flops by count and location, not by load. The clock tree stage
+  now splits such a gate at the trim (run `cts-15`, `runs/cts_15.rst`),
+  which left no leaf untrimmed; the layout and sign-off on that clock tree
+  have not run to the end.
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
