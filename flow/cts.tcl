@@ -33,6 +33,19 @@ if {[dict size $ram_pins] != 9 || $ram_pin_count != 17} {
   error "expected 17 clock pins on 9 RAMs, found $ram_pin_count on [dict size $ram_pins]"
 }
 
+# An inserted cell sits at the mean location of the cells it drives.
+proc place_at_centroid {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $inst setPlacementStatus PLACED
+}
+
 # CLOCK GATE CLONES
 # A clock gate high in the tree gets its clock 150 to 190 ps before its
 # flops, and its enable path loses that time. Each gate is therefore cloned
@@ -103,15 +116,7 @@ foreach gate $gates {
       }
       incr clone_count
     }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
+    place_at_centroid $clone $group
     incr index
   }
 }
@@ -191,19 +196,13 @@ while {1} {
     set buffer [odb::dbInst_create $block $master "scan_enable_${scan_level}_$index"]
     set net [odb::dbNet_create $block "scan_enable_${scan_level}_${index}_net"]
     [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
     foreach iterm $group {
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
       $iterm connect $net
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    place_at_centroid $buffer $group
     lappend inputs [$buffer findITerm A]
     incr index
   }
@@ -418,13 +417,6 @@ foreach leaf [tree_leaves $entry_net 1] {
   if {!$buffers} {
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $flops {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
   set split [odb::dbInst_create $block $tree_master "[$leaf getName]_flops"]
   set split_net [odb::dbNet_create $block "[$leaf getName]_flops_net"]
   $split_net setSigType CLOCK
@@ -434,8 +426,7 @@ foreach leaf [tree_leaves $entry_net 1] {
     $iterm disconnect
     $iterm connect $split_net
   }
-  $split setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-  $split setPlacementStatus PLACED
+  place_at_centroid $split $flops
   puts "CTS split [$leaf getName]: [llength $flops] flops moved below a leaf of their own"
 }
 
@@ -509,19 +500,13 @@ foreach driver $trimmed {
   $split_net setSigType CLOCK
   [$split findITerm GCLK] connect $split_net
   foreach group [list $first $second] gate [list $driver $split] {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      if {$gate eq $split} {
+    if {$gate eq $split} {
+      foreach iterm $group {
         $iterm disconnect
         $iterm connect $split_net
       }
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
     }
-    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $gate setPlacementStatus PLACED
+    place_at_centroid $gate $group
   }
   dict set original $split $clone_master
   lappend trimmed $split

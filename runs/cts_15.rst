@@ -33,6 +33,8 @@ build folder (same stage key as in the project's build)::
     CTS fast hold worst_slack_ps 9.8 tns_ps 0.0
 
 No leaf is left untrimmed, and the stage's slack lines equal those of
-layout-14. The slew of the two gates after routing and the sign-off of a
+layout-14. The script's four centroid placements then became one procedure,
+and the stage run again in a second scratch folder wrote a ``cts.odb`` equal
+to the first byte for byte (SHA-256 ``76430d596fc4a8ee``). The slew of the two gates after routing and the sign-off of a
 layout built from this stage have not been run yet: ``make views`` from the
 global route stage on was started on this clock tree.
