@@ -35,6 +35,16 @@ build folder (same stage key as in the project's build)::
 No leaf is left untrimmed, and the stage's slack lines equal those of
 layout-14. The script's four centroid placements then became one procedure,
 and the stage run again in a second scratch folder wrote a ``cts.odb`` equal
-to the first byte for byte (SHA-256 ``76430d596fc4a8ee``). The slew of the two gates after routing and the sign-off of a
-layout built from this stage have not been run yet: ``make views`` from the
-global route stage on was started on this clock tree.
+to the first byte for byte (SHA-256 ``76430d596fc4a8ee``).
+
+``make views`` from the global route stage on was started on this clock
+tree. Its global route stage (27 minutes) printed layout-14's figures within
+a few ps::
+
+    GROUTE repaired slow setup worst_slack_ps -52.4 tns_ps -21553.6
+    GROUTE repaired slow hold worst_slack_ps 36.8 tns_ps 0.0
+    GROUTE repaired fast hold worst_slack_ps 17.4 tns_ps 0.0
+
+Detailed routing followed and had not ended when this record was written.
+The slew of the two gates after routing and the sign-off of a layout built
+from this stage have not been run.
