@@ -22,11 +22,13 @@ ifeq ($(origin VERILOG_FILES), undefined)
 else
   ICU_RTL := $(VERILOG_FILES)
 endif
+# The RTL's names count from the checkout, so that its path does not key a build.
+ICU_RTL_NAMES := $(patsubst $(PROJECT_ROOT)/%,%,$(ICU_RTL))
 stage_key = $(firstword $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum))
 
 # Synthesis reads only the clock period from the SDC, so only that line keys it.
 SYNTH_PERIOD  := $(shell grep -h -- '-period' $(PROJECT_ROOT)/constraints/func.sdc)
-SYNTH_KEY     := $(call stage_key,$(ICU_RTL) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl,$(ICU_DONT_USE) $(ICU_RTL) $(SYNTH_PERIOD))
+SYNTH_KEY     := $(call stage_key,$(ICU_RTL) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl,$(ICU_DONT_USE) $(ICU_RTL_NAMES) $(SYNTH_PERIOD))
 FLOORPLAN_KEY := $(call stage_key,$(FLOW_DIR)/stages.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/libraries.tcl,$(SYNTH_KEY))
 SCAN_KEY      := $(call stage_key,$(FLOW_DIR)/scan.tcl,$(FLOORPLAN_KEY))
 PDN_KEY       := $(call stage_key,$(FLOW_DIR)/pdn.tcl,$(SCAN_KEY))
