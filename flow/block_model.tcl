@@ -6,13 +6,16 @@ set transitions {5 20 50 100}
 set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 
 # Kit Liberty conditions of each corner. views.tcl sources this file and sets
-# tag, views and design.
+# tag, mode, reset_bound, views and design.
 set conditions [dict get {ss {0.63 100} ff {0.77 0}} $tag]
 
 # MEASURING CONDITIONS
 # Every arc counts from the clk pin at 0 ps, so port delays are zero and the
 # uncertainty is left to the top.
-set clock [get_clocks core_clk]
+set clock [all_clocks]
+if {[llength $clock] != 1} {
+  error "the $mode SDC has [llength $clock] clocks, expected one on clk"
+}
 set period [get_property $clock period]
 set_clock_uncertainty -setup 0 $clock
 set_clock_uncertainty -hold 0 $clock
@@ -44,7 +47,13 @@ foreach clock_transition $transitions {
       foreach edge {rise fall} {
         set setup [port_slack $port max $edge]
         set hold [port_slack $port min $edge]
-        dict lappend figures [list $name setup $edge] [expr {$setup eq "" ? "" : $period - $setup}]
+        # The rst_n check is its maximum delay, which ignores clock latency.
+        # Its setup figure is taken against that bound, so it is the delay to
+        # the synchronizer plus the flop's setup with no insertion taken off.
+        # A top that times rst_n as a clocked input reads it pessimistic by
+        # the insertion.
+        set limit [expr {$name eq "rst_n" ? $reset_bound : $period}]
+        dict lappend figures [list $name setup $edge] [expr {$setup eq "" ? "" : $limit - $setup}]
         dict lappend figures [list $name hold $edge] [expr {$hold eq "" ? "" : -$hold}]
       }
     }
@@ -91,7 +100,7 @@ foreach port $outputs {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   lappend output_nets [[$bterm getNet] getName]
 }
-set port_spef $views/output_nets_$tag.spef
+set port_spef $views/output_nets_${mode}_$tag.spef
 write_net_spef $views/${design}_$tag.spef $port_spef $output_nets
 set measured {}
 foreach load $loads {
@@ -132,7 +141,7 @@ foreach port $outputs {
 
 # CLOCK INSERTION
 # Earliest and latest arrival at the registers and SRAMs. The fall edge of
-# core_clk is at half the period.
+# the clock is at half the period.
 set register_clocks [all_registers -edge_triggered -clock_pins]
 foreach clock_transition $transitions {
   set_input_transition $clock_transition [get_ports clk]
@@ -214,7 +223,7 @@ proc pin_text {name direction side} {
 }
 
 proc write_model {path library side} {
-  global figures capacitance transitions loads conditions design inputs outputs tag
+  global figures capacitance transitions loads conditions design inputs outputs tag mode reset_bound
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
@@ -222,8 +231,10 @@ proc write_model {path library side} {
 
   set sink [open $path w]
   puts $sink "library ($library) {"
-  puts $sink "  comment : \"$design, functional mode, corner [string toupper $tag], [dict get {max late min early} $side]\
-    clock-to-output. Arcs count from the clk pin and carry the block's derates. Written by flow/block_model.tcl.\";"
+  puts $sink "  comment : \"$design, mode $mode, corner [string toupper $tag], [dict get {max late min early} $side]\
+    clock-to-output. Arcs count from the clk pin and carry the block's derates. The rst_n setup is the delay to the\
+    reset synchronizer with its setup and without clock insertion, for a set_max_delay -ignore_clock_latency of\
+    $reset_bound ps at the top. Written by flow/block_model.tcl.\";"
   puts $sink "  delay_model : table_lookup;
   time_unit : \"1ps\";
   capacitive_load_unit (1, ff);
@@ -331,5 +342,5 @@ proc write_model {path library side} {
   close $sink
 }
 
-write_model $views/${design}_${tag}_max.lib ${design}_func_${tag}_max max
-write_model $views/${design}_${tag}_min.lib ${design}_func_${tag}_min min
+write_model $views/${design}_${mode}_${tag}_max.lib ${design}_${mode}_${tag}_max max
+write_model $views/${design}_${mode}_${tag}_min.lib ${design}_${mode}_${tag}_min min
