@@ -7,7 +7,9 @@ ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
 ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
 VT_ECO_KEY := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(VT_ECO_KEY))
-VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
+VIEWS_FILES := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(FLOW_DIR)/libraries.tcl \
+  $(PROJECT_ROOT)/constraints/func.sdc $(PROJECT_ROOT)/constraints/shift.sdc
+VIEWS_KEY  := $(call stage_key,$(VIEWS_FILES),$(FINISH_KEY))
 
 .PHONY: cts groute route eco vt_eco finish views clock_report port_insertion
 cts:    $(STAMPS)/cts.$(CTS_KEY)
@@ -53,19 +55,34 @@ $(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/vt_eco.$(VT_ECO_KEY)
 	touch $@
 
 # HAND-OFF VIEWS
-# One session for each corner's SPEF and timing models, the slow one also
-# writing the abstract and the netlist. Each mode's SDC then gets a session of
-# its own on the slow corner's SPEF.
+# One session for each corner, part and mode. A corner's func model session
+# extracts its SPEF, and the shift model session of that corner reads it. The
+# slow func session also writes the abstract and the netlist. Each mode's SDC
+# is written in a session of its own on the slow corner's SPEF. With make -j2
+# the two corners run side by side.
+VIEW_SESSIONS := $(STAMPS)/view_sessions.$(VIEWS_KEY)
 view_stage = env ICU_VIEW_PART=$(2) ICU_VIEW_MODE=$(3) $(ORFS_RUN) CORNERS=$(1) run \
   RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2)_$(3)
 
-$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/finish.$(FINISH_KEY)
-	rm -f $(STAMPS)/views.*
-	rm -rf $(ICU_BUILD)/views
-	$(call view_stage,slow,model,func)
-	$(call view_stage,fast,model,func)
-	$(call view_stage,slow,sdc,func)
-	$(call view_stage,slow,sdc,shift)
+$(VIEW_SESSIONS)/start: | $(STAMPS)/finish.$(FINISH_KEY)
+	rm -rf $(STAMPS)/views.* $(STAMPS)/view_sessions.* $(ICU_BUILD)/views
+	mkdir -p $(@D)
+	touch $@
+
+$(VIEW_SESSIONS)/slow_model_func $(VIEW_SESSIONS)/fast_model_func: $(VIEW_SESSIONS)/%_model_func: $(VIEW_SESSIONS)/start
+	$(call view_stage,$*,model,func)
+	touch $@
+
+$(VIEW_SESSIONS)/slow_model_shift $(VIEW_SESSIONS)/fast_model_shift: $(VIEW_SESSIONS)/%_model_shift: $(VIEW_SESSIONS)/%_model_func
+	$(call view_stage,$*,model,shift)
+	touch $@
+
+$(VIEW_SESSIONS)/slow_sdc_func $(VIEW_SESSIONS)/slow_sdc_shift: $(VIEW_SESSIONS)/slow_sdc_%: $(VIEW_SESSIONS)/slow_model_func
+	$(call view_stage,slow,sdc,$*)
+	touch $@
+
+$(STAMPS)/views.$(VIEWS_KEY): $(addprefix $(VIEW_SESSIONS)/,slow_model_func fast_model_func \
+  slow_model_shift fast_model_shift slow_sdc_func slow_sdc_shift)
 	touch $@
 
 # CLOCK TREE TARGETS
