@@ -1,7 +1,6 @@
 # Pilaster-ICU build. Every result lands under build/, which may be a link.
 SIGNOFF_CONFIG := signoff/pilaster_icu.toml
-# The views carry mode func alone and no rst_n bound.
-CHECK_VIEWS    := --modes func
+CHECK_VIEWS    := --modes func,shift --rst-bound
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 PYTHON         ?= python3
