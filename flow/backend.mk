@@ -5,7 +5,7 @@ CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
 GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
 ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
 ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
-VT_ECO_KEY := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl,$(ECO_KEY))
+VT_ECO_KEY := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl $(FLOW_DIR)/threshold.tcl,$(ECO_KEY))
 FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(VT_ECO_KEY))
 VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
