@@ -17,7 +17,7 @@ help:
 	@echo "cases     regenerate the bench vectors in tests/cases"
 	@echo "bench     sign-off design and bench checks on the RTL"
 	@echo "function  sign-off lock, design, bench and mutants"
-	@echo "synth floorplan scan_swap pdn place cts groute route eco vt_eco finish views   flow stages"
+	@echo "synth floorplan scan_swap pdn place cts groute route eco vt_eco leakage finish views   flow stages"
 	@echo "early     sign-off constraint and tap checks on the placed database"
 	@echo "xcheck    four-state reset simulation"
 	@echo "check     floorplan and scan targets on the placed database"

@@ -1,22 +1,24 @@
 # STAGE KEYS
 # Keyed as the stages of flow.mk: each key hashes the stage's own files with
 # the key of the stage before it, so a new placement rebuilds every stage here.
-CTS_KEY    := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
-GROUTE_KEY := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
-ROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
-ECO_KEY    := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
-VT_ECO_KEY := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl $(FLOW_DIR)/threshold.tcl,$(ECO_KEY))
-FINISH_KEY := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(VT_ECO_KEY))
-VIEWS_KEY  := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
+CTS_KEY     := $(call stage_key,$(FLOW_DIR)/cts.tcl,$(PLACE_KEY))
+GROUTE_KEY  := $(call stage_key,$(FLOW_DIR)/groute.tcl,$(CTS_KEY))
+ROUTE_KEY   := $(call stage_key,$(FLOW_DIR)/route.tcl,$(GROUTE_KEY))
+ECO_KEY     := $(call stage_key,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trim.tcl,$(ROUTE_KEY))
+VT_ECO_KEY  := $(call stage_key,$(FLOW_DIR)/vt_eco.tcl $(FLOW_DIR)/threshold.tcl,$(ECO_KEY))
+LEAKAGE_KEY := $(call stage_key,$(FLOW_DIR)/leakage.tcl $(FLOW_DIR)/threshold.tcl,$(VT_ECO_KEY))
+FINISH_KEY  := $(call stage_key,$(FLOW_DIR)/finish.tcl,$(LEAKAGE_KEY))
+VIEWS_KEY   := $(call stage_key,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/block_model.tcl $(PROJECT_ROOT)/constraints/shift.sdc,$(FINISH_KEY))
 
-.PHONY: cts groute route eco vt_eco finish views clock_report port_insertion
-cts:    $(STAMPS)/cts.$(CTS_KEY)
-groute: $(STAMPS)/groute.$(GROUTE_KEY)
-route:  $(STAMPS)/route.$(ROUTE_KEY)
-eco:    $(STAMPS)/eco.$(ECO_KEY)
-vt_eco: $(STAMPS)/vt_eco.$(VT_ECO_KEY)
-finish: $(STAMPS)/finish.$(FINISH_KEY)
-views:  $(STAMPS)/views.$(VIEWS_KEY)
+.PHONY: cts groute route eco vt_eco leakage finish views clock_report port_insertion
+cts:     $(STAMPS)/cts.$(CTS_KEY)
+groute:  $(STAMPS)/groute.$(GROUTE_KEY)
+route:   $(STAMPS)/route.$(ROUTE_KEY)
+eco:     $(STAMPS)/eco.$(ECO_KEY)
+vt_eco:  $(STAMPS)/vt_eco.$(VT_ECO_KEY)
+leakage: $(STAMPS)/leakage.$(LEAKAGE_KEY)
+finish:  $(STAMPS)/finish.$(FINISH_KEY)
+views:   $(STAMPS)/views.$(VIEWS_KEY)
 
 # CLOCK TREE, ROUTING AND FINISH
 $(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/place.$(PLACE_KEY)
@@ -46,7 +48,13 @@ $(STAMPS)/vt_eco.$(VT_ECO_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	$(call run_stage,vt_eco)
 	touch $@
 
-$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/vt_eco.$(VT_ECO_KEY)
+# Slower thresholds where the slack allows: no cell or wire moves
+$(STAMPS)/leakage.$(LEAKAGE_KEY): | $(STAMPS)/vt_eco.$(VT_ECO_KEY)
+	rm -f $(STAMPS)/leakage.* $(ICU_BUILD)/leakage.odb
+	$(call run_stage,leakage)
+	touch $@
+
+$(STAMPS)/finish.$(FINISH_KEY): | $(STAMPS)/leakage.$(LEAKAGE_KEY)
 	rm -f $(STAMPS)/finish.*
 	rm -rf $(ICU_BUILD)/final
 	$(call run_stage,finish)

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-read_db $::env(ICU_BUILD)/vt_eco.odb
+read_db $::env(ICU_BUILD)/leakage.odb
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)

@@ -139,7 +139,7 @@ placed database.
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make outline` | the frozen outline's computation from the placed database |
-| `make cts groute route eco vt_eco finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps on the routed database, fill and GDS, hand-off views |
+| `make cts groute route eco vt_eco leakage finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps for timing, threshold swaps for leakage, fill and GDS, hand-off views |
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
 | `scripts/check_views.sh --modes func[,shift] [--rst-bound] VIEWS GDS` | reads every hand-off view back and compares the timing models of each mode with the block |
@@ -203,8 +203,9 @@ Open items that are not in the table:
   beside it; they were not tried again. Its cost estimate is the cell's own
   delay scaled, and it judges swaps in the flow's timer with the 5 ps margin
   (`runs/leakage_eco_1.rst`).
-- `eco/threshold.tcl` holds the procedures that the leakage ECO shares with
-  `flow/vt_eco.tcl`, which keeps its own copies, and `eco/views.tcl`,
+- `eco/threshold.tcl` repeats procedures of `flow/threshold.tcl`, and
+  `eco/leakage.tcl` is the method of the leakage stage (`flow/leakage.tcl`)
+  as it ran on release 1.1's final database. `eco/views.tcl`,
   `eco/block_model.tcl` and the GDS step of `eco/leakage.tcl` repeat parts
   of `flow/views.tcl`, `flow/block_model.tcl` and `flow/finish.tcl`
   (`duplicates`). The ECO's scripts stay as they ran at `9ebe243`.
