@@ -1,0 +1,177 @@
+Leakage stage on the routed database of layout-14 (leakage-stage-1)
+==================================================================
+
+The layout of run layout-14 has no leakage ECO, so its standard cells leak
+as release 1.1's did: 1.43 mW at TT in the workload run of signoff-14,
+against 1.288 mW for release 1.2. The flow now has a stage ``leakage``
+between ``vt_eco`` and ``finish`` that applies the ECO's method to every
+new layout.
+
+Stage
+-----
+
+``flow/leakage.tcl`` reads ``vt_eco.odb`` and the parasitics that the eco
+stage extracted (``reports/eco.spef``), and writes ``leakage.odb``, which
+the finish stage now reads. The method, margins and exclusions are those of
+the leakage ECO (record "Leakage ECO on the released database", section
+Method):
+
+- SLVT cells go to LVT, then LVT cells, those of the first step included,
+  to RVT, in batches of 2,000 ranked by leakage saved at SS per ps of slack
+  spent.
+- Setup at SS keeps 5 ps, hold at both corners 6 ps or its value before the
+  stage where that is lower, and the slew and capacitance misses stay at
+  their count before the stage.
+- Registers, clock gates and every cell with a pin on a clock net keep
+  their cells. Cells go by the timer's names, so that the escaped brackets
+  of the database's names do not hide them from the take-back.
+
+The stage differs from the ECO in three points:
+
+- It writes no DEF, GDS or SPEF, since the finish stage writes them.
+- A batch that the check takes back whole, because a failing path has no
+  swap of the batch on it or beside it, is tried again in halves, each
+  under the same check, down to pieces of 100 swaps. The whole take-back
+  restores the state before the batch, so each half starts from a clean
+  state.
+- An input below the 5 ps setup margin gets no swaps, because no batch
+  could pass the check. The stage then prints a line that says so and
+  writes its input unchanged. This case was not run.
+
+``flow/threshold.tcl`` holds the procedures that the vt_eco and leakage
+stages share, and ``flow/vt_eco.tcl`` sources it instead of its own copies.
+
+Refactored vt_eco stage
+-----------------------
+
+The vt_eco stage of commit ``a4cac55`` (copied with ``libraries.tcl`` to a
+scratch folder) and that of commit ``9a035e6`` ran one after the other on
+layout-14's ``eco.odb`` and ``reports/eco.spef``, each in its own scratch
+build folder, with four threads::
+
+    make -f flow/flow.mk flow_script FLOW_SCRIPT=<old copy>/vt_eco.tcl ICU_BUILD=<scratch>/vt_old FLOW_THREADS=4
+    make -f flow/flow.mk flow_script FLOW_SCRIPT=flow/vt_eco.tcl ICU_BUILD=<scratch>/vt_new FLOW_THREADS=4
+
+The old stage wrote ``vt_eco.odb`` with SHA-256 ``e6dac4d19c7fbdc2``
+(``e6dac4d19c7fbdc2e9ac0f8752fc689f22912c0b1edab524e0e3d6981ac12687``),
+equal to layout-14's own ``vt_eco.odb``, and 262 lines that begin with
+``VT_ECO`` in 9.8 minutes and 3.5 GB. The new stage was stopped by the
+machine's memory guard in its hold pass, after 237 ``VT_ECO`` lines equal
+to the first 237 of the old run, and had not written its database when
+this record was written. The byte-for-byte comparison is open.
+
+Run
+---
+
+The leakage stage ran alone on layout-14's ``vt_eco.odb`` and
+``reports/eco.spef`` in a scratch build folder::
+
+    make -f flow/flow.mk flow_script FLOW_SCRIPT=flow/leakage.tcl ICU_BUILD=<scratch> FLOW_THREADS=4
+
+It took 52.8 minutes of wall time and 3.9 GB at most, of which about 37
+minutes were spent stopped by the machine's memory guard while the detailed
+route of another build held 40 GB. A first attempt was killed at 13
+minutes, in the fifth batch of the first step, for the same reason. Its
+lines (``runs/excerpts/leakage_stage_1.txt``, the log's lines that begin
+with ``LEAKAGE``)::
+
+    LEAKAGE before slow setup_ps 5.1 hold_ps 13.5 tns_ps 0.0
+    LEAKAGE before fast setup_ps 136.8 hold_ps 2.7 tns_ps 0.0
+    LEAKAGE before liberty_leakage_ss_nw RVT 197312.2 LVT 198502.8 SLVT 2162348.0 total 2558163.0
+    LEAKAGE step SL tried 17661 no_slack 3510 swapped 13841 taken_back 310
+    LEAKAGE after_slvt slow setup_ps 5.0 hold_ps 13.3 tns_ps 0.0
+    LEAKAGE step L tried 25271 no_slack 9836 swapped 14786 taken_back 649
+    LEAKAGE after slow setup_ps 5.0 hold_ps 13.2 tns_ps 0.0
+    LEAKAGE after fast setup_ps 135.6 hold_ps 2.7 tns_ps 0.0
+    LEAKAGE after slow shift_hold_ps 13.2
+    LEAKAGE after fast shift_hold_ps 2.7
+    LEAKAGE after max_slew_violations 0 max_cap_violations 0
+    LEAKAGE after liberty_leakage_ss_nw RVT 230574.0 LVT 172864.1 SLVT 876911.3 total 1280349.4
+    LEAKAGE swapped 21917 taken_back 959
+
+Of the 959 swaps taken back, 874 broke setup, one broke hold, and 84 were
+the last piece of a batch taken back whole. That batch was the ninth of the
+second step (1,372 swaps after the setup take-back). Its halves and their
+halves passed in turn, and 1,255 of its swaps were kept::
+
+    LEAKAGE batch L.9 tried 1372 kept 0 whole_back 1339 setup_ps 5.0
+    LEAKAGE batch L.9.1 tried 669 kept 0 whole_back 669 setup_ps 5.0
+    LEAKAGE batch L.9.1.1 tried 334 kept 334 whole_back 0 setup_ps 5.0
+    LEAKAGE batch L.9.1.2 tried 335 kept 0 whole_back 335 setup_ps 5.0
+    LEAKAGE batch L.9.1.2.1 tried 167 kept 167 whole_back 0 setup_ps 5.0
+    LEAKAGE batch L.9.1.2.2 tried 168 kept 0 whole_back 168 setup_ps 5.0
+    LEAKAGE batch L.9.1.2.2.1 tried 84 kept 84 whole_back 0 setup_ps 5.0
+    LEAKAGE batch L.9.1.2.2.2 tried 84 kept 0 whole_back 84 setup_ps 5.0
+    LEAKAGE batch L.9.2 tried 670 kept 670 whole_back 0 setup_ps 5.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - SLVT to LVT
+     - 7,131
+   * - SLVT to RVT (both steps)
+     - 6,710
+   * - LVT to RVT
+     - 8,076
+
+Results
+-------
+
+The Liberty figure is the kit's state-independent leakage at SS, summed
+over the standard cells by the stage itself. The leakage ECO's run
+(leakage-eco-1) on release 1.1 is beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout-14, before
+     - layout-14, after the stage
+     - release 1.1, after the ECO
+   * - Liberty leakage at SS, standard cells
+     - 2.558 mW
+     - 1.280 mW (-50.0%)
+     - 2.764 to 1.328 mW (-51.9%)
+   * - of which SLVT
+     - 2.162 mW
+     - 0.877 mW
+     - 2.374 to 0.903 mW
+   * - cells changed
+     - 
+     - 21,917
+     - 23,522
+   * - setup at SS / FF, flow's timer
+     - +5.1 / +136.8 ps
+     - +5.0 / +135.6 ps
+     - +5.0 / +128.4 ps
+   * - hold at SS / FF, both modes
+     - +13.5 / +2.7 ps
+     - +13.2 / +2.7 ps
+     - +16.8 / +6.0 ps
+   * - slew and capacitance misses
+     - 0
+     - 0
+     - 0
+
+Finish
+------
+
+The finish stage on ``leakage.odb`` has not run: the runs here go one at a
+time, and the vt_eco comparison ahead of it was held by the memory guard.
+
+Not checked
+-----------
+
+- The finish stage, its GDS and extraction, and sign-off on the stage's
+  database were not run, so the clock figures, the electrical checks of
+  sign-off and the workload leakage at TT are not known for it.
+- ``scripts/leakage_report.py`` was not run. It needs a sign-off run's
+  activity file, and its figure at TT was not taken.
+- The vt_eco comparison is open (above).
+- The stage's errors (no extraction of the eco stage, no Liberty figure
+  for a cell) and its line for an input below the setup margin were not
+  provoked.
+- TT is not loaded in the stage, and hold is judged in mode ``func``, as in
+  the ECO.

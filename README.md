@@ -200,9 +200,11 @@ Open items that are not in the table:
 - Flat timing of a chip with 32 copies of the block was not run.
 - The leakage ECO took its last batch of 901 LVT candidates back whole,
   because one path below the margin had no swap of the batch on it or
-  beside it; they were not tried again. Its cost estimate is the cell's own
-  delay scaled, and it judges swaps in the flow's timer with the 5 ps margin
-  (`runs/leakage_eco_1.rst`).
+  beside it; they were not tried again (`runs/leakage_eco_1.rst`). The
+  leakage stage tries such a batch again in halves down to 100 swaps, and
+  gave up 84 of 1,372 in run `leakage-stage-1`. Both estimate a swap's cost
+  from the cell's own delay and judge swaps in the flow's timer with the
+  5 ps margin, without TT.
 - `eco/threshold.tcl` repeats procedures of `flow/threshold.tcl`, and
   `eco/leakage.tcl` is the method of the leakage stage (`flow/leakage.tcl`)
   as it ran on release 1.1's final database. `eco/views.tcl`,
@@ -279,8 +281,12 @@ Open items that are not in the table:
   Release 1.2's ECO views carry both modes and the bound
   (`runs/views_shift.rst`, `doc/integration.rst`); the flow does not write
   them.
-- The layout of this commit has no leakage ECO, so its standard cells leak
-  as release 1.1's did, not as release 1.2's.
+- The layout of run `layout-14` was built before the leakage stage, so its
+  standard cells leak as release 1.1's did. The stage alone on its routed
+  database halved the standard cells' Liberty leakage at SS (2.558 to
+  1.280 mW, run `leakage-stage-1`, `runs/leakage_stage_1.rst`). No layout
+  has yet been built through the stage from synthesis, and sign-off has not
+  read its leakage.
 
 ## Layout of the repository
 
