@@ -52,13 +52,30 @@ build folder, with four threads::
     make -f flow/flow.mk flow_script FLOW_SCRIPT=<old copy>/vt_eco.tcl ICU_BUILD=<scratch>/vt_old FLOW_THREADS=4
     make -f flow/flow.mk flow_script FLOW_SCRIPT=flow/vt_eco.tcl ICU_BUILD=<scratch>/vt_new FLOW_THREADS=4
 
-The old stage wrote ``vt_eco.odb`` with SHA-256 ``e6dac4d19c7fbdc2``
-(``e6dac4d19c7fbdc2e9ac0f8752fc689f22912c0b1edab524e0e3d6981ac12687``),
-equal to layout-14's own ``vt_eco.odb``, and 262 lines that begin with
-``VT_ECO`` in 9.8 minutes and 3.5 GB. The new stage was stopped by the
-machine's memory guard in its hold pass, after 237 ``VT_ECO`` lines equal
-to the first 237 of the old run, and had not written its database when
-this record was written. The byte-for-byte comparison is open.
+Both runs wrote ``vt_eco.odb`` with the same SHA-256, which is also that
+of layout-14's own ``vt_eco.odb``, and the same 262 lines that begin with
+``VT_ECO`` (SHA-256 of the lines taken from each log with ``grep
+'^VT_ECO'``). Their swap list and their two timing reports are equal as
+well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - old stage
+     - new stage
+   * - ``vt_eco.odb``, SHA-256
+     - ``e6dac4d19c7fbdc2e9ac0f8752fc689f22912c0b1edab524e0e3d6981ac12687``
+     - the same
+   * - ``VT_ECO`` lines, SHA-256
+     - ``4260ee274f00f8ac354e54cd4e2b03f9e957ccbdc6d87ad20692ac37ae2ac366``
+     - the same
+   * - ``vt_eco_swaps.txt``, SHA-256
+     - ``3081208f68688557``
+     - the same
+   * - run time, peak memory
+     - 9.8 min, 3.5 GB
+     - 34.0 min with about 25 stopped by the memory guard, 3.5 GB
 
 Run
 ---
@@ -167,9 +184,10 @@ Not checked
 - The finish stage, its GDS and extraction, and sign-off on the stage's
   database were not run, so the clock figures, the electrical checks of
   sign-off and the workload leakage at TT are not known for it.
-- ``scripts/leakage_report.py`` was not run. It needs a sign-off run's
-  activity file, and its figure at TT was not taken.
-- The vt_eco comparison is open (above).
+- ``scripts/leakage_report.py`` was not run, for want of time and memory
+  beside the other builds, so the workload leakage at SS and TT of the
+  stage's database is not known. The activity file of signoff-14 would
+  apply to it, since a swap renames no pin.
 - The stage's errors (no extraction of the eco stage, no Liberty figure
   for a cell) and its line for an input below the setup margin were not
   provoked.
