@@ -139,7 +139,7 @@ placed database.
 | `make early` | sign-off's early checks on the placed database |
 | `make check` | floorplan and scan targets on the placed database |
 | `make outline` | the frozen outline's computation from the placed database |
-| `make cts groute route eco vt_eco finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps on the routed database, fill and GDS, hand-off views |
+| `make cts groute route eco vt_eco leakage finish views` | clock tree, global route, detailed route, repair on the routed database, threshold swaps for timing, threshold swaps for leakage, fill and GDS, hand-off views |
 | `make clock_report` | clock skew and insertion at SS on the routed tree with extracted parasitics |
 | `make port_insertion` | clock arrival at the port registers at SS and FF, for the integration notes |
 | `scripts/check_views.sh --modes func[,shift] [--rst-bound] VIEWS GDS` | reads every hand-off view back and compares the timing models of each mode with the block |
@@ -200,11 +200,14 @@ Open items that are not in the table:
 - Flat timing of a chip with 32 copies of the block was not run.
 - The leakage ECO took its last batch of 901 LVT candidates back whole,
   because one path below the margin had no swap of the batch on it or
-  beside it; they were not tried again. Its cost estimate is the cell's own
-  delay scaled, and it judges swaps in the flow's timer with the 5 ps margin
-  (`runs/leakage_eco_1.rst`).
-- `eco/threshold.tcl` holds the procedures that the leakage ECO shares with
-  `flow/vt_eco.tcl`, which keeps its own copies, and `eco/views.tcl`,
+  beside it; they were not tried again (`runs/leakage_eco_1.rst`). The
+  leakage stage tries such a batch again in halves down to 100 swaps, and
+  gave up 84 of 1,372 in run `leakage-stage-1`. Both estimate a swap's cost
+  from the cell's own delay and judge swaps in the flow's timer with the
+  5 ps margin, without TT.
+- `eco/threshold.tcl` repeats procedures of `flow/threshold.tcl`, and
+  `eco/leakage.tcl` is the method of the leakage stage (`flow/leakage.tcl`)
+  as it ran on release 1.1's final database. `eco/views.tcl`,
   `eco/block_model.tcl` and the GDS step of `eco/leakage.tcl` repeat parts
   of `flow/views.tcl`, `flow/block_model.tcl` and `flow/finish.tcl`
   (`duplicates`). The ECO's scripts stay as they ran at `9ebe243`.
@@ -278,8 +281,12 @@ Open items that are not in the table:
   Release 1.2's ECO views carry both modes and the bound
   (`runs/views_shift.rst`, `doc/integration.rst`); the flow does not write
   them.
-- The layout of this commit has no leakage ECO, so its standard cells leak
-  as release 1.1's did, not as release 1.2's.
+- The layout of run `layout-14` was built before the leakage stage, so its
+  standard cells leak as release 1.1's did. The stage alone on its routed
+  database halved the standard cells' Liberty leakage at SS (2.558 to
+  1.280 mW, run `leakage-stage-1`, `runs/leakage_stage_1.rst`). No layout
+  has yet been built through the stage from synthesis, and sign-off has not
+  read its leakage.
 
 ## Layout of the repository
 
