@@ -175,15 +175,27 @@ over the standard cells by the stage itself. The leakage ECO's run
 Finish
 ------
 
-The finish stage on ``leakage.odb`` has not run: the runs here go one at a
-time, and the vt_eco comparison ahead of it was held by the memory guard.
+The finish stage then ran on the stage's ``leakage.odb`` in the same
+scratch folder (``FLOW_SCRIPT=flow/finish.tcl``, four threads), in 6.4
+minutes and 4.9 GB. It placed the fillers, found no antenna violation,
+streamed the GDS and read its own extraction at both corners::
+
+    FINISH nets renamed 0
+    FINISH slow setup worst_slack_ps 5.0 tns_ps 0.0
+    FINISH slow hold worst_slack_ps 13.2 tns_ps 0.0
+    FINISH fast setup worst_slack_ps 135.6 tns_ps 0.0
+    FINISH fast hold worst_slack_ps 2.7 tns_ps 0.0
+
+These equal the leakage stage's own figures on the eco stage's extraction,
+as layout-14's finish lines (+5.1, +13.5, +136.8 and +2.7 ps) equal its
+vt_eco stage's.
 
 Not checked
 -----------
 
-- The finish stage, its GDS and extraction, and sign-off on the stage's
-  database were not run, so the clock figures, the electrical checks of
-  sign-off and the workload leakage at TT are not known for it.
+- Sign-off, the clock report and the port insertion check were not run
+  on the finish stage's output, so the clock figures and sign-off's
+  electrical and leakage checks are not known for it.
 - ``scripts/leakage_report.py`` was not run, for want of time and memory
   beside the other builds, so the workload leakage at SS and TT of the
   stage's database is not known. The activity file of signoff-14 would
