@@ -575,13 +575,13 @@ clocks are ideal and the parasitics are placement estimates
    * - leakage-stage-1
      - dfe3b26
      - leakage stage alone on layout-14's ``vt_eco.odb`` and eco stage
-       extraction: 21,917 cells to slower thresholds, standard cells'
-       Liberty leakage at SS 2.558 to 1.280 mW
+       extraction, then the finish stage: 21,917 cells to slower
+       thresholds, workload leakage at TT 1.432 to 1.284 mW
      - +5.0 (flow's timer)
      - 0
      - +2.7 (FF)
      - not run
-     - not run
+     - not run (0 antenna violations)
      - as layout-14
      - ``leakage_stage_1.rst``
 

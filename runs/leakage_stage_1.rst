@@ -190,18 +190,58 @@ These equal the leakage stage's own figures on the eco stage's extraction,
 as layout-14's finish lines (+5.1, +13.5, +136.8 and +2.7 ps) equal its
 vt_eco stage's.
 
+Workload leakage
+----------------
+
+``scripts/leakage_report.py`` compared layout-14's final database with the
+finish stage's output, with the activity file of signoff-14's power check,
+which names pins that no swap renames (``--threads 4``, 3.3 minutes,
+3.0 GB). Its lines are in ``runs/excerpts/leakage_report_stage_1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout-14
+     - after the stage
+     - release 1.1 to 1.2 (leakage-eco-1)
+   * - standard-cell leakage at SS
+     - 1.803 mW
+     - 0.904 mW (-49.9%)
+     - 1.914 to 0.932 mW (-51.3%)
+   * - standard-cell leakage at TT
+     - 0.2715 mW
+     - 0.1241 mW (-54.3%)
+     - 0.2895 to 0.1279 mW (-55.8%)
+   * - SLVT cells, SS and TT
+     - 19,800, 1.501 and 0.245 mW
+     - 5,959, 0.604 and 0.099 mW
+     - 22,095 to 6,142
+   * - leakage at TT, SRAM macros included
+     - 1.432 mW
+     - 1.284 mW
+     - 1.450 to 1.288 mW
+
+The stage thus brings the new layout to the leakage of release 1.2, below
+the ECO's goal of 1.30 mW, in the report's figures. Sign-off has not read
+it. The largest shares at SS are now the scan flops (``SDFHx1``, 11.5%),
+which stay RVT, and the clock tree's SLVT cells (``ICGx5``, ``BUFx4f``,
+``ICGx4``, ``BUFx12``), which the stage leaves alone.
+
 Not checked
 -----------
 
 - Sign-off, the clock report and the port insertion check were not run
   on the finish stage's output, so the clock figures and sign-off's
   electrical and leakage checks are not known for it.
-- ``scripts/leakage_report.py`` was not run, for want of time and memory
-  beside the other builds, so the workload leakage at SS and TT of the
-  stage's database is not known. The activity file of signoff-14 would
-  apply to it, since a swap renames no pin.
+- The workload leakage used signoff-14's activity, which was simulated on
+  layout-14's netlist. The swaps change no function, but the activity of a
+  new layout's own sign-off run was not taken.
 - The stage's errors (no extraction of the eco stage, no Liberty figure
   for a cell) and its line for an input below the setup margin were not
   provoked.
 - TT is not loaded in the stage, and hold is judged in mode ``func``, as in
-  the ECO.
+  the ECO. Hold at FF stays at the +2.7 ps that the vt_eco stage left,
+  below the 6 ps kept for chip-level timing.
+- The last 84 swaps of the halved batch were given up at the 100-swap
+  floor, and the path that no swap could be blamed for was not looked at.

@@ -282,11 +282,11 @@ Open items that are not in the table:
   (`runs/views_shift.rst`, `doc/integration.rst`); the flow does not write
   them.
 - The layout of run `layout-14` was built before the leakage stage, so its
-  standard cells leak as release 1.1's did. The stage alone on its routed
-  database halved the standard cells' Liberty leakage at SS (2.558 to
-  1.280 mW, run `leakage-stage-1`, `runs/leakage_stage_1.rst`). No layout
-  has yet been built through the stage from synthesis, and sign-off has not
-  read its leakage.
+  standard cells leak as release 1.1's did. The stage and the finish stage
+  on its routed database took the workload leakage at TT from 1.432 to
+  1.284 mW in `scripts/leakage_report.py` (run `leakage-stage-1`,
+  `runs/leakage_stage_1.rst`). No layout has yet been built through the
+  stage from synthesis, and sign-off has not read its leakage.
 
 ## Layout of the repository
 
