@@ -237,9 +237,11 @@ Not checked
 - The workload leakage used signoff-14's activity, which was simulated on
   layout-14's netlist. The swaps change no function, but the activity of a
   new layout's own sign-off run was not taken.
-- The stage's errors (no extraction of the eco stage, no Liberty figure
-  for a cell) and its line for an input below the setup margin were not
-  provoked.
+- Of the stage's guards, only the missing extraction was provoked: run on
+  a scratch folder with ``vt_eco.odb`` and no ``reports/eco.spef``, the
+  stage stopped with ``no extracted parasitics of the eco stage`` and make
+  exited 2. The error for a cell without a Liberty figure and the line for
+  an input below the setup margin were not provoked.
 - TT is not loaded in the stage, and hold is judged in mode ``func``, as in
   the ECO. Hold at FF stays at the +2.7 ps that the vt_eco stage left,
   below the 6 ps kept for chip-level timing.
