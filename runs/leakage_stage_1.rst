@@ -175,21 +175,75 @@ over the standard cells by the stage itself. The leakage ECO's run
 Finish
 ------
 
-The finish stage on ``leakage.odb`` has not run: the runs here go one at a
-time, and the vt_eco comparison ahead of it was held by the memory guard.
+The finish stage then ran on the stage's ``leakage.odb`` in the same
+scratch folder (``FLOW_SCRIPT=flow/finish.tcl``, four threads), in 6.4
+minutes and 4.9 GB. It placed the fillers, found no antenna violation,
+streamed the GDS and read its own extraction at both corners::
+
+    FINISH nets renamed 0
+    FINISH slow setup worst_slack_ps 5.0 tns_ps 0.0
+    FINISH slow hold worst_slack_ps 13.2 tns_ps 0.0
+    FINISH fast setup worst_slack_ps 135.6 tns_ps 0.0
+    FINISH fast hold worst_slack_ps 2.7 tns_ps 0.0
+
+These equal the leakage stage's own figures on the eco stage's extraction,
+as layout-14's finish lines (+5.1, +13.5, +136.8 and +2.7 ps) equal its
+vt_eco stage's.
+
+Workload leakage
+----------------
+
+``scripts/leakage_report.py`` compared layout-14's final database with the
+finish stage's output, with the activity file of signoff-14's power check,
+which names pins that no swap renames (``--threads 4``, 3.3 minutes,
+3.0 GB). Its lines are in ``runs/excerpts/leakage_report_stage_1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout-14
+     - after the stage
+     - release 1.1 to 1.2 (leakage-eco-1)
+   * - standard-cell leakage at SS
+     - 1.803 mW
+     - 0.904 mW (-49.9%)
+     - 1.914 to 0.932 mW (-51.3%)
+   * - standard-cell leakage at TT
+     - 0.2715 mW
+     - 0.1241 mW (-54.3%)
+     - 0.2895 to 0.1279 mW (-55.8%)
+   * - SLVT cells, SS and TT
+     - 19,800, 1.501 and 0.245 mW
+     - 5,959, 0.604 and 0.099 mW
+     - 22,095 to 6,142
+   * - leakage at TT, SRAM macros included
+     - 1.432 mW
+     - 1.284 mW
+     - 1.450 to 1.288 mW
+
+The stage thus brings the new layout to the leakage of release 1.2, below
+the ECO's goal of 1.30 mW, in the report's figures. Sign-off has not read
+it. The largest shares at SS are now the scan flops (``SDFHx1``, 11.5%),
+which stay RVT, and the clock tree's SLVT cells (``ICGx5``, ``BUFx4f``,
+``ICGx4``, ``BUFx12``), which the stage leaves alone.
 
 Not checked
 -----------
 
-- The finish stage, its GDS and extraction, and sign-off on the stage's
-  database were not run, so the clock figures, the electrical checks of
-  sign-off and the workload leakage at TT are not known for it.
-- ``scripts/leakage_report.py`` was not run, for want of time and memory
-  beside the other builds, so the workload leakage at SS and TT of the
-  stage's database is not known. The activity file of signoff-14 would
-  apply to it, since a swap renames no pin.
-- The stage's errors (no extraction of the eco stage, no Liberty figure
-  for a cell) and its line for an input below the setup margin were not
-  provoked.
+- Sign-off, the clock report and the port insertion check were not run
+  on the finish stage's output, so the clock figures and sign-off's
+  electrical and leakage checks are not known for it.
+- The workload leakage used signoff-14's activity, which was simulated on
+  layout-14's netlist. The swaps change no function, but the activity of a
+  new layout's own sign-off run was not taken.
+- Of the stage's guards, only the missing extraction was provoked: run on
+  a scratch folder with ``vt_eco.odb`` and no ``reports/eco.spef``, the
+  stage stopped with ``no extracted parasitics of the eco stage`` and make
+  exited 2. The error for a cell without a Liberty figure and the line for
+  an input below the setup margin were not provoked.
 - TT is not loaded in the stage, and hold is judged in mode ``func``, as in
-  the ECO.
+  the ECO. Hold at FF stays at the +2.7 ps that the vt_eco stage left,
+  below the 6 ps kept for chip-level timing.
+- The last 84 swaps of the halved batch were given up at the 100-swap
+  floor, and the path that no swap could be blamed for was not looked at.
