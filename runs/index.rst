@@ -584,6 +584,33 @@ clocks are ideal and the parasitics are placement estimates
      - not run (0 antenna violations)
      - as layout-14
      - ``leakage_stage_1.rst``
+   * - layout-15
+     - dfe3b26
+     - layout-14's stages to placement, cts-15's clock tree, then ``make
+       views`` from global route: detailed route, eco stage (two route
+       sessions), vt_eco, the new leakage stage (21,851 cells to slower
+       thresholds), finish, views of both modes with the ``rst_n`` bound
+     - +5.0 (flow's timer)
+     - 0
+     - +0.7 (FF, flow's timer)
+     - not run
+     - 0 (router)
+     - 113,371 cells at synthesis; 45.7% of the free area
+     - ``layout_15.rst``
+   * - signoff-15
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml --record`` on the build of
+       layout-15: ``SIGNOFF FAIL``, 26 checks passed, ``clocks`` failed
+       (clock pin slew 61.5 ps at TT on 4 flops of lane 4), ``goals`` open
+       (step cycles 7,022); own checks pass; power 112.0 mW, leakage
+       1.285 mW
+     - +0.6
+     - 0
+     - +5.3 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,024.1 um2 of cells, die 44,162.7 um2
+     - ``layout_15.rst``
 
 Releases
 ========

@@ -1,5 +1,5 @@
 Leakage stage on the routed database of layout-14 (leakage-stage-1)
-==================================================================
+===================================================================
 
 The layout of run layout-14 has no leakage ECO, so its standard cells leak
 as release 1.1's did: 1.43 mW at TT in the workload run of signoff-14,
