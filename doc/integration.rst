@@ -2,46 +2,50 @@ Pilaster-ICU integration notes
 ==============================
 
 Pilaster-ICU is a flat ASAP7 hard macro of 235.008 x 187.920 um with one
-clock (``clk``), nine SRAM macros and about 114,000 standard cells (114,079
-at synthesis). The accelerator places 32 copies. The ports, packets and
-configuration are defined in the Pilaster-ICU interface specification, and the
-floorplan, power grid and scan in the Pilaster-ICU specification.
+clock (``clk``), nine SRAM macros and about 114,000 standard cells (113,371
+at synthesis, run signoff-15). The accelerator places 32 copies. The ports,
+packets and configuration are defined in the Pilaster-ICU interface
+specification, and the floorplan, power grid and scan in the Pilaster-ICU
+specification.
 
-These notes describe the hand-off of the signed-off releases, 1.1 and its
-leakage ECO 1.2. The layout of the later RTL ``dfe3b26`` (run ``layout-14``)
-is not signed off, and its figures stand in the Pilaster-ICU specification,
-section Measured results.
+These notes describe the hand-off of the layout of RTL ``dfe3b26`` built by
+run ``layout-15``. Its sign-off run ``signoff-15`` ended ``SIGNOFF FAIL``,
+so the layout is not signed off and is not a release. It
+passed 26 checks, failed ``clocks`` on clock pin slew at TT (see Clock), and
+left ``goals`` open with the step-cycle goal pending (7,022 cycles a step
+against 6,608, run step-1). The earlier releases are 1.1 and 1.2, the
+leakage ECO on 1.1. Both carry the spare-bank write fault that RTL
+``dfe3b26`` mends (Pilaster-ICU specification, section Lanes and constraint
+assignment, and Pilaster-ICU interface specification, section Packets that
+meet).
 
-Each figure in these notes names the run that made it. The figures come
-from sign-off run ``signoff-7``, which ended ``SIGNOFF PASS``: one ``make
-signoff`` from a clean checkout that reused the stages up to the eco stage
-from the build of the release run ``signoff-6`` by their content keys, then
-ran the threshold ECO stage, the finish stage, the views, the whole sign-off
-and the project's own checks. The threshold ECO changed only cell
-thresholds, so the clock tree, placement, routing, pins and scan chains are
-those of signoff-6, and figures named after finish-6, signoff-5 or
-signoff-6 below that concern them are also those of signoff-7. Figures that
-rest on the typical-only SRAM views are marked as estimates. A later run
-can replace the clock figures with one command (see Clock).
+Each figure in these notes names the run that made it. Layout-15 took the
+stages from synthesis to placement from the build of run layout-14 and the
+clock tree from run cts-15, whose ``cts.odb`` it holds (SHA-256
+``76430d596fc4a8ee``, as cts-15 records). Global route, detailed route, the
+eco, threshold ECO, leakage and finish stages and the views were built on
+that tree by ``make views`` (run record Layout of the spare-bank mend with
+the split clock gate). Sign-off run signoff-15 (``signoff run
+signoff/pilaster_icu.toml --record``) and the project's own checks ran on
+the build beside the views, not through ``make signoff``. Figures that rest
+on the typical-only SRAM views are marked as estimates.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/pilaster_icu/views``:
-the abstract LEF, the Liberty timing models, the final netlist, the SPEF of
-each corner and the SDC of each mode. The threshold ECO writes its own views
-of the same kind into the ``views`` folder of its build folder with ``make
-eco_views`` (``eco/views.tcl``, ``eco/block_model.tcl`` and ``eco/views.mk``).
-The GDS, with fill, is ``final/final.gds`` of the same build folder. Every
-figure that rests on the two SRAM models is an estimate, because their
-Liberty views are typical only and are derated by 10% at every corner.
+``make views`` writes the hand-off views into ``build/pilaster_icu/views``
+with ``flow/views.tcl`` and ``flow/block_model.tcl``: the abstract LEF, the
+Liberty timing models of both modes, the final netlist, the SPEF of each
+corner and the SDC of each mode. The GDS, with fill, is ``final/final.gds``
+of the same build folder. Every figure that rests on the two SRAM models is
+an estimate, because their Liberty views are typical only and are derated by
+10% at every corner.
 
-The ECO's views carry timing models of both modes, ``func`` and ``shift``,
-and hold the maximum-delay bound of ``rst_n`` in the ``rst_n`` setup arc.
-Each mode and corner has two files, one with the late clock-to-output for
-setup and one with the early clock-to-output for hold. Both carry the same
-setup and hold arcs at the inputs. The figures in this section are from run
-views-shift, the ECO's view writers on the final database of signoff-7.
+The models cover modes ``func`` and ``shift`` and hold the maximum-delay
+bound of ``rst_n`` in the ``rst_n`` setup arc. Each mode and corner has two
+files, one with the late clock-to-output for setup and one with the early
+clock-to-output for hold. Both carry the same setup and hold arcs at the
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +96,11 @@ views-shift, the ECO's view writers on the final database of signoff-7.
      - FF
      - early
 
-The views of signoff-7 carry mode ``func`` only. Their files are named
-without the mode (``pilaster_icu_ss_max.lib``) and hold the same libraries,
-``pilaster_icu_func_ss_max`` and so on, and their ``rst_n`` arc is the clocked
-setup described below.
+Of the earlier releases, 1.1 has views of mode ``func`` only, under file
+names without the mode and with the synchronizer's clocked setup in the
+``rst_n`` arc, while the views of release 1.2's ECO are of the same kind as
+these. The read-back of layout-15's views (``scripts/check_views.sh
+--modes func,shift --rst-bound``) passed all 372 checks.
 
 Both files of a mode and corner must be read into that corner, the late one
 with ``-max`` and the early one with ``-min``::
@@ -124,12 +129,12 @@ arcs differ by at most 0.002 ps in run views-shift. A timer must still load
 the pair of the mode that it times, so that the library names match the mode.
 
 ``rst_n`` is asynchronous and bounded by a maximum delay to the synchronizer's
-first stage that ignores clock latency. The ECO's models carry that bound in
-the ``rst_n`` setup arc: the delay from the pin to ``u_reset.stage1`` plus
-that flop's setup, with no clock insertion taken off. At 0 ps transitions it
-is 48.9 ps for a rising and 38.7 ps for a falling ``rst_n`` at SS, and 26.0
-and 19.4 ps at FF. The chip applies the bound at the block's pin, with no hold
-check, for example::
+first stage that ignores clock latency. The models carry that bound in the
+``rst_n`` setup arc: the delay from the pin to ``u_reset.stage1`` plus that
+flop's setup, with no clock insertion taken off. At 0 ps transitions the
+read-back of layout-15's views reads it as 54.3 ps for a rising and 45.6 ps
+for a falling ``rst_n`` at SS, and 27.4 and 21.1 ps at FF. The chip applies
+the bound at the block's pin, with no hold check, for example::
 
     set_max_delay -ignore_clock_latency 889 -to [get_pins <instance>/rst_n]
     set_false_path -hold -to [get_pins <instance>/rst_n]
@@ -137,16 +142,11 @@ check, for example::
 OpenSTA takes the arc as the library setup of that check, so the chip's reset
 network gets the bound less the arc. A top that leaves out the bound and
 times ``rst_n`` as a clocked input reads the arc pessimistic by the clock
-insertion to the synchronizer, 251.6 to 258.4 ps at SS and 173.0 to 177.5 ps
-at FF. The views of signoff-7 hold the synchronizer's clocked setup in that
-arc instead (-202.9 ps for a rising ``rst_n`` at SS), and a top that applies
-the bound to them reads the block's part 251.8 to 258.7 ps short at SS and
-172.8 to 177.6 ps short at FF. They must not be timed under the bound, and
-their ``rst_n`` arc is checked only as a clocked setup. ``rst_n`` has no hold
-arc in either set.
+insertion to the synchronizer, 248.4 to 255.2 ps at SS and 175.1 to 179.6 ps
+at FF in the same read-back. ``rst_n`` has no hold arc.
 
 The port timing below is taken from the SDC of each mode and from the
-block's own timing in signoff-7, not from the models.
+block's own timing in signoff-15, not from the models.
 
 Pins
 ----
@@ -155,8 +155,8 @@ Signal pins sit on three edges at a pitch of 0.096 um, on M4 on the west and
 east edges and on M5 on the south edge. Each pin shape is 0.084 um deep and
 0.024 um wide. The bits of a bus are not in index order along the edge, so
 each pin's position must be taken from the abstract LEF. The spans below are
-those of the pin centres in the LEF of finish-5, and the LEFs of signoff-6
-and signoff-7 give the same counts, layers and spans.
+those of the pin centres in the LEF of layout-15, which gives the same
+counts, layers and spans as that of finish-5.
 
 .. list-table::
    :header-rows: 1
@@ -230,11 +230,10 @@ early and the late arrival of the rising edge, which with the SDC's symmetric
 measures it on the routed database with the SPEF of the finish stage, in one
 session for each corner, and ``make port_insertion ICU_BUILD=<build folder>``
 gives the figures of a later run (run record Clock insertion at the port
-registers). Seven clock gates also capture port inputs (``pos_ready`` into
-the position FIFO's gate among them) and are not counted, because a gate
-receives its clock ahead of its flops.
+registers). Five clock gates also capture port inputs in layout-15 and are
+not counted, because a gate receives its clock ahead of its flops.
 
-.. list-table:: Insertion at the port registers, run signoff-7 (``make port_insertion``)
+.. list-table:: Insertion at the port registers, run layout-15 (``make port_insertion``)
    :header-rows: 1
 
    * - corner
@@ -247,40 +246,51 @@ receives its clock ahead of its flops.
      - south, 16 registers (ps)
    * - SS
      - 348
-     - 273.1
-     - 267.2
-     - 299.0
-     - 269.5
-     - 278.3
-     - 284.4
+     - 277.4
+     - 269.0
+     - 290.2
+     - 275.9
+     - 279.8
+     - 281.0
    * - FF
      - 348
+     - 185.6
+     - 174.6
+     - 191.8
+     - 185.7
+     - 185.6
      - 184.8
-     - 178.1
-     - 204.2
-     - 180.9
-     - 190.6
-     - 195.2
 
-The edge columns give the mean over the registers behind each edge. The
-earliest port registers are the force port's head and skid registers
-(``u_seq.head_data``, ``u_seq.skid_data``), and the latest are the scan chain
-ends in lane 5. The clock trim of eco-6 slowed the subtree of the free flops
-at the west edge, so the west mean at SS rose from 260.8 ps in finish-5 to
-269.5 ps.
+The edge columns give the mean over the registers behind each edge. At SS
+both the earliest and the latest port registers are scan chain ends. The
+earliest are the end of chain 0 and the start of chain 1 in lane 0
+(``g_lane[0].u_lane.u_wb.held_negative`` at 269.0 ps and
+``g_lane[0].u_lane.late_exponent_valid_q`` at 269.2 ps), and the latest the
+end of chain 2 and the start of chain 3 in lane 1
+(``g_lane[1].u_lane.scat_u[107]`` at 290.1 ps and
+``g_lane[1].u_lane.scat_u[227]`` at 290.2 ps). At FF the latest are the
+status and position registers (``u_seq.status_error[0]`` at 191.8 ps).
 
 The SDC's budgets count from the register nearest the mean of all 17,012
-flops (clock gates and RAM pins left out), which is 283.6 ps at SS and
-194.1 ps at FF in the same sessions. Signoff-5, signoff-6 and signoff-7 read
-283.6 and 194.1 ps. The port registers arrive earlier than that reference, by 10.5 ps
-at SS and by 9.3 ps at FF. The slacks in Port timing are timed against the reference. If
+flops at each corner (clock gates and RAM pins left out). In signoff-15 that
+is ``g_lane[5].u_lane.done[18]`` at 280.9 ps at SS and
+``g_lane[0].u_lane.stage2_q[3]`` at 184.9 ps at FF, equal to 0.1 ps to the
+means of all flops that ``make port_insertion`` gives for layout-15. The
+port registers arrive 3.5 ps earlier than that reference at SS and 0.8 ps
+later at FF. The slacks in Port timing are timed against the reference. If
 the chip tree aligns the outside registers to the port registers' mean
-instead, the inputs gain that difference in setup and lose it in hold, and
-the outputs lose it in setup and gain it in hold.
+instead, at SS the inputs gain that difference in setup and lose it in hold,
+and the outputs lose it in setup and gain it in hold.
 
-The clock checks of signoff-5 to signoff-7 put the port registers within
-16.4 ps of the mean at SS (at most 44.5 ps, 5% of the period), 16.6 ps at TT
-and 16.0 ps at FF.
+The clock checks of signoff-15 put the port registers within 11.9 ps of the
+mean at SS (at most 44.5 ps, 5% of the period), 10.8 ps at TT and 10.2 ps at
+FF. ``make clock_report`` on the routed and extracted database of layout-15
+gives a skew of 33.1 ps and an insertion of 318.1 ps at SS, against limits
+of 40 and 350 ps.
+
+Sign-off fails clock pin slew at TT in both modes. The worst pin is
+``g_lane[4].u_lane.scat_u[229]`` at 61.5 ps against 60 ps, and 4 of the
+17,012 flops are over (signoff-15). Every other clock check passed.
 
 Port timing
 -----------
@@ -289,14 +299,14 @@ The delays are those of ``constraints/func.sdc``, and ``constraints/shift.sdc``
 sets the same ones against its 5 ns clock. The setup uncertainty is 27 ps and
 the hold uncertainty 8 ps. Inside the unit the force port thus has
 889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The slacks
-are those of the block in sign-off run signoff-7, mode ``func``, as the
+are those of the block in sign-off run signoff-15, mode ``func``, as the
 worst endpoint whose worst path starts or ends at the port group. They count
 from the SDC's reference register (see Clock). The table is generated from
 that run's slack dumps by ``scripts/port_table.py <timing folder> --rst
 --worst``. In signoff-4 each group's TT slack lay between its SS and FF
-slacks; the TT column was not read for signoff-6 and signoff-7.
+slacks. The TT column was not read for signoff-15.
 
-.. list-table:: Port budgets and slack, mode func, run signoff-7
+.. list-table:: Port budgets and slack, mode func, run signoff-15
    :header-rows: 1
 
    * - ports
@@ -309,146 +319,144 @@ slacks; the TT column was not read for signoff-6 and signoff-7.
    * - force_data in
      - west
      - 578 / 0
-     - +3.0
-     - +129.3
-     - +50.8
-     - +25.0
+     - +0.6
+     - +133.9
+     - +53.8
+     - +5.3
    * - force_valid in
      - west
      - 578 / 0
-     - +6.3
-     - +137.5
-     - +80.4
-     - +32.9
+     - +5.6
+     - +144.5
+     - +83.2
+     - +26.3
    * - force_ready out
      - west
      - 578 / 0
-     - +35.0
-     - +157.9
-     - +186.2
-     - +91.4
+     - +28.9
+     - +153.7
+     - +193.9
+     - +97.5
    * - pos_ready in
      - east
      - 400 / 0
-     - +24.6
-     - +204.4
-     - +193.4
-     - +97.4
+     - +4.1
+     - +187.2
+     - +196.9
+     - +106.7
    * - pos_valid out
      - east
      - 400 / 0
-     - +157.7
-     - +318.2
-     - +251.6
-     - +117.3
+     - +225.7
+     - +343.1
+     - +200.2
+     - +95.2
    * - pos_data out
      - east
      - 400 / 0
-     - +187.3
-     - +337.9
-     - +129.4
-     - +57.3
+     - +166.2
+     - +325.6
+     - +137.6
+     - +62.0
    * - status_error out
      - east
      - 400 / 0
-     - +85.9
-     - +254.9
-     - +281.4
-     - +137.3
+     - +34.7
+     - +254.1
+     - +271.1
+     - +128.1
    * - status_idle out
      - east
      - 400 / 0
-     - +94.2
-     - +263.5
-     - +306.1
-     - +160.7
+     - +43.5
+     - +248.2
+     - +350.3
+     - +175.8
    * - scan_in in
      - south
      - 445 / 0
-     - +111.2
-     - +220.9
-     - +28.5
-     - +8.3
+     - +162.1
+     - +269.1
+     - +37.2
+     - +18.4
    * - scan_out out
      - south
      - 445 / 0
-     - +21.8
-     - +197.2
-     - +251.5
-     - +125.6
+     - +11.8
+     - +204.0
+     - +231.2
+     - +104.2
 
-force_data setup SS: +3.0 ps, force_data[5] -> u_seq.head_data[5]$_DFFE_PP_/D
-force_data setup FF: +129.3 ps, force_data[94] -> u_seq.head_data[94]$_DFFE_PP_/D
-force_data hold SS: +50.8 ps, force_data[26] -> u_seq.head_data[26]$_DFFE_PP_/D
-force_data hold FF: +25.0 ps, force_data[103] -> u_seq.head_data[103]$_DFFE_PP_/D
-force_valid setup SS: +6.3 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
-force_valid setup FF: +137.5 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
-force_valid hold SS: +80.4 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
-force_valid hold FF: +32.9 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
-force_ready setup SS: +35.0 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
-force_ready setup FF: +157.9 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
-force_ready hold SS: +186.2 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
-force_ready hold FF: +91.4 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
-pos_ready setup SS: +24.6 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
-pos_ready setup FF: +204.4 ps, pos_ready -> u_atom.u_fifo.used[3]$_SDFF_PN0_/D
-pos_ready hold SS: +193.4 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell_clone_6/ENA
-pos_ready hold FF: +97.4 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell_clone_6/ENA
-pos_valid setup SS: +157.7 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
-pos_valid setup FF: +318.2 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
-pos_valid hold SS: +251.6 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
-pos_valid hold FF: +117.3 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
-pos_data setup SS: +187.3 ps, u_atom.u_fifo.pos_data[47]$_DFF_P_/QN -> pos_data[47]
-pos_data setup FF: +337.9 ps, u_atom.u_fifo.pos_data[41]$_DFF_P_/QN -> pos_data[41]
-pos_data hold SS: +129.4 ps, u_atom.u_fifo.pos_data[88]$_DFF_P_/QN -> pos_data[88]
-pos_data hold FF: +57.3 ps, u_atom.u_fifo.pos_data[88]$_DFF_P_/QN -> pos_data[88]
-status_error setup SS: +85.9 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
-status_error setup FF: +254.9 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
-status_error hold SS: +281.4 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
-status_error hold FF: +137.3 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
-status_idle setup SS: +94.2 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
-status_idle setup FF: +263.5 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
-status_idle hold SS: +306.1 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
-status_idle hold FF: +160.7 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
-scan_in setup SS: +111.2 ps, scan_in[7] -> g_lane[2].u_lane.stage3_q[19]$_DFF_P_/SI
-scan_in setup FF: +220.9 ps, scan_in[7] -> g_lane[2].u_lane.stage3_q[19]$_DFF_P_/SI
-scan_in hold SS: +28.5 ps, scan_in[1] -> u_atom.kick_table[181]$_DFFE_PP_/SI
-scan_in hold FF: +8.3 ps, scan_in[1] -> u_atom.kick_table[181]$_DFFE_PP_/SI
-scan_out setup SS: +21.8 ps, g_lane[2].u_lane.stage4_q[21]$_DFF_P_/QN -> scan_out[6]
-scan_out setup FF: +197.2 ps, g_lane[2].u_lane.stage4_q[21]$_DFF_P_/QN -> scan_out[6]
-scan_out hold SS: +251.5 ps, u_atom.kick_table[1]$_DFFE_PP_/QN -> scan_out[0]
-scan_out hold FF: +125.6 ps, u_atom.kick_table[1]$_DFFE_PP_/QN -> scan_out[0]
+force_data setup SS: +0.6 ps, force_data[56] -> u_seq.skid_data[56]$_DFFE_PP_/D
+force_data setup FF: +133.9 ps, force_data[65] -> u_seq.head_data[65]$_DFFE_PP_/D
+force_data hold SS: +53.8 ps, force_data[104] -> u_seq.head_data[104]$_DFFE_PP_/D
+force_data hold FF: +5.3 ps, force_data[104] -> u_seq.skid_data[104]$_DFFE_PP_/D
+force_valid setup SS: +5.6 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
+force_valid setup FF: +144.5 ps, force_valid -> u_seq.skid_valid$_SDFFE_PP0P_/D
+force_valid hold SS: +83.2 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
+force_valid hold FF: +26.3 ps, force_valid -> u_seq.head_valid$_SDFFE_PN0P_/D
+force_ready setup SS: +28.9 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready setup FF: +153.7 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready hold SS: +193.9 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+force_ready hold FF: +97.5 ps, u_seq.force_ready$_SDFFE_PN0P_/QN -> force_ready
+pos_ready setup SS: +4.1 ps, pos_ready -> u_atom.u_fifo.empty$_SDFF_PN1_/D
+pos_ready setup FF: +187.2 ps, pos_ready -> u_atom.u_fifo.u_out_gate.u_cell/ENA
+pos_ready hold SS: +196.9 ps, pos_ready -> u_atom.u_fifo.pos_valid$_SDFF_PN0_/D
+pos_ready hold FF: +106.7 ps, pos_ready -> u_atom.u_fifo.pos_valid$_SDFF_PN0_/D
+pos_valid setup SS: +225.7 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid setup FF: +343.1 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid hold SS: +200.2 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_valid hold FF: +95.2 ps, u_atom.u_fifo.pos_valid$_SDFF_PN0_/QN -> pos_valid
+pos_data setup SS: +166.2 ps, u_atom.u_fifo.pos_data[36]$_DFF_P_/QN -> pos_data[36]
+pos_data setup FF: +325.6 ps, u_atom.u_fifo.pos_data[43]$_DFF_P_/QN -> pos_data[43]
+pos_data hold SS: +137.6 ps, u_atom.u_fifo.pos_data[97]$_DFF_P_/QN -> pos_data[97]
+pos_data hold FF: +62.0 ps, u_atom.u_fifo.pos_data[97]$_DFF_P_/QN -> pos_data[97]
+status_error setup SS: +34.7 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
+status_error setup FF: +254.1 ps, u_seq.status_error[1]$_SDFF_PN0_/QN -> status_error[1]
+status_error hold SS: +271.1 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
+status_error hold FF: +128.1 ps, u_seq.status_error[0]$_SDFF_PN0_/QN -> status_error[0]
+status_idle setup SS: +43.5 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle setup FF: +248.2 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle hold SS: +350.3 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+status_idle hold FF: +175.8 ps, u_seq.running$_SDFFE_PN0P_/QN -> status_idle
+scan_in setup SS: +162.1 ps, scan_in[4] -> g_lane[1].u_lane.t1_q[14]$_DFF_P_/SI
+scan_in setup FF: +269.1 ps, scan_in[7] -> g_lane[3].u_lane.u_mul.sum_q[25]$_DFF_P_/SI
+scan_in hold SS: +37.2 ps, scan_in[0] -> g_lane[0].u_lane.u_mul.carry_q[13]$_DFF_P_/SI
+scan_in hold FF: +18.4 ps, scan_in[0] -> g_lane[0].u_lane.u_mul.carry_q[13]$_DFF_P_/SI
+scan_out setup SS: +11.8 ps, g_lane[2].u_lane.u_mul.sum_q[20]$_DFF_P_/QN -> scan_out[7]
+scan_out setup FF: +204.0 ps, g_lane[2].u_lane.u_mul.sum_q[20]$_DFF_P_/QN -> scan_out[7]
+scan_out hold SS: +231.2 ps, u_atom.payload_b[34]$_DFF_P_/QN -> scan_out[1]
+scan_out hold FF: +104.2 ps, u_atom.payload_b[34]$_DFF_P_/QN -> scan_out[1]
 
 Notes on the table:
 
-- In signoff-4 the force inputs missed setup at SS (22 endpoints in the step
-  sequencer, worst ``force_data[56]`` into ``u_seq.skid_data[56]``), and in
-  signoff-5 and signoff-6 one remained, ``force_data[37]`` into
-  ``u_seq.skid_data[37]`` at -8.6 ps. In signoff-7 the force port meets its
-  budget: its worst input, ``force_data[5]`` into ``u_seq.head_data[5]``, has
-  +3.0 ps at SS, the thinnest setup slack of the block. The force array may
-  present ``force_data`` up to 578 ps after the reference edge at SS.
-- The threshold ECO of signoff-7 gave the cells of the force-port input
-  paths below 5 ps, hold buffers among them, their SLVT twins, so the force
-  port's hold at SS fell from +72.3 ps in signoff-6 to +50.8 ps; at FF it
-  stays +25.0 ps.
-- ``scan_in`` had the thinnest hold of the block in signoff-4, +7.7 ps at FF
-  in both modes, and has +8.3 ps in signoff-6 and signoff-7. The thinnest
-  hold of the block, +6.0 ps at FF in both modes, is inside it
-  (``u_atom.product_carry[16]`` into the scan input of
-  ``u_atom.product_sum[15]``); it was +2.2 ps in signoff-5 and signoff-6.
+- The force port meets its budget with little to spare. Its worst input,
+  ``force_data[56]`` into ``u_seq.skid_data[56]``, has +0.6 ps at SS, the
+  thinnest setup slack of the block. The flow's timer read +5.0 ps for the
+  block at the finish stage of layout-15, and sign-off, on its own
+  extraction, reads less. The force array may present ``force_data`` up to
+  578 ps after the reference edge at SS. ``pos_ready`` follows with +4.1 ps
+  into ``u_atom.u_fifo.empty``.
+- The thinnest hold of the block is on the force port, +5.3 ps at FF in
+  both modes (``force_data[104]`` into ``u_seq.skid_data[104]``), below the
+  6 ps that the threshold ECO stage aims to keep at FF for chip-level timing.
+  The flow's timer read +0.7 ps for hold at FF after the threshold ECO,
+  leakage and finish stages of layout-15. ``scan_in`` has +18.4 ps at FF.
+  Inside the block the thinnest hold at SS is +17.9 ps
+  (``u_atom.product_sum[78]`` into the scan input of
+  ``u_atom.g_entry[1].vel_q[37]``).
 - The hold margins are measured on the block alone, with its own extracted
   parasitics and the SDC's ideal port timing. Flat timing of the chip with
   this block in it was not run here, and with the chip's clock tree and its
-  parasitics at the ports it may read a few ps worse; the threshold ECO
-  keeps at least 6 ps inside the block for that, and a chip-level hold check
-  at FF should include the block.
+  parasitics at the ports it may read a few ps worse. A chip-level hold
+  check at FF must include the block, the force port first.
 - ``scan_en`` and ``test_mode`` are held at 0 in ``func``. In ``shift`` only
-  ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,884.5 ps
-  of setup at SS and +131.3 ps of hold at FF in signoff-7. ``test_mode`` is
+  ``test_mode`` is held (at 1), and ``scan_en`` at 445 / 0 ps has +3,880.0 ps
+  of setup at SS and +135.3 ps of hold at FF in signoff-15. ``test_mode`` is
   reserved and unread in this netlist.
 - ``rst_n`` is asynchronous. Its only bound is a maximum delay of 889 ps to
-  the synchronizer without clock latency, met by +529.3 ps at SS in
-  signoff-7, and it has no hold check.
+  the synchronizer without clock latency, met by +526.3 ps at SS in
+  signoff-15, and it has no hold check.
 
 Reset and configuration
 -----------------------
@@ -481,6 +489,9 @@ after a reset. A CFG_DONE without a CFG_START since the reset is dropped with
 specification, sections Force packets and Configuration. ``status_error`` is
 cleared by ERR_CLEAR or a reset.
 
+``scripts/reset_xcheck.sh`` on the netlist of layout-15's views found no X
+at the control outputs after reset, over 90 edges.
+
 Scan
 ----
 
@@ -490,10 +501,10 @@ and ``test_mode`` at 1. The clock gates open with ``scan_en``. The scan flops
 (``SDFHx1``) have only an inverting output, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The lengths and
 inversions below are from ``scripts/scan_shift.sh`` on the final database of
-sign-off run signoff-7 (finish-5 and signoff-6 gave the same), and the shift through
-all eight chains passed there.
+layout-15, and the shift through all eight chains passed there.
+``make check_floorplan`` on its placed database found the same eight lengths.
 
-.. list-table:: Scan chains, run signoff-7
+.. list-table:: Scan chains, run layout-15
    :header-rows: 1
 
    * - chain k
@@ -503,35 +514,35 @@ all eight chains passed there.
    * - 0
      - 2,127
      - yes
-     - ``u_seq.force_seen[174]``
+     - ``g_lane[0].u_lane.u_mul.carry_q[13]``
    * - 1
      - 2,126
      - no
-     - ``u_atom.kick_table[181]``
+     - ``g_lane[0].u_lane.late_exponent_valid_q``
    * - 2
      - 2,127
      - yes
-     - ``g_lane[0].u_lane.t1_q[68]``
+     - ``u_atom.a0_u[31]``
    * - 3
      - 2,126
      - no
-     - ``g_lane[1].u_lane.compute_state_q[1]``
+     - ``g_lane[1].u_lane.scat_u[227]``
    * - 4
      - 2,127
      - yes
-     - ``g_lane[1].u_lane.scat_u[196]``
+     - ``g_lane[1].u_lane.t1_q[14]``
    * - 5
      - 2,126
      - no
-     - ``g_lane[5].u_lane.scat_u[143]``
+     - ``g_lane[4].u_lane.u_wb.held_window[2]``
    * - 6
      - 2,127
      - yes
-     - ``g_lane[3].u_lane.scat_u[141]``
+     - ``g_lane[5].u_lane.wr_data[31]``
    * - 7
      - 2,126
      - no
-     - ``g_lane[2].u_lane.stage3_q[19]``
+     - ``g_lane[3].u_lane.u_mul.sum_q[25]``
 
 A full load takes 2,127 shift cycles, 10.6 us at 200 MHz. The first stage of
 the reset synchronizer (``u_reset.stage1``) sits inside chain 5, not at an
@@ -541,52 +552,57 @@ Power
 -----
 
 ``VDD`` and ``VSS`` enter on the M9 straps. Sign-off's figures below are for
-the workload run of the testbench on the box of eight ring molecules, whose
-corrections merge (27,703.9 ns), in mode ``func`` at 889 ps and the
-TT corner, with activity from a simulation without cell delays, so glitch
-power is left out. The SRAM power is what their typical Liberty views give
-plus the figures of the sign-off configuration at full activity (3.0 mW for
-the atom RAM, 1.2 mW per bank). The standard cells depend on those views too,
-through the RAM outputs' slews and activity, so all power and IR drop figures
-below are estimates.
+the workload run of the testbench on the workload box, one ring of 32 atoms in
+each bank, whose corrections do not merge (run record Step cycles on a box
+whose corrections do not merge), over 29,439.2 ns, in mode ``func`` at 889 ps
+and the TT corner, with activity from a simulation without cell delays, so
+glitch power is left out. The SRAM power is what their typical Liberty views
+give plus the figures of the sign-off configuration at full activity (3.0 mW
+for the atom RAM, 1.2 mW per bank). The standard cells depend on those views
+too, through the RAM outputs' slews and activity, so all power and IR drop
+figures below are estimates.
 
-.. list-table:: Power, workload run on the ring-molecule box, TT, run signoff-7 (estimates)
+.. list-table:: Power, workload run on the workload box, TT, run signoff-15 (estimates)
    :header-rows: 1
 
    * - part
      - power (mW)
    * - total
-     - 112.7
+     - 112.0
    * - nine SRAM macros
      - 65.5
    * - standard cells
-     - 47.2
+     - 46.5
    * - of which clock network
-     - 13.4
+     - 13.1
    * - of which sequential
-     - 18.9
+     - 18.8
    * - of which combinational
-     - 14.9
+     - 14.5
    * - leakage, SRAM macros included
-     - 1.4
+     - 1.28
 
-The workload run used 3,122.3 nJ (3,122.1 nJ in signoff-6 and 3,120.9 nJ
-in signoff-4), and 32 copies draw about 3.6 W at TT.
+The workload run used 3,296.2 nJ, and 32 copies draw about 3.6 W at TT.
+Release 1.1's figures (signoff-7, 112.7 mW) came from the ring-molecule box,
+whose corrections merge, and are not comparable.
 
-The leakage ECO gives the same block 1.288 mW of leakage and 111.9 mW in
-all at TT (3,100.0 nJ for the workload run, sign-off run signoff-eco-1). Its
-standard cells leak 0.128 mW at TT and 0.932 mW at SS, against 0.290 and
-1.914 mW in the release (``scripts/leakage_report.py``, run leakage-eco-1),
-so 32 copies leak about 30 mW of standard-cell leakage at SS instead of 61,
-with the SRAM macros' typical figure on top. The ECO changes no clock, port
-or IR figure in these notes.
+The flow's leakage stage, between the threshold ECO and finish stages, applies
+the method of release 1.2's leakage ECO to every new layout, so layout-15
+needs no separate ECO (run records Leakage stage on the routed database of
+layout-14 and Layout of the spare-bank mend with the split clock gate). In
+layout-15 it moved 21,851 cells to a slower threshold and lowered the standard
+cells' Liberty leakage at SS from 2.551 to 1.285 mW, with setup at SS at +5.0
+ps and hold at FF at +0.7 ps in the flow's timer. The SLVT share is 4.92% of
+121,974 cells (``scripts/vt_share.py`` on layout-15). Sign-off gives 1.285 mW
+of leakage at TT, SRAM macros included, against 1.288 mW for release 1.2
+(signoff-eco-1) and 1.43 mW for layout-14 without the stage (signoff-14).
 
 The static IR drop was computed by sign-off with ideal supplies on the 11
-M9 straps of each rail, at 0.7 V and the workload power above. The limit is 3% per rail, and it is the unit's own
-share. Drop in the chip grid above the M9 straps adds to it and must be
-budgeted by the chip.
+M9 straps of each rail, at 0.7 V and the workload power above. The limit is
+3% per rail, and it is the unit's own share. Drop in the chip grid above the
+M9 straps adds to it and must be budgeted by the chip.
 
-.. list-table:: Static IR drop, run signoff-7 (estimates)
+.. list-table:: Static IR drop, run signoff-15 (estimates)
    :header-rows: 1
 
    * - rail
@@ -595,33 +611,42 @@ budgeted by the chip.
      - worst place
      - limit
    * - ``VDD``
-     - 11.3 mV, 1.61%
-     - 1.97 mV
+     - 11.3 mV, 1.62%
+     - 1.95 mV
      - bank 0 macro, (87.934, 169.104) um
      - 3%
    * - ``VSS``
      - 10.5 mV, 1.50%
-     - 1.65 mV
+     - 1.63 mV
      - bank 3 macro, (199.444, 168.720) um
      - 3%
 
 Open and unchecked
 ------------------
 
-- The stages up to the eco stage of signoff-7 were reused from the build of
-  signoff-6 by their content keys. Run rebuild-11 has since built every
-  stage of the released commit into an empty folder, with the same
-  databases, DEF, netlist and views.
-- Hold was not timed at chip level (see the notes on the port table).
+- Layout-15 was not built by one ``make signoff`` from a clean checkout. Its
+  stages up to placement are those of layout-14 and its clock tree that of
+  cts-15. Global route, detailed route and the eco stage were built before
+  the leakage stage joined the flow, and their stamps were carried over to
+  the stage keys of the present flow. No run has built every stage of this
+  layout into an empty folder.
+- Clock pin slew at TT fails on 4 flops of lane 4 in signoff-15 (61.5 ps
+  against 60), and no fix has been run. The step-cycle goal is pending, with
+  7,022 cycles a step against 6,608 (run step-1).
+- Hold at FF is +5.3 ps in signoff-15 and +0.7 ps in the flow's timer, both
+  below the 6 ps kept for chip-level timing, and hold was not timed at chip
+  level (see the notes on the port table).
 - The figures in these notes were not compared with the Liberty models,
   which the read-back compares with the block's own timing instead.
 - The effect of aligning the chip tree to the port registers' mean rather
   than to the SDC's reference is derived from the slacks above and has not
   been timed.
-- The insertion is measured on the finish stage's SPEF of signoff-7, while
+- The insertion is measured on the finish stage's SPEF of layout-15, while
   sign-off extracts its own. The port registers were not measured at TT, and
   not separately in mode ``shift``, whose tree is the same.
 - The abstract's obstruction covers the pin shapes. Pin access by the chip
   router has not been tried.
 - Power and IR drop rest on the SRAM views and the sign-off configuration's
   macro figures, and the chip grid's share of the drop is not known here.
+  The standard-cell leakage of layout-15 at SS was not measured with
+  ``scripts/leakage_report.py``.

@@ -621,8 +621,8 @@ to it.
 Measured results
 ----------------
 
-The figures below are those of sign-off run ``signoff-14`` (RTL
-``dfe3b26``) on the build of run ``layout-14``, with the project's own checks
+The figures below are those of sign-off run ``signoff-15`` (RTL
+``dfe3b26``) on the build of run ``layout-15``, with the project's own checks
 run beside it, unless another run is named. The run ended ``SIGNOFF FAIL``
 on clock pin slew at TT, and the step limit is missed, so this layout is not
 signed off. Release 1.1's figures (run ``signoff-7``, RTL ``7dd54d8``) are
@@ -650,27 +650,27 @@ typical-only SRAM views, so each one is an estimate to that extent.
      - 45.8%
    * - setup at SS, ``func``
      - 0 ps
-     - +3.5 ps
+     - +0.6 ps
      - +3.0 ps
    * - hold at SS, TT, FF
      - 0 ps
-     - +13.5, +8.5, +2.7 ps
+     - +17.9, +12.1, +5.3 ps
      - +13.7, +9.0, +6.0 ps
    * - clock skew, insertion at SS
      - 40 ps, 350 ps
-     - 33.3 ps, 317.3 ps (``make clock_report``)
+     - 33.1 ps, 318.1 ps (``make clock_report``)
      - 35.9 ps, 322.0 ps
    * - clock pin slew at TT
      - 60 ps
-     - 69.3 ps, missed on 17 flops of lane 2
+     - 61.5 ps, missed on 4 flops of lane 4
      - 57.6 ps
    * - mean clock arrival at the port registers, SS and FF
      - none
-     - 277.3 ps, 185.4 ps (``make port_insertion``)
+     - 277.4 ps, 185.6 ps (``make port_insertion``)
      - 273.1 ps, 184.8 ps
    * - SLVT share
      - at most 25%
-     - 16.23% (``scripts/vt_share.py``)
+     - 4.92% (``scripts/vt_share.py``)
      - 18.10%
    * - static IR drop, VDD and VSS
      - 3%
@@ -678,65 +678,65 @@ typical-only SRAM views, so each one is an estimate to that extent.
      - 1.61%, 1.50%
    * - power at TT, workload run
      - none
-     - 112.7 mW on the workload box
-     - 112.7 mW on the ring-molecule box
+     - 112.0 mW on the workload box, leakage 1.285 mW
+     - 112.7 mW on the ring-molecule box, leakage 1.450 mW
 
 Two targets with a limit are missed. The step cycles of the workload box,
 which merges no correction, are bound by the atom RAM (section Sizes and
-margins). Clock pin slew fails behind one clock gate of lane 2, whose sinks
-the clock tree stage could not bring under 60 ps at any size it tries. The
-cell count is an estimate: synthesis gives 113,371 cells at six lanes, more
-than twice the estimate of about 52,000 (run record First synthesis and the
-lane count). The eco stage's repair reads the nets it touches on
-global-route estimates, and the threshold ECO stage then gives the cells on
-the paths below 5 ps their SLVT twins on the routed database, without moving
-a cell or a wire (run record Threshold ECO on the routed database).
+margins). Clock pin slew fails on 4 of the 31 flops behind one clock gate of
+lane 4. The clock tree stage judges leaf slew at SS on placement estimates
+with M5's wire resistance, and the routed net of that gate, an ICGx5, reads
+75 ps at SS at its farthest sinks (run record Layout of the spare-bank mend
+with the split clock gate). The cell count is an estimate: synthesis gives
+113,371 cells at six lanes, more than twice the estimate of about 52,000
+(run record First synthesis and the lane count). The eco stage's repair
+reads the nets it touches on global-route estimates, and the vt_eco stage
+then gives the cells on the paths below 5 ps their SLVT twins on the routed
+database, without moving a cell or a wire (run record Threshold ECO on the
+routed database). Setup at SS is +0.6 ps in sign-off against +5.0 ps in the
+flow's timer, because the flow's stages read the SDC before the parasitics
+and so count the port budgets from another register than sign-off does.
 
-Leakage ECO
------------
+Leakage recovery
+----------------
 
 The chip shares its leakage budget among the 32 units, and the budget is set
-at SS and 100 C. Release 1.2 lowers release 1.1's standard-cell leakage by an
-ECO on its final database that changes only cell thresholds: every core cell
-off the clock tree that does not need its speed takes the next slower
-threshold, SLVT to LVT and then LVT to RVT, as long as setup at SS keeps
-5 ps in the flow's timer and hold at FF keeps 6 ps. The registers, the clock
-gates and every cell on a clock net keep their cells, so insertion, skew and
-the port registers' arrival stay those of the release. The ECO has its own
-sign-off configuration, which holds it to the released database by a
-``[frozen]`` table and sets its goals at 1.30 mW of leakage and 112.71 mW of
-power at TT. The ECO runs at the commit of release 1.2 and is not part of
-the build of later RTL, so the layout of RTL ``dfe3b26`` has none.
+at SS and 100 C. The ``leakage`` stage, after the vt_eco stage, changes only
+cell thresholds: every core cell off the clock tree that does not need its
+speed takes the next slower threshold, SLVT to LVT and then LVT to RVT, as
+long as setup at SS keeps 5 ps in the flow's timer and hold at either corner
+keeps 6 ps, or its value before the stage where that is lower. The
+registers, the clock gates and every cell on a clock net keep their cells,
+so insertion, skew and the port registers' arrival stay those of the
+vt_eco stage. Release 1.2 applied the same method to release 1.1 as an ECO
+with its own sign-off configuration, which the build no longer needs.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release
-     - ECO
+     - before
+     - after
      - run
-   * - leakage at TT, SRAM macros included
-     - 1.450 mW
-     - 1.288 mW
-     - ``signoff-7``, ``signoff-eco-1``
-   * - standard-cell leakage at SS
-     - 1.914 mW
-     - 0.932 mW
-     - ``leakage-eco-1`` (``scripts/leakage_report.py``)
-   * - power at TT, workload run on the ring-molecule box
-     - 112.7 mW
-     - 111.9 mW
-     - ``signoff-7``, ``signoff-eco-1``
+   * - Liberty leakage of the standard cells at SS
+     - 2.551 mW
+     - 1.285 mW
+     - ``layout-15`` (the stage's own sum)
+   * - leakage at TT, SRAM macros included, workload run
+     - 1.43 mW (``signoff-14``, no leakage stage)
+     - 1.285 mW
+     - ``signoff-15``
    * - SLVT share
-     - 18.10%
-     - 5.03%
-     - ``signoff-7``, ``leakage-eco-1``
-   * - setup at SS, hold at FF
-     - +3.0 ps, +6.0 ps
-     - +3.0 ps, +6.0 ps
-     - ``signoff-7``, ``signoff-eco-1``
+     - 16.23% (``signoff-14``)
+     - 4.92%
+     - ``layout-15``
+   * - setup at SS, hold at FF, flow's timer
+     - +5.1 ps, +0.7 ps
+     - +5.0 ps, +0.7 ps
+     - ``layout-15``
 
-The ECO moved 23,522 cells to a slower threshold and no cell or wire (run
-record Leakage ECO on the released database). The SLVT cells that remain
-are mostly the clock tree, the clock gates and cells on paths within the
-5 ps margin.
+The stage moved 21,851 cells to a slower threshold and no cell or wire (run
+record Layout of the spare-bank mend with the split clock gate). Release
+1.2's ECO gave release 1.1 1.288 mW at TT (run ``signoff-eco-1``). The SLVT
+cells that remain are mostly the clock tree, the clock gates and cells on
+paths within the 5 ps margin.

@@ -10,14 +10,14 @@ positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
 nine SRAM macros: eight constraint banks and one atom RAM. Release 1.2
 (commit `9ebe243`, run `release-12`), a leakage ECO on release 1.1, is the
 last signed-off release. The RTL at this commit mends a fault of both
-releases, two lanes writing one spare bank in one cycle, and its new layout
-(run `layout-14`) is not signed off: sign-off run `signoff-14` failed on
-clock pin slew at TT, and the step limit is missed on a workload whose
-corrections do not merge.
+releases, two lanes writing one spare bank in one cycle. Its layout of run
+`layout-15` is not signed off: sign-off run `signoff-15` failed on clock pin
+slew at TT (61.5 ps against 60 on 4 flops of lane 4), and the step limit is
+missed on a workload whose corrections do not merge.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `layout-14` (RTL `dfe3b26`),
+The picture shows the routed design of run `layout-15` (RTL `dfe3b26`),
 cells coloured by unit: atom update unit red, step sequencer green, crossbar
 black, lanes in their own colours, gates that lost their unit name in flat
 synthesis grey.
@@ -47,7 +47,8 @@ fixed at the freeze from the placed cell area of the RTL of `7dd54d8` (run
 
 `signoff/pilaster_icu.toml` signs off the block that the flow's stages
 (`flow/`) build from the RTL, and `make signoff` builds and signs off the
-RTL of its own commit. The leakage ECO of release 1.2 (`eco/`, `eco/eco.mk`
+RTL of its own commit. The flow's `leakage` stage now does what release
+1.2's leakage ECO did, on every layout. The ECO itself (`eco/`, `eco/eco.mk`
 and its configuration `signoff/pilaster_icu_eco.toml`) reads the final
 database of release 1.1 and is outside the build and CI: it runs at commit
 `9ebe243`, where `make signoff` rebuilds release 1.2 with it.
@@ -56,21 +57,28 @@ database of release 1.1 and is outside the build and CI: it runs at commit
 lanes wrote spare bank 7 in one cycle in releases 1.1 and 1.2, and the
 step's positions were wrong. The bench's `partial` run now provokes that
 case, and a sweep at 6, 7 and 8 lanes finds no other (run `sweep-1`). The
-workload run now uses a box whose corrections do not merge, the slowest
+workload run uses a box whose corrections do not merge, the slowest
 placement the host may choose, and measures 7,022 cycles a step at six lanes
 against the limit of 6,608 (run `step-1`, `runs/step_cycles_1.rst`). The
 released RTL takes the same 7,022 cycles on that box; its 6,534 came from a
 box whose corrections merge. The miss stands in `tb/pending`, so this design
-can reach `SIGNOFF OPEN` at best. Run `layout-14` built every stage from
-synthesis to the views into an empty folder in 4 hours 39 minutes, and sign-
-off run `signoff-14` on it ended `SIGNOFF FAIL`, with 26 checks passed,
-`goals` open and `clocks` failed (`runs/layout_14.rst`). Its only failure
-apart from the pending step figure is clock pin slew at TT: 17 flops of lane
-2 behind the clock gate `g_lane[2].u_lane.u_clock_gate.u_cell` see 69.3 ps
-against 60. The clock tree stage had reported that gate's sinks above 60 ps
-at SS at every size it tries, and kept the builder's size. Every own check
-passed on the layout. Its hand-off views carry mode `func` only and no
-`rst_n` bound, as release 1.1's, and it has no leakage ECO.
+can reach `SIGNOFF OPEN` at best.
+
+Run `layout-15` built the layout from the flow scripts of commit `d0400fa`,
+which later commits leave unchanged: the clock tree that splits a
+gate whose sinks break the slew limit (run `cts-15`), the new `leakage`
+stage, and views of both modes with the `rst_n` bound
+(`runs/layout_15.rst`). Sign-off run `signoff-15` on it ended `SIGNOFF
+FAIL`, with 26 checks passed, `goals` open and `clocks` failed: clock pin
+slew at TT is 61.5 ps against 60 on 4 of the 31 flops behind the clock gate
+`g_lane[4].u_lane.u_clock_gate.u_cell_clone_56`. The clock tree stage judges
+leaf slew at SS on placement estimates with the clock wires' M5 resistance,
+and that gate's routed net reads 75 ps at SS at its farthest sinks where the
+stage accepted it under 60. Every other check and every own check passed.
+Setup at SS is +0.6 ps in sign-off, against +5.0 ps in the flow's timer: the
+flow's sessions read the SDC before the parasitics, so its port budgets
+count from another reference register than sign-off's. Layout-15 is not a
+release, and neither fix has been run.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
@@ -84,7 +92,7 @@ ring-molecule box.
 off by run `signoff-7` (`runs/signoff_7.rst`) and rebuilt from its commit
 alone by runs `rebuild-11` and `rebuild-11q` (`runs/rebuild_11.rst`).
 
-| target | limit | this commit (`signoff-14`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
+| target | limit | this commit (`signoff-15`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
 |---|---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | 15 of 15 | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | 24 of 24 | met (`gatesim`) |
@@ -95,29 +103,29 @@ alone by runs `rebuild-11` and `rebuild-11q` (`runs/rebuild_11.rst`).
 | structure, crossings | pass | pass | pass | met |
 | step cycles, workload run | at most 6,608 | 7,022 on a box whose corrections do not merge (run `step-1`) | 6,534 on the ring-molecule box; 7,022 on the present box | missed, pending in `tb/pending` (`goals`) |
 | die area | at most 44,163 um2 | 44,162.7 um2 | 44,162.7 um2 | met (`goals`) |
-| power at TT, workload run | none | 112.7 mW on the present box, leakage 1.43 mW | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
+| power at TT, workload run | none | 112.0 mW on the present box, leakage 1.285 mW | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
 | cells at synthesis | about 52,000 | 113,371 (six lanes) | 114,079 | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.7% | 45.8% | met (`make check_floorplan`) |
 | scan chains | 8, within 10% | 2,126 to 2,127 flops; shift passes | shift passes | met (`scripts/scan_shift.sh`) |
 | control outputs after reset, four-state | no X | none, 90 edges checked | none, 90 edges | met (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 16.23% | 5.03% | met (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 33.3 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
-| clock insertion at SS | at most 350 ps | 317.3 ps | 322.0 ps | met (the same) |
-| setup, `func` | 0 ps | SS +3.5 ps (`force_data[74]` into `u_seq.skid_data[74]`); TT +90.4, FF +134.9 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`) |
-| hold, `func` and `shift` | 0 ps | SS +13.5, TT +8.5, FF +2.7 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); below the 6 ps kept at FF for chip-level timing |
-| setup, `shift` | 0 ps | SS +532.7 ps | SS +523.2 ps | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 69.3 ps, 17 of 17,012 pins over | 57.6 ps | failed (`clocks`), below |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.285 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
+| SLVT share of cells | at most 25% | 4.92% | 5.03% | met (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 33.1 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
+| clock insertion at SS | at most 350 ps | 318.1 ps | 322.0 ps | met (the same) |
+| setup, `func` | 0 ps | SS +0.6 ps (`force_data[56]` into `u_seq.skid_data[56]`); TT +89.4, FF +133.9 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`); below the flow's 5 ps margin, see above |
+| hold, `func` and `shift` | 0 ps | SS +17.9, TT +12.1, FF +5.3 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); FF below the 6 ps kept for chip-level timing |
+| setup, `shift` | 0 ps | SS +526.3 ps | SS +523.2 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 61.5 ps, 4 of 17,012 pins over | 57.6 ps | failed (`clocks`), above |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.311 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
 | detailed route, DRC, LVS | clean | 0 router violations; `routing`, `drc`, `lvs` pass | the same | met |
-| port registers against the mean clock arrival | within 5% of the period | 11.7 ps at SS; mean arrival 277.3 ps at SS and 185.4 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
-| hand-off views read back | pass | 171 checks, mode `func`, no `rst_n` bound | 372 checks, modes `func` and `shift`, `rst_n` bound | met (`scripts/check_views.sh`); this layout's views lack `shift` and the bound |
+| port registers against the mean clock arrival | within 5% of the period | 11.9 ps at SS; mean arrival 277.4 ps at SS and 185.6 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
+| hand-off views read back | pass | 372 checks, modes `func` and `shift`, `rst_n` bound | 372 checks, the same modes and bound | met (`scripts/check_views.sh`) |
 | IR drop | 3% per rail | VDD 1.62%, VSS 1.50% | VDD 1.61%, VSS 1.50% | met (`ir`); estimates |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | pass | met |
 
 Setup at SS closed at the fourth attempt of release 1.1 (signoff-3 to
 signoff-7, `runs/vt_eco_7.rst`), where the threshold ECO stage made the
-last step. The same stages closed it on the layout of this commit at their
-first run (`runs/layout_14.rst`).
+last step. The same stages closed it on layout-14 and layout-15 at their
+first run, the second with 0.6 ps to spare in sign-off (`runs/layout_15.rst`).
 
 ## Use
 
@@ -147,7 +155,8 @@ placed database.
 | `make signoff` | every stage, the sign-off run and the own checks |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
-keyed on the content of their inputs.
+keyed on the content of their inputs and the RTL's names relative to the
+checkout, so a checkout at another path reuses a build.
 
 `.ci/run` took 858 s (14 minutes) on commit `76b1b31` in a clean clone
 with an empty `HOME` and an empty build folder, 7 steps passed, on the
@@ -163,48 +172,55 @@ four-state reset check on the final netlist, SLVT share, the read-back of
 the views and the clock arrival at the port registers), and fails if any of
 them fails or the verdict is not `SIGNOFF PASS`. In run `layout-14` the
 stages took 4 hours 39 minutes into an empty folder on eight threads
-(detailed route 75 minutes and the eco stage 119 in up to 40 GB), and its
-sign-off run 44 minutes on 12 cores beside the views and own checks. Each sign-off run and the
-eco and route stages need most of the machine's 48 GB between them: a
-sign-off run beside the eco stage's routing was stopped by the memory limit
-in an earlier run.
+(detailed route 75 minutes and the eco stage 119 in up to 40 GB). In run
+`layout-15` detailed route took 70 minutes, the eco stage 88 (two route
+sessions), the vt_eco stage 8, the leakage stage 15 and the finish stage 6,
+and sign-off run `signoff-15` 36 minutes on 10 cores beside the views and
+own checks. Each sign-off run and the eco and route stages need most of the
+machine's 48 GB between them: a sign-off run beside the eco stage's routing
+was stopped by the memory limit in an earlier run, and detailed routing
+alone peaks at 40 GB.
 
 Open items that are not in the table:
 
-- Clock pin slew at TT fails in `signoff-14`: 69.3 ps against 60 on 17
-  flops of lane 2 (`pair_a`, `pair_b`) behind the clock gate
-  `g_lane[2].u_lane.u_clock_gate.u_cell`, an ICGx4 whose 30 sinks lie
-  within 12 by 17 um of it. The clock tree stage reported that no size it
-  tries keeps those sinks under 60 ps at SS and left the gate at the tree
-  builder's size, without splitting its sinks. Its net carries 26.6 fF
-  (13.1 fF of wire) and reads 77.7 ps at the gate's output at SS: the clone
-  step groups flops by count and location, not by load. The clock tree stage
-  now splits such a gate at the trim (run `cts-15`, `runs/cts_15.rst`),
-  which left no leaf untrimmed; the layout and sign-off on that clock tree
-  have not run to the end.
+- Clock pin slew at TT fails in `signoff-15` on 4 of the 31 flops behind
+  `g_lane[4].u_lane.u_clock_gate.u_cell_clone_56`, an ICGx5 (the largest
+  size the stage tries) with 11.0 fF of routed wire and 24.9 fF in all. The
+  same gate reads the same slews on layout-14's database, so it was likely
+  among the 17 pins over in `signoff-14`, whose record put all of them
+  behind the lane-2 gate without checking the pin list. The clock tree
+  stage judges leaf slew at SS on placement estimates with the clock wires'
+  M5 resistance, while leaf nets are routed on M2 to M4. The routed slews of
+  layout-15 give the data to calibrate that estimate, or to split a gate that
+  passes at its largest size with too little margin; neither is done.
+- The flow's stages read the SDC before the parasitics. The SDC's port
+  budgets count from the register nearest the mean clock arrival, and that
+  register is then chosen on latencies without wires, so the flow's timer
+  and sign-off count from different registers. On layout-15 the flow read
+  +5.0 ps of setup at SS and sign-off +0.6 ps (`force_data[56]`), and a
+  probe that reads the SDC after the parasitics reads +0.6 ps with the slow
+  corner alone and +0.9 ps with both (`runs/layout_15.rst`). The threshold
+  and leakage stages therefore spent about 4 ps of the port paths' margin.
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
   correction merges, and no RTL change was tried for it.
-- Hold at FF is +2.7 ps in the flow's timer on the layout of this commit.
-  The threshold ECO stage keeps 6 ps at FF for chip-level timing where it
-  can, and four paths had no cell left to slow.
+- Hold at FF is +5.3 ps in sign-off and +0.7 ps in the flow's timer on
+  layout-15 (the same register choice as above), on input paths of the
+  force port (`u_seq.skid_data[104]`, `head_data[104]`). The eco stage
+  left -5.4 ps there after routing, the vt_eco stage keeps 6 ps at FF
+  where it can, and four paths had no cell left to slow.
 - CI's time depends on the machine: 14 minutes on that of `layout-14`,
   but 37 to 43 minutes on a machine of 15 cores at 2.0 GHz, over its aim of
   20 minutes. The flow through placement takes most of it; its global
   placement runs 20 routability iterations and does not speed up with more
   threads. The layout of the spare-bank mend kept the placement stage's
   settings.
-- The stage keys hash the RTL file list with absolute paths, so a checkout
-  at another path rebuilds every stage (`runs/rebuild_11.rst`).
 - Flat timing of a chip with 32 copies of the block was not run.
-- The leakage ECO took its last batch of 901 LVT candidates back whole,
-  because one path below the margin had no swap of the batch on it or
-  beside it; they were not tried again (`runs/leakage_eco_1.rst`). The
-  leakage stage tries such a batch again in halves down to 100 swaps, and
-  gave up 84 of 1,372 in run `leakage-stage-1`. Both estimate a swap's cost
-  from the cell's own delay and judge swaps in the flow's timer with the
-  5 ps margin, without TT.
+- The leakage stage estimates a swap's cost from the cell's own delay and
+  judges swaps in the flow's timer with the 5 ps margin, without TT. A
+  batch that it must take back whole is tried again in halves down to 100
+  swaps (84 given up in run `leakage-stage-1`, none in `layout-15`).
 - `eco/threshold.tcl` repeats procedures of `flow/threshold.tcl`, and
   `eco/leakage.tcl` is the method of the leakage stage (`flow/leakage.tcl`)
   as it ran on release 1.1's final database. `eco/views.tcl`,
@@ -212,7 +228,10 @@ Open items that are not in the table:
   of `flow/views.tcl`, `flow/block_model.tcl` and `flow/finish.tcl`
   (`duplicates`). The ECO's scripts stay as they ran at `9ebe243`.
   `signoff/pilaster_icu_eco.toml` likewise repeats the released
-  configuration with its own files, `[frozen]` table and goals.
+  configuration with its own files, `[frozen]` table and goals. Inside the
+  flow, `flow/leakage.tcl` repeats the database and parasitics reading of
+  `flow/vt_eco.tcl`, and `flow/threshold.tcl` the `test_inputs_free`
+  procedure of `flow/eco.tcl`, whose key a change would renew.
 - `scripts/leakage_report.py` reads copies of the kit's SRAM views in which
   the read data's `rising_edge` arc is made combinational, because the timer
   passes no activity across that arc and 5,490 pins behind the read data
@@ -257,36 +276,29 @@ Open items that are not in the table:
   picks are sized for no wire and the placement stage repairs setup
   (`runs/setup_closure.rst`).
 - The eco stage's route session stops with DRT-1231 on pins that the ECO
-  does not touch (once in release 1.1's runs, twice in `layout-14`, which
-  then needed three sessions of about 34 minutes). Its
+  does not touch (once in release 1.1's runs, twice in `layout-14` and once
+  in `layout-15`, about 35 minutes a session). Its
   setup repair reads the nets it touches on global-route estimates, which
   were still 22 ps optimistic on the worst path of eco-6
-  (`runs/eco_6.rst`); the threshold ECO after it makes up the difference.
-- The threshold ECO judges its swaps in the flow's timer, on the eco
-  stage's extraction, with a 5 ps setup margin. Sign-off read the
-  force-port inputs about 2 ps worse than the flow (its worst setup path,
-  +3.0 ps, is one of them), and the stage does not load TT
-  (`runs/vt_eco_7.rst`).
-- `flow/vt_eco.tcl` repeats one swap loop for its setup and its hold pass,
-  and its `test_inputs_free` procedure repeats that of `flow/eco.tcl`
-  (`duplicates`). The layout of the spare-bank mend kept the stage scripts
-  of release 1.1, so they were not merged.
+  (`runs/eco_6.rst`); the vt_eco stage after it makes up the difference.
+- The vt_eco stage judges its swaps in the flow's timer, on the eco
+  stage's extraction, with a 5 ps setup margin, and does not load TT
+  (`runs/vt_eco_7.rst`). The gap to sign-off on the port paths is the
+  register choice above.
+- `flow/vt_eco.tcl` repeats one swap loop for its setup and its hold pass
+  (`duplicates`).
 - A second ECO round on a routed ECO database stops in `repair_design`
   (RSZ-0074, a net whose global route misses one of its pins), so the stage
   runs one round.
-- The hand-off models of the flow (`flow/block_model.tcl`), those of
-  release 1.1 and of this commit's layout, carry mode `func` only, and their
-  `rst_n` arc is the synchronizer's clocked setup: a chip that applies the
-  `rst_n` bound to them reads the block's part about 250 ps short at SS.
-  Release 1.2's ECO views carry both modes and the bound
-  (`runs/views_shift.rst`, `doc/integration.rst`); the flow does not write
-  them.
-- The layout of run `layout-14` was built before the leakage stage, so its
-  standard cells leak as release 1.1's did. The stage and the finish stage
-  on its routed database took the workload leakage at TT from 1.432 to
-  1.284 mW in `scripts/leakage_report.py` (run `leakage-stage-1`,
-  `runs/leakage_stage_1.rst`). No layout has yet been built through the
-  stage from synthesis, and sign-off has not read its leakage.
+- Layout-15 reused the stages of layout-14 up to placement and the clock
+  tree of run `cts-15` by their keys, after the keys' change to relative
+  RTL names (the stamps were renamed, the inputs being unchanged). No build
+  of this commit into an empty folder has run, and `make signoff` did not
+  run as one command: the sign-off run and the own checks were started by
+  hand beside the views.
+- Release 1.1's views carry mode `func` only, with the synchronizer's
+  clocked setup in the `rst_n` arc. The flow's views, like those of release
+  1.2's ECO, carry both modes and the bound.
 
 ## Layout of the repository
 
