@@ -436,13 +436,15 @@ foreach leaf [tree_leaves $entry_net 1] {
 # at each trim size. Each leaf then takes the size that brings its sinks closest to a
 # common target, the earliest arrival that the latest leaf can reach, and a
 # leaf that stays more than 10 ps early at its slowest size gets a BUFx4f in
-# front of it. Sizes whose sink slew at SS passes 60 ps are not used, which
-# keeps clock pin slew well inside the 60 ps allowed at the typical corner.
+# front of it. Sizes whose sink slew at SS passes 55 ps are not used. The
+# estimate reads the leaf wires with M5's resistance, and routed leaves read
+# up to 1.27 times it at SS on gates (run layout-15, where a gate kept at
+# 59.2 ps routed to 74.9 ps at SS and 61.5 ps at TT, over the 60 allowed).
 set all_leaves [tree_leaves $entry_net 1]
 set trimmed [concat $all_leaves [dict keys $ram_drivers]]
 set trim_sizes {BUFx24 BUFx16f BUFx12 BUFx8 BUFx6f BUFx4f}
 set gate_sizes {ICGx5 ICGx4 ICGx3 ICGx2 ICGx1 ICGx1}
-set slew_limit 60.0
+set slew_limit 55.0
 set delays {}
 set original {}
 foreach driver $trimmed {

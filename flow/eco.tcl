@@ -143,7 +143,6 @@ if {$phase eq "route"} {
 source [file join [file dirname $eco_script] libraries.tcl]
 read_db $::env(ICU_BUILD)/[expr {$phase eq "repair" ? "route.odb" : "eco.odb"}]
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -161,6 +160,10 @@ if {$phase eq "report"} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which it picks from the latencies when it is read, so it is read
+# once the parasitics are in, as sign-off does.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 # REPORTS
 # Setup and hold per corner in functional mode of the SDC, hold again with

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ICU_BUILD)/leakage.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 
 set block [ord::get_db_block]
@@ -76,6 +75,10 @@ write_spef $final/final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $final/final.spef
 }
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which it picks from the latencies when it is read, so it is read
+# once the parasitics are in, as sign-off does.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   foreach {check side} {setup max hold min} {

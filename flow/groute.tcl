@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(ICU_BUILD)/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 source $::env(SET_RC_TCL)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -31,6 +30,10 @@ if {[catch {global_route -congestion_report_file $reports/congestion.rpt -verbos
   exit 1
 }
 estimate_parasitics -global_routing
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which it picks from the latencies when it is read, so it is read
+# once the parasitics are in, as sign-off does.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 report_slack routed
 
 # HOLD REPAIR ON GLOBAL ROUTES

@@ -6,7 +6,6 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] threshold.tcl]
 read_db $::env(ICU_BUILD)/vt_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 # PARASITICS
 # The kit's threshold views of a cell share their layout but for the implant,
@@ -21,12 +20,15 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which it picks from the latencies when it is read, so it is read
+# once the parasitics are in, as sign-off does.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 set block [ord::get_db_block]
 
 # MARGINS (ps)
-# Setup at SS keeps the 5 ps of the vt_eco stage, since sign-off reads the
-# force-port paths about 2 ps worse than this timer. Hold keeps 6 ps at both
+# Setup at SS keeps the 5 ps of the vt_eco stage. Hold keeps 6 ps at both
 # corners for chip-level timing, or its value before the stage where that is
 # lower.
 set setup_margin 5.0

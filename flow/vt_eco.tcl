@@ -14,7 +14,6 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] threshold.tcl]
 read_db $::env(ICU_BUILD)/eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 set reports $::env(ICU_BUILD)/reports
 # The eco stage extracted eco.odb after writing it (its report session).
 # Extraction is not repeated here: it drops the router's patches from the
@@ -26,6 +25,10 @@ if {![file exists $spef]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival, which it picks from the latencies when it is read, so it is read
+# once the parasitics are in, as sign-off does.
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
 # Setup at SS is mended to this margin (ps), and no hold slack through a
 # swapped cell may end below the floor (ps), nor below its value before the
