@@ -611,6 +611,18 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - 17,024.1 um2 of cells, die 44,162.7 um2
      - ``layout_15.rst``
+   * - layout-16
+     - dfe3b26
+     - ``make views`` from the clock tree stage at ``701d841`` (leaf limit
+       55 ps at SS, SDC read after the parasitics): 11 gates split, no leaf
+       untrimmed; later stages not ended when recorded
+     - -21.6 (clock tree)
+     - -0.11
+     - +9.8 (FF)
+     - not run
+     - not run
+     - as layout-15
+     - ``layout_16.rst``
 
 Releases
 ========

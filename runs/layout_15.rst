@@ -236,7 +236,8 @@ vt_eco and leakage stages spent the difference on the force port's input
 paths. Hold at FF reads +5.3 ps in sign-off and +0.7 ps in the flow for
 the same reason. Reading the SDC after the parasitics in the stages after
 routing would make their port budgets those of sign-off; the stages were
-not changed in this run.
+not changed in this run (commit ``701d841`` changes them, for run
+layout-16).
 
 Not done
 --------

@@ -64,8 +64,8 @@ released RTL takes the same 7,022 cycles on that box; its 6,534 came from a
 box whose corrections merge. The miss stands in `tb/pending`, so this design
 can reach `SIGNOFF OPEN` at best.
 
-Run `layout-15` built the layout from the flow scripts of commit `d0400fa`,
-which later commits leave unchanged: the clock tree that splits a
+Run `layout-15` built the layout from the flow scripts of commit `d0400fa`
+(unchanged up to `16c5615`): the clock tree that splits a
 gate whose sinks break the slew limit (run `cts-15`), the new `leakage`
 stage, and views of both modes with the `rst_n` bound
 (`runs/layout_15.rst`). Sign-off run `signoff-15` on it ended `SIGNOFF
@@ -78,7 +78,17 @@ stage accepted it under 60. Every other check and every own check passed.
 Setup at SS is +0.6 ps in sign-off, against +5.0 ps in the flow's timer: the
 flow's sessions read the SDC before the parasitics, so its port budgets
 count from another reference register than sign-off's. Layout-15 is not a
-release, and neither fix has been run.
+release.
+
+Commit `701d841` carries a fix for each: the clock tree stage takes no leaf
+size above 55 ps at SS on its estimates (routed leaves of layout-15 read up
+to 1.27 times the estimate on gates), and the stages from global route on
+read the SDC after the parasitics. Run `layout-16`, `make views` from the
+clock tree stage on layout-15's placement, was started at 06:35 UTC at that
+commit. Its clock tree stage split 11 gates and left no leaf untrimmed
+(`runs/layout_16.rst`); the later stages had not ended when this commit was
+made, so `make signoff` at this commit builds a layout that has not been
+signed off or measured past the clock tree.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
@@ -158,8 +168,9 @@ placed database.
 keyed on the content of their inputs and the RTL's names relative to the
 checkout, so a checkout at another path reuses a build.
 
-`.ci/run` took 858 s (14 minutes) on commit `76b1b31` in a clean clone
-with an empty `HOME` and an empty build folder, 7 steps passed, on the
+`.ci/run` took 974 s (16 minutes) on commit `16c5615` in a clean clone
+with an empty `HOME` and an empty build folder, 7 steps passed, beside the
+clock tree stage of run `layout-16`, and 858 s on commit `76b1b31` on the
 machine of run `layout-14`. It took 962 s on commit `9c0f8ba` on a machine
 with faster cores. On a machine of 15 cores at 2.0 GHz it took 2,609 s (43 minutes) on commit `1ba514e`,
 over its aim of 20 minutes, and CI's own run on commit `8a8e954` passed in
@@ -191,8 +202,9 @@ Open items that are not in the table:
   behind the lane-2 gate without checking the pin list. The clock tree
   stage judges leaf slew at SS on placement estimates with the clock wires'
   M5 resistance, while leaf nets are routed on M2 to M4. The routed slews of
-  layout-15 give the data to calibrate that estimate, or to split a gate that
-  passes at its largest size with too little margin; neither is done.
+  layout-15 calibrate that estimate, and the stage now keeps leaves at
+  55 ps at SS (commit `701d841`); whether that holds after routing is for
+  run `layout-16` to show.
 - The flow's stages read the SDC before the parasitics. The SDC's port
   budgets count from the register nearest the mean clock arrival, and that
   register is then chosen on latencies without wires, so the flow's timer
@@ -201,6 +213,8 @@ Open items that are not in the table:
   probe that reads the SDC after the parasitics reads +0.6 ps with the slow
   corner alone and +0.9 ps with both (`runs/layout_15.rst`). The threshold
   and leakage stages therefore spent about 4 ps of the port paths' margin.
+  From commit `701d841` the stages from global route on read the SDC after
+  the parasitics; no layout built so has reached sign-off yet.
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
