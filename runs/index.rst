@@ -615,7 +615,8 @@ clocks are ideal and the parasitics are placement estimates
      - dfe3b26
      - ``make views`` from the clock tree stage at ``701d841`` (leaf limit
        55 ps at SS, SDC read after the parasitics): 11 gates split, no leaf
-       untrimmed; later stages not ended when recorded
+       untrimmed; global route repaired hold FF +17.5 ps; later stages
+       not ended when recorded
      - -21.6 (clock tree)
      - -0.11
      - +9.8 (FF)

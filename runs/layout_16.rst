@@ -48,6 +48,17 @@ Its lines (``runs/excerpts/layout_16_cts.txt``)::
      - -21.6 ps, +9.8 ps
      - -22.8 ps, +9.8 ps
 
+Global route with its hold repair then took about 37 minutes
+(``runs/excerpts/layout_16_groute.txt``). With the SDC read after the
+estimated parasitics, hold at FF reads -4.0 ps before the repair, where
+layout-15's stage read +3.1 ps with the SDC read first, and the repair
+brings it to +17.5 ps::
+
+    GROUTE routed fast hold worst_slack_ps -4.0 tns_ps -7.3
+    GROUTE repaired slow setup worst_slack_ps -52.2 tns_ps -22926.5
+    GROUTE repaired slow hold worst_slack_ps 39.7 tns_ps 0.0
+    GROUTE repaired fast hold worst_slack_ps 17.5 tns_ps 0.0
+
 Among the split gates are the lane-4 gate that failed in signoff-15
 (``u_cell_clone_56``) and the lane-3 gate that routed to 68.3 ps at SS in
 layout-15.
@@ -55,6 +66,6 @@ layout-15.
 Not done
 --------
 
-Global route and the later stages were running when this record was
+Detailed route and the later stages were running when this record was
 written. The clock pin slew after routing, the setup and hold figures of the
 new SDC order and sign-off of this layout are not known.
