@@ -85,10 +85,10 @@ size above 55 ps at SS on its estimates (routed leaves of layout-15 read up
 to 1.27 times the estimate on gates), and the stages from global route on
 read the SDC after the parasitics. Run `layout-16`, `make views` from the
 clock tree stage on layout-15's placement, was started at 06:35 UTC at that
-commit. Its clock tree stage split 11 gates and left no leaf untrimmed, and its
-global route ended (`runs/layout_16.rst`); the later stages had not ended when this commit was
-made, so `make signoff` at this commit builds a layout that has not been
-signed off or measured past the clock tree.
+commit. Its clock tree stage split 11 gates and left no leaf untrimmed,
+and its global route ended (`runs/layout_16.rst`). The later stages had not
+ended when this commit was made, so `make signoff` at this commit builds a
+layout that has not been signed off or measured past global route.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
