@@ -615,13 +615,13 @@ clocks are ideal and the parasitics are placement estimates
      - dfe3b26
      - ``make views`` from the clock tree stage at ``701d841`` (leaf limit
        55 ps at SS, SDC read after the parasitics): 11 gates split, no leaf
-       untrimmed; global route repaired hold FF +17.5 ps; later stages
-       not ended when recorded
-     - -21.6 (clock tree)
-     - -0.11
-     - +9.8 (FF)
+       untrimmed; every stage to the views; routed clock pin slew 76.6 ps
+       at SS on one lane-5 gate (probe); sign-off not ended when recorded
+     - +5.0 (finish, flow's timer)
+     - 0.0
+     - +3.5 (FF, flow's timer)
      - not run
-     - not run
+     - 0 (router)
      - as layout-15
      - ``layout_16.rst``
 

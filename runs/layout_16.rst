@@ -63,9 +63,68 @@ Among the split gates are the lane-4 gate that failed in signoff-15
 (``u_cell_clone_56``) and the lane-3 gate that routed to 68.3 ps at SS in
 layout-15.
 
+Detailed route took 66 minutes (0 violations, peak 40.8 GB). The eco stage
+took 84 minutes: extraction, repair (12 minutes; the clock trim changed 11
+leaves and brought the skew on the extraction from 47.0 to 32.5 ps, 418 new
+or resized cells, 1,245 nets to route again) and two route sessions (34 and
+35 minutes; the first stopped with DRT-1231 on a scan input that the ECO had
+not touched, ``_002350_``). The vt_eco stage took 8 minutes (258 swaps), the
+leakage stage 14 (22,050 swaps, 913 taken back), the finish stage 6 and the
+views 21. The stage lines (``runs/excerpts/layout_16_stages.txt``)::
+
+    ECO before func slow setup worst_slack_ps -63.0 tns_ps -9971.0
+    ECO before func fast hold worst_slack_ps 8.9 tns_ps 0.0
+    ECO after func slow setup worst_slack_ps -25.0 tns_ps -188.6
+    ECO after func fast hold worst_slack_ps 3.8 tns_ps 0.0
+    VT_ECO after slow setup_ps 5.0 hold_ps 16.3 tns_ps 0.0
+    VT_ECO after fast setup_ps 138.6 hold_ps 3.5 tns_ps 0.0
+    LEAKAGE after liberty_leakage_ss_nw RVT 230856.4 LVT 173367.8 SLVT 872646.4 total 1276870.6
+    FINISH slow setup worst_slack_ps 5.0 tns_ps 0.0
+    FINISH fast hold worst_slack_ps 3.5 tns_ps 0.0
+
+Clock pin slew after routing
+----------------------------
+
+A probe timed every clock leaf of ``route.odb`` at SS (slow corner alone)
+on the eco stage's extraction of it (``reports/eco_route.spef``). Of 823
+leaves, 5 read over 64 ps and 23 over 60 ps at their slowest flop. The worst
+is ``g_lane[5].u_lane.u_clock_gate.u_cell_clone_38``, an ICGx5 with 30 flops
+in an 11.1 x 12.2 um box: 56.4 ps at its own output and 76.6 ps at the flop
+in the far corner of the box (8.5 fF of wire, 21.9 fF in all). In
+layout-15 the gate that failed sign-off read 74.9 ps at SS on this
+extraction and 61.5 ps at TT in sign-off, so this layout is expected to
+miss the clock pin slew limit again, on that gate, and the 55 ps leaf
+limit of the clock tree stage on placement estimates does not hold after
+routing: the far flops of a 30-flop box are reached through resistive
+lower-metal wires that the estimate with M5's resistance does not see.
+The table gives the five worst leaves (``runs/excerpts/layout_16_leaves_route.txt``, written by ``scripts/leaf_slew_probe.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - flops
+     - SS slew, routed and extracted (ps)
+   * - ``g_lane[5]...u_cell_clone_38`` (ICGx5)
+     - 30
+     - 76.6
+   * - ``g_lane[0]...u_cell_clone_57`` (ICGx5)
+     - 30
+     - 71.9
+   * - ``g_lane[2]...u_cell_clone_31`` (ICGx5)
+     - 31
+     - 65.4
+   * - ``g_lane[0]...u_cell_clone_56`` (ICGx5)
+     - 31
+     - 65.1
+   * - ``g_lane[1]...u_cell_clone_20`` (ICGx5)
+     - 31
+     - 64.4
+
+Sign-off run signoff-16 (``signoff run signoff/pilaster_icu.toml -j 10
+--record``) and the own checks were started at 14:02 UTC, after the views.
+
 Not done
 --------
 
-Detailed route and the later stages were running when this record was
-written. The clock pin slew after routing, the setup and hold figures of the
-new SDC order and sign-off of this layout are not known.
+Sign-off of this layout had not ended when this record was written.

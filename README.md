@@ -84,11 +84,18 @@ Commit `701d841` carries a fix for each: the clock tree stage takes no leaf
 size above 55 ps at SS on its estimates (routed leaves of layout-15 read up
 to 1.27 times the estimate on gates), and the stages from global route on
 read the SDC after the parasitics. Run `layout-16`, `make views` from the
-clock tree stage on layout-15's placement, was started at 06:35 UTC at that
-commit. Its clock tree stage split 11 gates and left no leaf untrimmed,
-and its global route ended (`runs/layout_16.rst`). The later stages had not
-ended when this commit was made, so `make signoff` at this commit builds a
-layout that has not been signed off or measured past global route.
+clock tree stage on layout-15's placement at that commit, built every stage
+to the views (`runs/layout_16.rst`): setup +5.0 ps at SS and hold +3.5 ps
+at FF in the flow's timer at the finish stage, leakage 1.277 mW at SS in
+Liberty. A probe on its routed and extracted database reads 76.6 ps of
+clock pin slew at SS at the far flop of the lane-5 gate
+`g_lane[5].u_lane.u_clock_gate.u_cell_clone_38` (the failing gate of
+layout-15 read 74.9 ps there), so the 55 ps leaf limit on placement
+estimates does not hold after routing, and layout-16 is expected to miss
+the clock pin slew limit at TT again. Its sign-off run `signoff-16` had not
+ended when this commit was made, so no layout of this RTL is signed off
+and `make signoff` at this commit builds a layout whose sign-off is not
+known.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
@@ -202,9 +209,9 @@ Open items that are not in the table:
   behind the lane-2 gate without checking the pin list. The clock tree
   stage judges leaf slew at SS on placement estimates with the clock wires'
   M5 resistance, while leaf nets are routed on M2 to M4. The routed slews of
-  layout-15 calibrate that estimate, and the stage now keeps leaves at
-  55 ps at SS (commit `701d841`); whether that holds after routing is for
-  run `layout-16` to show.
+  layout-15 calibrated that estimate, and the stage keeps leaves at 55 ps
+  at SS (commit `701d841`), which did not hold after routing in
+  `layout-16` (76.6 ps at SS on one lane-5 gate, `runs/layout_16.rst`).
 - The flow's stages read the SDC before the parasitics. The SDC's port
   budgets count from the register nearest the mean clock arrival, and that
   register is then chosen on latencies without wires, so the flow's timer
