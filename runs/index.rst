@@ -624,6 +624,19 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router)
      - as layout-15
      - ``layout_16.rst``
+   * - signoff-16
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml -j 10 --record`` on the build
+       of layout-16: ``SIGNOFF FAIL``, 26 checks passed, ``clocks`` failed
+       (clock pin slew 66.0 ps at TT on 13 flops behind one lane-5 gate),
+       ``goals`` open (step cycles 7,022); own checks pass; power 112.2 mW
+     - +4.4
+     - 0
+     - +3.5 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,033 um2 of cells, die 44,162.7 um2
+     - ``layout_16.rst``
 
 Releases
 ========

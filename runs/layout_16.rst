@@ -121,10 +121,67 @@ The table gives the five worst leaves (``runs/excerpts/layout_16_leaves_route.tx
      - 31
      - 64.4
 
-Sign-off run signoff-16 (``signoff run signoff/pilaster_icu.toml -j 10
---record``) and the own checks were started at 14:02 UTC, after the views.
+Sign-off (signoff-16)
+---------------------
 
-Not done
---------
+``signoff run signoff/pilaster_icu.toml -j 10 --record`` on the finished
+layout, 24 minutes, beside the own checks (started by hand, not as one
+``make signoff``): ``SIGNOFF FAIL``, 26 checks passed, ``goals`` open (step
+cycles, pending), ``clocks`` failed on clock pin slew at TT: 66.0 ps against
+60 on 13 of 17,012 pins, every one behind
+``g_lane[5].u_lane.u_clock_gate.u_cell_clone_38``, the gate that the probe
+above read at 76.6 ps at SS (``runs/excerpts/layout_16_signoff.txt``). The
+55 ps leaf limit on estimates therefore missed the limit, by more than the
+60 ps limit of layout-15 did (61.5 ps on 4 pins): the miss is set by the
+routed wire inside one gate's box, which the estimate does not see, and
+not by the size of the limit. The rows ``clocks:slew/func/TT`` and
+``clocks:slew/shift/TT`` now stand in ``tb/pending`` with this figure.
 
-Sign-off of this layout had not ended when this record was written.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-16
+     - signoff-15
+   * - setup at SS, TT, FF (ps)
+     - +4.4 (``force_data[26]`` into ``u_seq.head_data[26]``), +93.0, +137.2
+     - +0.6, +89.4, +133.9
+   * - hold at SS, TT, FF (ps)
+     - +16.0, +8.6, +3.5 (``g_lane[4].u_lane.pass_q[2]`` into ``pass_q[0]``, scan input)
+     - +17.9, +12.1, +5.3
+   * - clock pin slew at TT
+     - 66.0 ps, 13 pins over
+     - 61.5 ps, 4 pins over
+   * - port skew at SS
+     - 13.6 ps
+     - 11.9 ps
+   * - power at TT, workload run
+     - 112.2 mW
+     - 112.0 mW
+   * - IR drop VDD, VSS
+     - 1.62%, 1.50%
+     - 1.62%, 1.50%
+
+With the SDC read after the parasitics, setup at SS in sign-off (+4.4 ps)
+is now within 0.6 ps of the flow's timer (+5.0 ps), where layout-15 read
++0.6 against +5.0. Hold at FF fell to +3.5 ps, as the flow's timer read it
+(the vt_eco stage keeps 6 ps at FF where it can; this path is a scan input
+of lane 4).
+
+Own checks, run by hand beside sign-off on this layout, all passed:
+``make clock_report`` (skew 33.8 ps, insertion 322.7 ps at SS),
+``make check_floorplan``, ``scripts/scan_shift.sh``, ``scripts/vt_share.py``
+(SLVT 4.81% of 122,028 cells), ``make port_insertion`` (mean arrival 188.0 ps
+at FF), ``scripts/reset_xcheck.sh --netlist`` (90 edges, no X) and
+``scripts/check_views.sh --modes func,shift --rst-bound``.
+
+Next attempt
+------------
+
+A third attempt judges the leaves on the routed and extracted parasitics:
+the eco stage splits every clock gate whose flops read more than 64 ps at
+SS on the extraction of ``route.odb`` (in layout-16 the gate at 76.6 ps
+read 66.0 ps at TT in sign-off, in layout-15 one at 74.9 ps read 61.5 ps),
+before its incremental global route and repairs. That change was written
+and its repair session tried on a copy of layout-16's ``route.odb``, but it
+has not been run through the stage, and it is not in this commit's flow.

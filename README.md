@@ -11,9 +11,10 @@ nine SRAM macros: eight constraint banks and one atom RAM. Release 1.2
 (commit `9ebe243`, run `release-12`), a leakage ECO on release 1.1, is the
 last signed-off release. The RTL at this commit mends a fault of both
 releases, two lanes writing one spare bank in one cycle. Its layout of run
-`layout-15` is not signed off: sign-off run `signoff-15` failed on clock pin
-slew at TT (61.5 ps against 60 on 4 flops of lane 4), and the step limit is
-missed on a workload whose corrections do not merge.
+`layout-16` is not signed off: sign-off run `signoff-16` failed on clock pin
+slew at TT (66.0 ps against 60 on 13 flops behind one lane-5 clock gate),
+and the step limit is missed on a workload whose corrections do not merge.
+Both misses stand in `tb/pending`.
 
 ![routed layout](runs/routed.png)
 
@@ -85,17 +86,20 @@ size above 55 ps at SS on its estimates (routed leaves of layout-15 read up
 to 1.27 times the estimate on gates), and the stages from global route on
 read the SDC after the parasitics. Run `layout-16`, `make views` from the
 clock tree stage on layout-15's placement at that commit, built every stage
-to the views (`runs/layout_16.rst`): setup +5.0 ps at SS and hold +3.5 ps
-at FF in the flow's timer at the finish stage, leakage 1.277 mW at SS in
-Liberty. A probe on its routed and extracted database reads 76.6 ps of
-clock pin slew at SS at the far flop of the lane-5 gate
-`g_lane[5].u_lane.u_clock_gate.u_cell_clone_38` (the failing gate of
-layout-15 read 74.9 ps there), so the 55 ps leaf limit on placement
-estimates does not hold after routing, and layout-16 is expected to miss
-the clock pin slew limit at TT again. Its sign-off run `signoff-16` had not
-ended when this commit was made, so no layout of this RTL is signed off
-and `make signoff` at this commit builds a layout whose sign-off is not
-known.
+to the views (`runs/layout_16.rst`). Sign-off run `signoff-16` on it ended
+`SIGNOFF FAIL`, with 26 checks passed, `goals` open (step cycles) and
+`clocks` failed: clock pin slew at TT is 66.0 ps against 60 on 13 of 17,012
+pins, all behind `g_lane[5].u_lane.u_clock_gate.u_cell_clone_38`, an ICGx5
+with 30 flops whose far flops read 76.6 ps at SS on the routed extraction
+where the clock tree stage kept it under 55 ps on estimates. Every own
+check passed (run by hand beside sign-off). Setup at SS is +4.4 ps in
+sign-off and +5.0 ps in the flow's timer, so the SDC order fix holds. The
+rows `clocks:slew/func/TT` and `clocks:slew/shift/TT` stand in `tb/pending`
+with that figure; with them, the same layout would read `SIGNOFF OPEN`,
+which is not signed off. Two layouts have missed the clock pin slew limit,
+both with leaves judged on placement estimates; a third attempt, which
+judges them on the routed extraction in the eco stage, is not yet in the
+flow. No layout of this RTL is signed off.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
@@ -109,7 +113,7 @@ ring-molecule box.
 off by run `signoff-7` (`runs/signoff_7.rst`) and rebuilt from its commit
 alone by runs `rebuild-11` and `rebuild-11q` (`runs/rebuild_11.rst`).
 
-| target | limit | this commit (`signoff-15`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
+| target | limit | this commit (`signoff-16`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
 |---|---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | 15 of 15 | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | 24 of 24 | met (`gatesim`) |
@@ -120,21 +124,21 @@ alone by runs `rebuild-11` and `rebuild-11q` (`runs/rebuild_11.rst`).
 | structure, crossings | pass | pass | pass | met |
 | step cycles, workload run | at most 6,608 | 7,022 on a box whose corrections do not merge (run `step-1`) | 6,534 on the ring-molecule box; 7,022 on the present box | missed, pending in `tb/pending` (`goals`) |
 | die area | at most 44,163 um2 | 44,162.7 um2 | 44,162.7 um2 | met (`goals`) |
-| power at TT, workload run | none | 112.0 mW on the present box, leakage 1.285 mW | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
+| power at TT, workload run | none | 112.2 mW on the present box (leakage 1.285 mW in `signoff-15`) | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
 | cells at synthesis | about 52,000 | 113,371 (six lanes) | 114,079 | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.7% | 45.8% | met (`make check_floorplan`) |
 | scan chains | 8, within 10% | 2,126 to 2,127 flops; shift passes | shift passes | met (`scripts/scan_shift.sh`) |
 | control outputs after reset, four-state | no X | none, 90 edges checked | none, 90 edges | met (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 4.92% | 5.03% | met (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 33.1 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
-| clock insertion at SS | at most 350 ps | 318.1 ps | 322.0 ps | met (the same) |
-| setup, `func` | 0 ps | SS +0.6 ps (`force_data[56]` into `u_seq.skid_data[56]`); TT +89.4, FF +133.9 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`); below the flow's 5 ps margin, see above |
-| hold, `func` and `shift` | 0 ps | SS +17.9, TT +12.1, FF +5.3 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); FF below the 6 ps kept for chip-level timing |
-| setup, `shift` | 0 ps | SS +526.3 ps | SS +523.2 ps | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 61.5 ps, 4 of 17,012 pins over | 57.6 ps | failed (`clocks`), above |
-| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.311 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
+| SLVT share of cells | at most 25% | 4.81% | 5.03% | met (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 33.8 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
+| clock insertion at SS | at most 350 ps | 322.7 ps | 322.0 ps | met (the same) |
+| setup, `func` | 0 ps | SS +4.4 ps (`force_data[26]` into `u_seq.head_data[26]`); TT +93.0, FF +137.2 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`) |
+| hold, `func` and `shift` | 0 ps | SS +16.0, TT +8.6, FF +3.5 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); FF below the 6 ps kept for chip-level timing |
+| setup, `shift` | 0 ps | SS +523.0 ps | SS +523.2 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 66.0 ps, 13 of 17,012 pins over (61.5 ps, 4 pins, in `signoff-15`) | 57.6 ps | failed (`clocks`), pending in `tb/pending`, above |
+| slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.307 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
 | detailed route, DRC, LVS | clean | 0 router violations; `routing`, `drc`, `lvs` pass | the same | met |
-| port registers against the mean clock arrival | within 5% of the period | 11.9 ps at SS; mean arrival 277.4 ps at SS and 185.6 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
+| port registers against the mean clock arrival | within 5% of the period | 13.6 ps at SS; mean arrival 284.4 ps at SS and 188.0 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
 | hand-off views read back | pass | 372 checks, modes `func` and `shift`, `rst_n` bound | 372 checks, the same modes and bound | met (`scripts/check_views.sh`) |
 | IR drop | 3% per rail | VDD 1.62%, VSS 1.50% | VDD 1.61%, VSS 1.50% | met (`ir`); estimates |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | pass | met |
@@ -201,36 +205,24 @@ alone peaks at 40 GB.
 
 Open items that are not in the table:
 
-- Clock pin slew at TT fails in `signoff-15` on 4 of the 31 flops behind
-  `g_lane[4].u_lane.u_clock_gate.u_cell_clone_56`, an ICGx5 (the largest
-  size the stage tries) with 11.0 fF of routed wire and 24.9 fF in all. The
-  same gate reads the same slews on layout-14's database, so it was likely
-  among the 17 pins over in `signoff-14`, whose record put all of them
-  behind the lane-2 gate without checking the pin list. The clock tree
-  stage judges leaf slew at SS on placement estimates with the clock wires'
-  M5 resistance, while leaf nets are routed on M2 to M4. The routed slews of
-  layout-15 calibrated that estimate, and the stage keeps leaves at 55 ps
-  at SS (commit `701d841`), which did not hold after routing in
-  `layout-16` (76.6 ps at SS on one lane-5 gate, `runs/layout_16.rst`).
-- The flow's stages read the SDC before the parasitics. The SDC's port
-  budgets count from the register nearest the mean clock arrival, and that
-  register is then chosen on latencies without wires, so the flow's timer
-  and sign-off count from different registers. On layout-15 the flow read
-  +5.0 ps of setup at SS and sign-off +0.6 ps (`force_data[56]`), and a
-  probe that reads the SDC after the parasitics reads +0.6 ps with the slow
-  corner alone and +0.9 ps with both (`runs/layout_15.rst`). The threshold
-  and leakage stages therefore spent about 4 ps of the port paths' margin.
-  From commit `701d841` the stages from global route on read the SDC after
-  the parasitics; no layout built so has reached sign-off yet.
+- Clock pin slew at TT fails in `signoff-16` on 13 of the 30 flops behind
+  `g_lane[5].u_lane.u_clock_gate.u_cell_clone_38`, an ICGx5 (the largest
+  size) with 30 flops in an 11.1 x 12.2 um box: 56.4 ps at the gate's
+  output and 76.6 ps at SS at its far flop on the routed extraction. The
+  clock tree stage judges leaf slew at SS on placement estimates with the
+  clock wires' M5 resistance, while leaf nets are routed on lower metal.
+  With a 60 ps leaf limit (layout-15) one gate read 61.5 ps at TT, with
+  55 ps (layout-16) another read 66.0 ps: the limit on the estimate does not
+  bound the routed slew. The rows in `tb/pending` list the miss until a
+  layout meets it.
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
   correction merges, and no RTL change was tried for it.
-- Hold at FF is +5.3 ps in sign-off and +0.7 ps in the flow's timer on
-  layout-15 (the same register choice as above), on input paths of the
-  force port (`u_seq.skid_data[104]`, `head_data[104]`). The eco stage
-  left -5.4 ps there after routing, the vt_eco stage keeps 6 ps at FF
-  where it can, and four paths had no cell left to slow.
+- Hold at FF is +3.5 ps in sign-off and in the flow's timer on layout-16,
+  on a scan input of lane 4 (`g_lane[4].u_lane.pass_q[2]` into `pass_q[0]`),
+  below the 6 ps margin kept for chip-level timing, which the vt_eco stage
+  keeps at FF only where it finds a cell to slow.
 - CI's time depends on the machine: 14 minutes on that of `layout-14`,
   but 37 to 43 minutes on a machine of 15 cores at 2.0 GHz, over its aim of
   20 minutes. The flow through placement takes most of it; its global
