@@ -637,6 +637,18 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - 17,033 um2 of cells, die 44,162.7 um2
      - ``layout_16.rst``
+   * - signoff-16b
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml -j 6`` on the build of
+       layout-16 with the clock slew rows in ``tb/pending``: ``SIGNOFF
+       OPEN``, 27 checks passed, ``clocks`` and ``goals`` open
+     - +4.4
+     - 0
+     - +3.5 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - as signoff-16
+     - ``layout_16.rst``
 
 Releases
 ========

@@ -137,6 +137,11 @@ routed wire inside one gate's box, which the estimate does not see, and
 not by the size of the limit. The rows ``clocks:slew/func/TT`` and
 ``clocks:slew/shift/TT`` now stand in ``tb/pending`` with this figure.
 
+Sign-off run signoff-16b (``signoff run signoff/pilaster_icu.toml -j 6``,
+32 minutes) on the same build with those rows in ``tb/pending`` ended
+``SIGNOFF OPEN pilaster_icu (not signed off): 27 passed; open: clocks,
+goals``, with the same figures.
+
 .. list-table::
    :header-rows: 1
 
@@ -182,6 +187,10 @@ A third attempt judges the leaves on the routed and extracted parasitics:
 the eco stage splits every clock gate whose flops read more than 64 ps at
 SS on the extraction of ``route.odb`` (in layout-16 the gate at 76.6 ps
 read 66.0 ps at TT in sign-off, in layout-15 one at 74.9 ps read 61.5 ps),
-before its incremental global route and repairs. That change was written
-and its repair session tried on a copy of layout-16's ``route.odb``, but it
-has not been run through the stage, and it is not in this commit's flow.
+before its repairs. It is not in this commit's flow. Its repair session,
+tried on a copy of layout-16's ``route.odb``, found the five gates over
+64 ps at SS and split each into two gates of 15 or 16 flops, but the new
+nets read no wire on the incremental global route (20.7 ps at the flops)
+and ``repair_design`` then stopped with EST-0104 (inconsistent parasitics
+state), also with the incremental global route ended and started again
+after the split.

@@ -95,7 +95,8 @@ where the clock tree stage kept it under 55 ps on estimates. Every own
 check passed (run by hand beside sign-off). Setup at SS is +4.4 ps in
 sign-off and +5.0 ps in the flow's timer, so the SDC order fix holds. The
 rows `clocks:slew/func/TT` and `clocks:slew/shift/TT` stand in `tb/pending`
-with that figure; with them, the same layout would read `SIGNOFF OPEN`,
+with that figure; with them, sign-off run `signoff-16b` on the same
+layout ended `SIGNOFF OPEN` (27 checks passed, `clocks` and `goals` open),
 which is not signed off. Two layouts have missed the clock pin slew limit,
 both with leaves judged on placement estimates; a third attempt, which
 judges them on the routed extraction in the eco stage, is not yet in the
