@@ -165,6 +165,8 @@ foreach corner $::env(CORNERS) {
 # once the parasitics are in, as sign-off does.
 read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 
+source [file join [file dirname $eco_script] clock_trim.tcl]
+
 # REPORTS
 # Setup and hold per corner in functional mode of the SDC, hold again with
 # scan_en and test_mode free (shift paths), and the pins over Liberty's slew
@@ -200,6 +202,8 @@ proc eco_report {stage} {
       > $::reports/eco_${stage}_${mode}_drv.rpt
   }
   test_inputs_free 0
+  lassign [worst_leaf_slew] slew where
+  puts [format "ECO %s clock_pin_slew_ps %.1f below %s" $stage $slew $where]
   report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
     -format end > $::reports/eco_${stage}_hold_fast.rpt
 }
@@ -276,21 +280,59 @@ set nets_before [net_state]
 # CLOCK TREE
 # Trimmed to 34 ps on the extracted parasitics, so that 6 ps of the 40 ps
 # skew limit are left for the reroute of the nets that the trim changes.
-source [file join [file dirname $eco_script] clock_trim.tcl]
 clock_trim 34
 
+# CLOCK LEAVES
+# The clock-tree stage sizes leaves on placement estimates, and a routed leaf
+# can read far more. Every clock gate whose flops read more than 64 ps of
+# clock pin slew at SS on the extraction is split (clock_trim.tcl).
+# Sign-off allows 60 ps at TT; in run layout-15 the gate that read 74.9 ps at
+# SS on this extraction read 61.5 ps at TT in sign-off, and in layout-16 one
+# that read 76.6 ps read 66.0 ps, so 64 ps at SS leaves room for the reroute
+# of the split nets and the difference between the extractions. The split
+# comes after the trim, which it only speeds up, and inside the incremental
+# global route, which routes the new nets when it ends.
+global_route -start_incremental
+set leaf_split [split_slow_leaves 64.0]
+puts "ECO leaf gates split [expr {[llength $leaf_split] / 2}]"
+
 # PARASITICS OF THE REPAIR
-# Every net is estimated from its global route, and the extraction then
-# replaces the estimate wherever a net is routed. A net that the repairs touch
-# is routed again in the incremental global route and estimated from that.
+# Every net is estimated, and the extraction then replaces the estimate
+# wherever a net is routed. A net that the repairs touch is estimated again.
 # Without the estimate such a net had no wire at all (EST-0027), and the
 # repair of run eco-5 read +0.03 ps where the routed result was -43.0 ps. The
 # estimate follows the trim, whose size changes the estimator would not track
 # (EST-0104).
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Without a split the estimate comes from the global route. The split nets
+# have no global route until the incremental global route ends, and the
+# estimate from the global route then stops (EST-0005); ending and starting
+# the incremental route to route them left other nets with routes that miss
+# pins (RSZ-0074 in repair_design), and an estimate made before the split
+# does not follow it (EST-0104). With a split the estimate therefore comes
+# from placement. read_spef drops the estimate of every net that the SPEF
+# does not hold, so the split nets' estimates join a copy of the extracted
+# SPEF for each corner (leaf_spef, clock_trim.tcl), which the session reads.
+set corner_spef [dict create]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  dict set corner_spef $corner $spef
+}
+if {[llength $leaf_split]} {
+  # The estimator writes one file for each corner, NAME_CORNER.spef.
+  estimate_parasitics -placement -spef_file $reports/eco_leaf_estimate.spef
+  foreach corner $::env(CORNERS) {
+    leaf_spef $spef $reports/eco_leaf_estimate_$corner.spef [leaf_nets $leaf_split] \
+      $reports/eco_route_leaf_$corner.spef
+    dict set corner_spef $corner $reports/eco_route_leaf_$corner.spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [dict get $corner_spef $corner]
+}
+foreach gate $leaf_split {
+  puts [format "LEAF %s %s flops %d slew_ps %.1f on the placement estimate" [$gate getName] \
+    [[$gate getMaster] getName] [llength [leaf_sinks $gate]] [trim_slew [leaf_pins [leaf_sinks $gate]]]]
 }
 
 # REPAIRS
