@@ -164,12 +164,15 @@ Figures at hand-off
 
 The fixes above hold in the routed design of sign-off run ``signoff-7``
 (release 1.1, which ended ``SIGNOFF PASS``) and in the layout of RTL
-``dfe3b26`` (sign-off run ``signoff-15``, which failed on clock pin slew and
-is not signed off). The workload step takes 7,022 cycles against the 6,608
-allowed on a box that merges no correction (R-7), and took 6,534 on the
+``dfe3b26`` built by run ``layout-17``. Its sign-off run ``signoff-17b`` ended
+``SIGNOFF OPEN``, so that layout is not signed off: every check passed but
+``goals``, which is open on the step cycles. Clock pin slew at TT is 50.7 ps
+against 60 ps in signoff-17. The workload step takes 7,022 cycles against the 6,608 allowed on a
+box that merges no correction (R-7, run ``step-1``), and took 6,534 on the
 ring-molecule box of signoff-7 (DR-1 to DR-3). Port budgets count from the
-mean clock arrival at the registers, 280.9 ps at SS and 184.9 ps at FF in
-signoff-15, and the 348 port registers lie within 11.9 ps of it at SS (R-3,
-integration notes). ``shift`` leaves ``scan_en`` free and has +526.3 ps of
-setup at SS. Setup at SS in ``func`` has +0.6 ps and hold at FF +5.3 ps in
-signoff-15. Every timing figure that rests on the SRAM views is an estimate.
+mean clock arrival at the registers, 284.5 ps at SS and 188.1 ps at FF in
+signoff-17, and the 348 port registers lie within 13.7 ps of it at SS (R-3,
+Pilaster-ICU integration notes, section Clock). In ``shift``, which leaves
+``scan_en`` free, the worst setup at SS is +522.7 ps, on the ``rst_n``
+bound. Setup at SS in ``func`` has +4.5 ps and hold at FF +3.5 ps in
+signoff-17. Every timing figure that rests on the SRAM views is an estimate.

@@ -3,31 +3,31 @@ Pilaster-ICU integration notes
 
 Pilaster-ICU is a flat ASAP7 hard macro of 235.008 x 187.920 um with one
 clock (``clk``), nine SRAM macros and about 114,000 standard cells (113,371
-at synthesis, run signoff-15). The accelerator places 32 copies. The ports,
+at synthesis, run signoff-17). The accelerator places 32 copies. The ports,
 packets and configuration are defined in the Pilaster-ICU interface
 specification, and the floorplan, power grid and scan in the Pilaster-ICU
 specification.
 
 These notes describe the hand-off of the layout of RTL ``dfe3b26`` built by
-run ``layout-15``. Its sign-off run ``signoff-15`` ended ``SIGNOFF FAIL``,
-so the layout is not signed off and is not a release. It
-passed 26 checks, failed ``clocks`` on clock pin slew at TT (see Clock), and
+run ``layout-17``. Its sign-off run ``signoff-17b`` ended ``SIGNOFF OPEN``,
+so the layout is not signed off and is not a release. It passed 27 checks and
 left ``goals`` open with the step-cycle goal pending (7,022 cycles a step
-against 6,608, run step-1). The earlier releases are 1.1 and 1.2, the
+against 6,608, run step-1). The figures below come from sign-off run
+signoff-17 on the same build, whose figures signoff-17b repeats. The earlier releases are 1.1 and 1.2, the
 leakage ECO on 1.1. Both carry the spare-bank write fault that RTL
 ``dfe3b26`` mends (Pilaster-ICU specification, section Lanes and constraint
 assignment, and Pilaster-ICU interface specification, section Packets that
 meet).
 
-Each figure in these notes names the run that made it. Layout-15 took the
-stages from synthesis to placement from the build of run layout-14 and the
-clock tree from run cts-15, whose ``cts.odb`` it holds (SHA-256
-``76430d596fc4a8ee``, as cts-15 records). Global route, detailed route, the
-eco, threshold ECO, leakage and finish stages and the views were built on
-that tree by ``make views`` (run record Layout of the spare-bank mend with
-the split clock gate). Sign-off run signoff-15 (``signoff run
-signoff/pilaster_icu.toml --record``) and the project's own checks ran on
-the build beside the views, not through ``make signoff``. Figures that rest
+Each figure in these notes names the run that made it. Layout-17 took the
+stages from synthesis to detailed route by their keys from the build of run
+layout-16, which had taken synthesis to placement from layout-14 and built the
+clock tree, global route and detailed route at commit ``701d841``. The eco,
+threshold ECO, leakage and finish stages and the views were built anew by
+``make views`` at commit ``a107af6`` (run record Layout with the clock leaves
+split on the routed extraction). Sign-off run signoff-17 (``signoff run
+signoff/pilaster_icu.toml --record``) and the project's own checks ran by
+hand on that build, not through ``make signoff``. Figures that rest
 on the typical-only SRAM views are marked as estimates.
 
 Views
@@ -99,7 +99,7 @@ inputs.
 Of the earlier releases, 1.1 has views of mode ``func`` only, under file
 names without the mode and with the synchronizer's clocked setup in the
 ``rst_n`` arc, while the views of release 1.2's ECO are of the same kind as
-these. The read-back of layout-15's views (``scripts/check_views.sh
+these. The read-back of layout-17's views (``scripts/check_views.sh
 --modes func,shift --rst-bound``) passed all 372 checks.
 
 Both files of a mode and corner must be read into that corner, the late one
@@ -132,8 +132,8 @@ the pair of the mode that it times, so that the library names match the mode.
 first stage that ignores clock latency. The models carry that bound in the
 ``rst_n`` setup arc: the delay from the pin to ``u_reset.stage1`` plus that
 flop's setup, with no clock insertion taken off. At 0 ps transitions the
-read-back of layout-15's views reads it as 54.3 ps for a rising and 45.6 ps
-for a falling ``rst_n`` at SS, and 27.4 and 21.1 ps at FF. The chip applies
+read-back of layout-17's views reads it as 54.3 ps for a rising and 45.7 ps
+for a falling ``rst_n`` at SS, and 27.3 and 21.1 ps at FF. The chip applies
 the bound at the block's pin, with no hold check, for example::
 
     set_max_delay -ignore_clock_latency 889 -to [get_pins <instance>/rst_n]
@@ -142,11 +142,12 @@ the bound at the block's pin, with no hold check, for example::
 OpenSTA takes the arc as the library setup of that check, so the chip's reset
 network gets the bound less the arc. A top that leaves out the bound and
 times ``rst_n`` as a clocked input reads the arc pessimistic by the clock
-insertion to the synchronizer, 248.4 to 255.2 ps at SS and 175.1 to 179.6 ps
+insertion to the synchronizer, 250.0 to 256.8 ps at SS and 175.7 to 180.2 ps
 at FF in the same read-back. ``rst_n`` has no hold arc.
 
 The port timing below is taken from the SDC of each mode and from the
-block's own timing in signoff-15, not from the models.
+block's own timing in sign-off (see Port timing for the runs), not from the
+models.
 
 Pins
 ----
@@ -155,8 +156,7 @@ Signal pins sit on three edges at a pitch of 0.096 um, on M4 on the west and
 east edges and on M5 on the south edge. Each pin shape is 0.084 um deep and
 0.024 um wide. The bits of a bus are not in index order along the edge, so
 each pin's position must be taken from the abstract LEF. The spans below are
-those of the pin centres in the LEF of layout-15, which gives the same
-counts, layers and spans as that of finish-5.
+those of the pin centres in the LEF of layout-17.
 
 .. list-table::
    :header-rows: 1
@@ -230,10 +230,10 @@ early and the late arrival of the rising edge, which with the SDC's symmetric
 measures it on the routed database with the SPEF of the finish stage, in one
 session for each corner, and ``make port_insertion ICU_BUILD=<build folder>``
 gives the figures of a later run (run record Clock insertion at the port
-registers). Five clock gates also capture port inputs in layout-15 and are
+registers). Five clock gates also capture port inputs in layout-17 and are
 not counted, because a gate receives its clock ahead of its flops.
 
-.. list-table:: Insertion at the port registers, run layout-15 (``make port_insertion``)
+.. list-table:: Insertion at the port registers, run layout-17 (``make port_insertion``)
    :header-rows: 1
 
    * - corner
@@ -246,51 +246,54 @@ not counted, because a gate receives its clock ahead of its flops.
      - south, 16 registers (ps)
    * - SS
      - 348
-     - 277.4
-     - 269.0
-     - 290.2
-     - 275.9
-     - 279.8
-     - 281.0
+     - 281.3
+     - 273.0
+     - 298.2
+     - 281.1
+     - 281.3
+     - 284.3
    * - FF
      - 348
-     - 185.6
-     - 174.6
-     - 191.8
-     - 185.7
-     - 185.6
-     - 184.8
+     - 188.9
+     - 179.4
+     - 196.0
+     - 189.9
+     - 187.1
+     - 188.0
 
-The edge columns give the mean over the registers behind each edge. At SS
-both the earliest and the latest port registers are scan chain ends. The
-earliest are the end of chain 0 and the start of chain 1 in lane 0
-(``g_lane[0].u_lane.u_wb.held_negative`` at 269.0 ps and
-``g_lane[0].u_lane.late_exponent_valid_q`` at 269.2 ps), and the latest the
-end of chain 2 and the start of chain 3 in lane 1
-(``g_lane[1].u_lane.scat_u[107]`` at 290.1 ps and
-``g_lane[1].u_lane.scat_u[227]`` at 290.2 ps). At FF the latest are the
-status and position registers (``u_seq.status_error[0]`` at 191.8 ps).
+The edge columns give the mean over the registers behind each edge. The
+earliest port register at SS is ``u_atom.u_fifo.pos_valid`` at 273.0 ps,
+followed by the end of chain 0 and the start of chain 1 in lane 0
+(``g_lane[0].u_lane.u_wb.held_negative`` at 273.6 ps and
+``g_lane[0].u_lane.late_exponent_valid_q`` at 274.0 ps), which are also the
+earliest at FF (179.4 and 179.9 ps). At both corners the latest are the end
+of chain 2 and the start of chain 3 in lane 1 (``g_lane[1].u_lane.scat_u[107]``
+and ``g_lane[1].u_lane.scat_u[227]``, 298.2 ps at SS and 196.0 ps at FF).
 
 The SDC's budgets count from the register nearest the mean of all 17,012
-flops at each corner (clock gates and RAM pins left out). In signoff-15 that
-is ``g_lane[5].u_lane.done[18]`` at 280.9 ps at SS and
-``g_lane[0].u_lane.stage2_q[3]`` at 184.9 ps at FF, equal to 0.1 ps to the
-means of all flops that ``make port_insertion`` gives for layout-15. The
-port registers arrive 3.5 ps earlier than that reference at SS and 0.8 ps
-later at FF. The slacks in Port timing are timed against the reference. If
-the chip tree aligns the outside registers to the port registers' mean
-instead, at SS the inputs gain that difference in setup and lose it in hold,
-and the outputs lose it in setup and gain it in hold.
+flops at each corner (clock gates and RAM pins left out). In signoff-17 that
+mean is 284.5 ps at SS and 188.1 ps at FF, the same as the means of all flops
+that ``make port_insertion`` gives for layout-17, and the registers nearest
+it are ``g_lane[4].u_lane.t1_q[76]`` at SS and
+``g_lane[5].u_lane.gather_tag_q[71]`` at FF. The port registers arrive
+3.2 ps earlier than the mean of all flops at SS and 0.8 ps later at FF. The
+slacks in Port timing are timed against the reference. If the chip tree
+aligns the outside registers to the port registers' mean instead, at SS the
+inputs gain that difference in setup and lose it in hold, and the outputs
+lose it in setup and gain it in hold.
 
-The clock checks of signoff-15 put the port registers within 11.9 ps of the
-mean at SS (at most 44.5 ps, 5% of the period), 10.8 ps at TT and 10.2 ps at
-FF. ``make clock_report`` on the routed and extracted database of layout-15
-gives a skew of 33.1 ps and an insertion of 318.1 ps at SS, against limits
+The clock checks of signoff-17 put the port registers within 13.7 ps of the
+mean at SS (at most 44.5 ps, 5% of the period), 10.1 ps at TT and 8.6 ps at
+FF. ``make clock_report`` on the routed and extracted database of layout-17
+gives a skew of 34.6 ps and an insertion of 322.6 ps at SS, against limits
 of 40 and 350 ps.
 
-Sign-off fails clock pin slew at TT in both modes. The worst pin is
-``g_lane[4].u_lane.scat_u[229]`` at 61.5 ps against 60 ps, and 4 of the
-17,012 flops are over (signoff-15). Every other clock check passed.
+Clock pin slew at TT passes in both modes in signoff-17. The worst pin is
+``g_lane[0].u_lane.t2_q[0]`` at 50.7 ps against 60 ps, and none of the 17,012
+flops is over. The eco stage splits every clock gate whose flops read over
+64 ps at SS on the extraction of the routed database, and in layout-17 it
+split five ICGx5 gates in lanes 0, 1, 2 and 5 (run record Layout with the
+clock leaves split on the routed extraction). Every clock check passed.
 
 Port timing
 -----------
@@ -298,15 +301,17 @@ Port timing
 The delays are those of ``constraints/func.sdc``, and ``constraints/shift.sdc``
 sets the same ones against its 5 ns clock. The setup uncertainty is 27 ps and
 the hold uncertainty 8 ps. Inside the unit the force port thus has
-889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The slacks
-are those of the block in sign-off run signoff-15, mode ``func``, as the
-worst endpoint whose worst path starts or ends at the port group. They count
-from the SDC's reference register (see Clock). The table is generated from
-that run's slack dumps by ``scripts/port_table.py <timing folder> --rst
---worst``. In signoff-4 each group's TT slack lay between its SS and FF
+889 - 578 - 27 = 284 ps and the position and status ports 462 ps. The table
+gives the slacks of the block in sign-off run signoff-15 on layout-15, mode
+``func``, as the worst endpoint whose worst path starts or ends at the port
+group. They count from the SDC's reference register (see Clock). The table is
+generated from that run's slack dumps by ``scripts/port_table.py <timing
+folder> --rst --worst``, and it was not generated again from the dumps of
+signoff-17. The worst slacks of the block in signoff-17 are given in the notes
+below the table. In signoff-4 each group's TT slack lay between its SS and FF
 slacks. The TT column was not read for signoff-15.
 
-.. list-table:: Port budgets and slack, mode func, run signoff-15
+.. list-table:: Port budgets and slack, mode func, run signoff-15 (layout-15)
    :header-rows: 1
 
    * - ports
@@ -430,21 +435,24 @@ scan_out hold FF: +104.2 ps, u_atom.payload_b[34]$_DFF_P_/QN -> scan_out[1]
 
 Notes on the table:
 
-- The force port meets its budget with little to spare. Its worst input,
-  ``force_data[56]`` into ``u_seq.skid_data[56]``, has +0.6 ps at SS, the
-  thinnest setup slack of the block. The flow's timer read +5.0 ps for the
-  block at the finish stage of layout-15, and sign-off, on its own
-  extraction, reads less. The force array may present ``force_data`` up to
-  578 ps after the reference edge at SS. ``pos_ready`` follows with +4.1 ps
-  into ``u_atom.u_fifo.empty``.
-- The thinnest hold of the block is on the force port, +5.3 ps at FF in
-  both modes (``force_data[104]`` into ``u_seq.skid_data[104]``), below the
-  6 ps that the threshold ECO stage aims to keep at FF for chip-level timing.
-  The flow's timer read +0.7 ps for hold at FF after the threshold ECO,
-  leakage and finish stages of layout-15. ``scan_in`` has +18.4 ps at FF.
-  Inside the block the thinnest hold at SS is +17.9 ps
-  (``u_atom.product_sum[78]`` into the scan input of
-  ``u_atom.g_entry[1].vel_q[37]``).
+- The force port meets its budget with little to spare. In signoff-17 its
+  worst input, ``force_data[83]`` into ``u_seq.skid_data[83]``, has +4.5 ps
+  at SS, the thinnest setup slack of the block, where the flow's timer read
+  +5.0 ps at the finish stage of layout-17. The force array may present
+  ``force_data`` up to 578 ps after the reference edge at SS. In signoff-15
+  ``pos_ready`` followed with +4.1 ps into ``u_atom.u_fifo.empty``. Of the
+  outputs in signoff-17, ``scan_out[7]`` has the thinnest setup at SS
+  (+13.5 ps) and ``pos_data[97]`` the thinnest hold at FF (+60.3 ps).
+- The thinnest hold of the block in signoff-17 is +3.5 ps at FF in both
+  modes, inside lane 4 (``g_lane[4].u_lane.pass_q[2]`` into the scan input
+  of ``g_lane[4].u_lane.pass_q[0]``), as the flow's timer read it after the
+  finish stage of layout-17. It is below the 6 ps that the threshold ECO
+  stage aims to keep at FF for chip-level timing. On the input ports the
+  thinnest hold in signoff-15 was +5.3 ps at FF (``force_data[104]`` into
+  ``u_seq.skid_data[104]``), and ``scan_in`` had +18.4 ps. Inside the block
+  the thinnest hold at SS is +15.0 ps in signoff-17
+  (``g_lane[4].u_lane.compute_step_q[0]`` into the scan input of
+  ``g_lane[4].u_lane.issue_slot_q[0]``).
 - The hold margins are measured on the block alone, with its own extracted
   parasitics and the SDC's ideal port timing. Flat timing of the chip with
   this block in it was not run here, and with the chip's clock tree and its
@@ -455,8 +463,8 @@ Notes on the table:
   of setup at SS and +135.3 ps of hold at FF in signoff-15. ``test_mode`` is
   reserved and unread in this netlist.
 - ``rst_n`` is asynchronous. Its only bound is a maximum delay of 889 ps to
-  the synchronizer without clock latency, met by +526.3 ps at SS in
-  signoff-15, and it has no hold check.
+  the synchronizer without clock latency, met by +522.7 ps at SS in
+  signoff-17 (mode ``shift``), and it has no hold check.
 
 Reset and configuration
 -----------------------
@@ -489,8 +497,8 @@ after a reset. A CFG_DONE without a CFG_START since the reset is dropped with
 specification, sections Force packets and Configuration. ``status_error`` is
 cleared by ERR_CLEAR or a reset.
 
-``scripts/reset_xcheck.sh`` on the netlist of layout-15's views found no X
-at the control outputs after reset, over 90 edges.
+``scripts/reset_xcheck.sh`` on the final netlist of layout-17 found no X at
+the control outputs after reset, over 90 edges.
 
 Scan
 ----
@@ -501,10 +509,10 @@ and ``test_mode`` at 1. The clock gates open with ``scan_en``. The scan flops
 (``SDFHx1``) have only an inverting output, so a chain with an odd number of
 inversions returns the complement of what was shifted in. The lengths and
 inversions below are from ``scripts/scan_shift.sh`` on the final database of
-layout-15, and the shift through all eight chains passed there.
+layout-17, and the shift through all eight chains passed there.
 ``make check_floorplan`` on its placed database found the same eight lengths.
 
-.. list-table:: Scan chains, run layout-15
+.. list-table:: Scan chains, run layout-17
    :header-rows: 1
 
    * - chain k
@@ -562,19 +570,19 @@ for the atom RAM, 1.2 mW per bank). The standard cells depend on those views
 too, through the RAM outputs' slews and activity, so all power and IR drop
 figures below are estimates.
 
-.. list-table:: Power, workload run on the workload box, TT, run signoff-15 (estimates)
+.. list-table:: Power, workload run on the workload box, TT, run signoff-17 (estimates)
    :header-rows: 1
 
    * - part
      - power (mW)
    * - total
-     - 112.0
+     - 112.2
    * - nine SRAM macros
      - 65.5
    * - standard cells
-     - 46.5
+     - 46.7
    * - of which clock network
-     - 13.1
+     - 13.4
    * - of which sequential
      - 18.8
    * - of which combinational
@@ -582,32 +590,33 @@ figures below are estimates.
    * - leakage, SRAM macros included
      - 1.28
 
-The workload run used 3,296.2 nJ, and 32 copies draw about 3.6 W at TT.
+The workload run used 3,302.5 nJ, and 32 copies draw about 3.6 W at TT.
 Release 1.1's figures (signoff-7, 112.7 mW) came from the ring-molecule box,
 whose corrections merge, and are not comparable.
 
 The flow's leakage stage, between the threshold ECO and finish stages, applies
-the method of release 1.2's leakage ECO to every new layout, so layout-15
+the method of release 1.2's leakage ECO to every new layout, so layout-17
 needs no separate ECO (run records Leakage stage on the routed database of
-layout-14 and Layout of the spare-bank mend with the split clock gate). In
-layout-15 it moved 21,851 cells to a slower threshold and lowered the standard
-cells' Liberty leakage at SS from 2.551 to 1.285 mW, with setup at SS at +5.0
-ps and hold at FF at +0.7 ps in the flow's timer. The SLVT share is 4.92% of
-121,974 cells (``scripts/vt_share.py`` on layout-15). Sign-off gives 1.285 mW
-of leakage at TT, SRAM macros included, against 1.288 mW for release 1.2
-(signoff-eco-1) and 1.43 mW for layout-14 without the stage (signoff-14).
+layout-14 and Layout with the clock leaves split on the routed extraction).
+In layout-17 it moved 22,287 cells to a slower threshold and lowered the
+standard cells' Liberty leakage at SS from 2.589 to 1.282 mW, with setup at
+SS at +5.0 ps and hold at FF at +3.5 ps in the flow's timer. The SLVT share
+is 4.86% of 122,027 cells (``scripts/vt_share.py`` on layout-17). Sign-off
+gives 1.284 mW of leakage at TT, SRAM macros included, against 1.288 mW for
+release 1.2 (signoff-eco-1) and 1.43 mW for layout-14 without the stage
+(signoff-14).
 
 The static IR drop was computed by sign-off with ideal supplies on the 11
 M9 straps of each rail, at 0.7 V and the workload power above. The limit is
 3% per rail, and it is the unit's own share. Drop in the chip grid above the
 M9 straps adds to it and must be budgeted by the chip.
 
-.. list-table:: Static IR drop, run signoff-15 (estimates)
+.. list-table:: Static IR drop, run signoff-17 (estimates)
    :header-rows: 1
 
    * - rail
      - worst drop
-     - mean drop
+     - mean drop, run signoff-15
      - worst place
      - limit
    * - ``VDD``
@@ -624,29 +633,30 @@ M9 straps adds to it and must be budgeted by the chip.
 Open and unchecked
 ------------------
 
-- Layout-15 was not built by one ``make signoff`` from a clean checkout. Its
-  stages up to placement are those of layout-14 and its clock tree that of
-  cts-15. Global route, detailed route and the eco stage were built before
-  the leakage stage joined the flow, and their stamps were carried over to
-  the stage keys of the present flow. No run has built every stage of this
-  layout into an empty folder.
-- Clock pin slew at TT fails on 4 flops of lane 4 in signoff-15 (61.5 ps
-  against 60), and no fix has been run. The step-cycle goal is pending, with
-  7,022 cycles a step against 6,608 (run step-1).
-- Hold at FF is +5.3 ps in signoff-15 and +0.7 ps in the flow's timer, both
-  below the 6 ps kept for chip-level timing, and hold was not timed at chip
-  level (see the notes on the port table).
+- Layout-17 was not built by one ``make signoff`` from a clean checkout. Its
+  stages up to detailed route were reused by their keys from layout-16,
+  whose stages up to placement are those of layout-14, and only the eco
+  stage and the stages after it were built at commit ``a107af6``. No run has
+  built every stage of this layout into an empty folder.
+- The step-cycle goal is pending, with 7,022 cycles a step against 6,608
+  (run step-1).
+- Hold at FF is +3.5 ps in signoff-17 and in the flow's timer, below the
+  6 ps kept for chip-level timing, and hold was not timed at chip level (see
+  the notes on the port table).
+- The port table, the slacks of ``scan_en`` in mode ``shift`` and the mean
+  IR drop are those of signoff-15 on layout-15. They were not read again for
+  signoff-17.
 - The figures in these notes were not compared with the Liberty models,
   which the read-back compares with the block's own timing instead.
 - The effect of aligning the chip tree to the port registers' mean rather
   than to the SDC's reference is derived from the slacks above and has not
   been timed.
-- The insertion is measured on the finish stage's SPEF of layout-15, while
+- The insertion is measured on the finish stage's SPEF of layout-17, while
   sign-off extracts its own. The port registers were not measured at TT, and
   not separately in mode ``shift``, whose tree is the same.
 - The abstract's obstruction covers the pin shapes. Pin access by the chip
   router has not been tried.
 - Power and IR drop rest on the SRAM views and the sign-off configuration's
   macro figures, and the chip grid's share of the drop is not known here.
-  The standard-cell leakage of layout-15 at SS was not measured with
+  The standard-cell leakage of layout-17 at SS was not measured with
   ``scripts/leakage_report.py``.

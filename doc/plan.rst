@@ -621,13 +621,15 @@ to it.
 Measured results
 ----------------
 
-The figures below are those of sign-off run ``signoff-15`` (RTL
-``dfe3b26``) on the build of run ``layout-15``, with the project's own checks
-run beside it, unless another run is named. The run ended ``SIGNOFF FAIL``
-on clock pin slew at TT, and the step limit is missed, so this layout is not
-signed off. Release 1.1's figures (run ``signoff-7``, RTL ``7dd54d8``) are
-given beside them. Every timing and power figure rests in part on the
-typical-only SRAM views, so each one is an estimate to that extent.
+The figures below are those of sign-off run ``signoff-17`` (RTL
+``dfe3b26``) on the build of run ``layout-17``, with the project's own checks
+run beside it, unless another run is named. Sign-off run ``signoff-17b`` on
+the same build, with the same figures, ended ``SIGNOFF OPEN``, with every
+check passed but ``goals``, which is open on the step cycles, so this layout
+is not signed off.
+Release 1.1's figures (run ``signoff-7``, RTL ``7dd54d8``) are given beside
+them. Every timing and power figure rests in part on the typical-only SRAM
+views, so each one is an estimate to that extent.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +640,7 @@ typical-only SRAM views, so each one is an estimate to that extent.
      - release 1.1
    * - step cycles, workload run
      - at most 6,608
-     - 7,022, missed (run ``step-1``)
+     - 7,022, missed (as in run ``step-1``)
      - 6,534 on the ring-molecule box
    * - cells at synthesis
      - about 52,000
@@ -646,31 +648,31 @@ typical-only SRAM views, so each one is an estimate to that extent.
      - 114,079
    * - die, core utilization
      - 44,163 um2, 46%
-     - 44,162.7 um2, 45.7%
+     - 44,162.7 um2, 45.7% (``make check_floorplan``)
      - 45.8%
    * - setup at SS, ``func``
      - 0 ps
-     - +0.6 ps
+     - +4.5 ps
      - +3.0 ps
    * - hold at SS, TT, FF
      - 0 ps
-     - +17.9, +12.1, +5.3 ps
+     - +15.0, +8.5, +3.5 ps
      - +13.7, +9.0, +6.0 ps
    * - clock skew, insertion at SS
      - 40 ps, 350 ps
-     - 33.1 ps, 318.1 ps (``make clock_report``)
+     - 34.6 ps, 322.6 ps (``make clock_report``)
      - 35.9 ps, 322.0 ps
    * - clock pin slew at TT
      - 60 ps
-     - 61.5 ps, missed on 4 flops of lane 4
+     - 50.7 ps, no pin over
      - 57.6 ps
    * - mean clock arrival at the port registers, SS and FF
      - none
-     - 277.4 ps, 185.6 ps (``make port_insertion``)
+     - 281.3 ps, 188.9 ps (``make port_insertion``)
      - 273.1 ps, 184.8 ps
    * - SLVT share
      - at most 25%
-     - 4.92% (``scripts/vt_share.py``)
+     - 4.86% (``scripts/vt_share.py``)
      - 18.10%
    * - static IR drop, VDD and VSS
      - 3%
@@ -678,24 +680,26 @@ typical-only SRAM views, so each one is an estimate to that extent.
      - 1.61%, 1.50%
    * - power at TT, workload run
      - none
-     - 112.0 mW on the workload box, leakage 1.285 mW
+     - 112.2 mW on the workload box, leakage 1.284 mW
      - 112.7 mW on the ring-molecule box, leakage 1.450 mW
 
-Two targets with a limit are missed. The step cycles of the workload box,
+One target with a limit is missed. The step cycles of the workload box,
 which merges no correction, are bound by the atom RAM (section Sizes and
-margins). Clock pin slew fails on 4 of the 31 flops behind one clock gate of
-lane 4. The clock tree stage judges leaf slew at SS on placement estimates
-with M5's wire resistance, and the routed net of that gate, an ICGx5, reads
-75 ps at SS at its farthest sinks (run record Layout of the spare-bank mend
-with the split clock gate). The cell count is an estimate: synthesis gives
-113,371 cells at six lanes, more than twice the estimate of about 52,000
-(run record First synthesis and the lane count). The eco stage's repair
-reads the nets it touches on global-route estimates, and the vt_eco stage
-then gives the cells on the paths below 5 ps their SLVT twins on the routed
-database, without moving a cell or a wire (run record Threshold ECO on the
-routed database). Setup at SS is +0.6 ps in sign-off against +5.0 ps in the
-flow's timer, because the flow's stages read the SDC before the parasitics
-and so count the port budgets from another register than sign-off does.
+margins). The cell count is an estimate: synthesis gives 113,371 cells at six
+lanes, more than twice the estimate of about 52,000 (run record First
+synthesis and the lane count).
+
+Clock pin slew at TT is within its limit in both modes. The eco stage splits
+every clock gate whose flops read over 64 ps of clock pin slew at SS on the
+extraction of the routed database, and in layout-17 it split five ICGx5 gates
+in lanes 0, 1, 2 and 5 (run record Layout with the clock leaves split on the
+routed extraction). The eco stage's repair reads the nets it touches on
+global-route estimates, and the vt_eco stage then gives the cells on the paths
+below 5 ps their SLVT twins on the routed database, without moving a cell or
+a wire (run record Threshold ECO on the routed database). Setup at SS is
++4.5 ps in sign-off and +5.0 ps in the flow's timer. Hold at FF is +3.5 ps in
+both, on a scan input inside lane 4, which is below the 6 ps that the vt_eco
+stage keeps at FF where it can.
 
 Leakage recovery
 ----------------
@@ -719,24 +723,24 @@ with its own sign-off configuration, which the build no longer needs.
      - after
      - run
    * - Liberty leakage of the standard cells at SS
-     - 2.551 mW
-     - 1.285 mW
-     - ``layout-15`` (the stage's own sum)
+     - 2.589 mW
+     - 1.282 mW
+     - ``layout-17`` (the stage's own sum)
    * - leakage at TT, SRAM macros included, workload run
      - 1.43 mW (``signoff-14``, no leakage stage)
-     - 1.285 mW
-     - ``signoff-15``
+     - 1.284 mW
+     - ``signoff-17``
    * - SLVT share
      - 16.23% (``signoff-14``)
-     - 4.92%
-     - ``layout-15``
+     - 4.86%
+     - ``layout-17``
    * - setup at SS, hold at FF, flow's timer
-     - +5.1 ps, +0.7 ps
-     - +5.0 ps, +0.7 ps
-     - ``layout-15``
+     - +5.0 ps, +3.5 ps
+     - +5.0 ps, +3.5 ps
+     - ``layout-17``
 
-The stage moved 21,851 cells to a slower threshold and no cell or wire (run
-record Layout of the spare-bank mend with the split clock gate). Release
-1.2's ECO gave release 1.1 1.288 mW at TT (run ``signoff-eco-1``). The SLVT
-cells that remain are mostly the clock tree, the clock gates and cells on
-paths within the 5 ps margin.
+The stage moved 22,287 cells to a slower threshold, after taking 980 swaps
+back, and moved no cell or wire (run record Layout with the clock leaves split
+on the routed extraction). Release 1.2's ECO gave release 1.1 1.288 mW at TT
+(run ``signoff-eco-1``). The SLVT cells that remain are mostly the clock tree,
+the clock gates and cells on paths within the 5 ps margin.

@@ -649,6 +649,45 @@ clocks are ideal and the parasitics are placement estimates
      - 0 (router), drc 3 of 3, lvs 7 of 7
      - as signoff-16
      - ``layout_16.rst``
+   * - layout-17
+     - dfe3b26
+     - ``make views`` from the eco stage at ``a107af6`` on layout-16's
+       detailed route: 5 clock gates over 64 ps at SS on the routed
+       extraction split; every stage to the views; worst clock leaf 63.3 ps
+       at SS after the eco stage
+     - +5.0 (finish, flow's timer)
+     - 0.0
+     - +3.5 (FF, flow's timer)
+     - not run
+     - 0 (router)
+     - as layout-16
+     - ``layout_17.rst``
+   * - signoff-17
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml -j 10 --record`` on the build
+       of layout-17: ``SIGNOFF FAIL``, 26 checks passed, ``clocks`` failed
+       only on the two clock slew rows of ``tb/pending`` under which nothing
+       failed (clock pin slew 50.7 ps at TT), ``goals`` open (step cycles
+       7,022); own checks pass; power 112.2 mW
+     - +4.5
+     - 0
+     - +3.5 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - 17,034 um2 of cells, die 44,162.7 um2
+     - ``layout_17.rst``
+   * - signoff-17b
+     - dfe3b26
+     - ``signoff run signoff/pilaster_icu.toml -j 14 --record`` on the build
+       of layout-17 with the clock slew rows out of ``tb/pending``:
+       ``SIGNOFF OPEN``, 27 checks passed, ``goals`` open (step cycles)
+     - +4.5
+     - 0
+     - +3.5 (FF)
+     - 
+     - 0 (router), drc 3 of 3, lvs 7 of 7
+     - as signoff-17
+     - ``layout_17.rst``
 
 Releases
 ========

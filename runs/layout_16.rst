@@ -194,3 +194,5 @@ nets read no wire on the incremental global route (20.7 ps at the flops)
 and ``repair_design`` then stopped with EST-0104 (inconsistent parasitics
 state), also with the incremental global route ended and started again
 after the split.
+
+That attempt is run layout-17 (``layout_17.rst``).

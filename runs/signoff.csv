@@ -1,18 +1,18 @@
 name,figure,value
 pilaster_icu,bench_step_cycles,7022
-pilaster_icu,cell_area_um2,17033.3
+pilaster_icu,cell_area_um2,17033.6
 pilaster_icu,core_area_um2,42354.3
 pilaster_icu,die_area_um2,44162.7
 pilaster_icu,excepted_endpoints,4
 pilaster_icu,exceptions,7
-pilaster_icu,hold_slack_ns,0.003491
+pilaster_icu,hold_slack_ns,0.003454
 pilaster_icu,max_delays_ns,0.889
 pilaster_icu,period_ns,0.889
-pilaster_icu,power_mw,112.159
-pilaster_icu,setup_slack_ns,0.004446
+pilaster_icu,power_mw,112.18
+pilaster_icu,setup_slack_ns,0.004534
 pilaster_icu,synth_cells,113371
-pilaster_icu,timed_endpoints,90311
-pilaster_icu,wire_length_um,862491
+pilaster_icu,timed_endpoints,90326
+pilaster_icu,wire_length_um,862492
 pilaster_icu-leakage,bench_step_cycles,6534
 pilaster_icu-leakage,cell_area_um2,17047.5
 pilaster_icu-leakage,core_area_um2,42354.3

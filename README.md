@@ -10,15 +10,14 @@ positions out. It is one flat ASAP7 hard macro at 1.125 GHz (889 ps) with
 nine SRAM macros: eight constraint banks and one atom RAM. Release 1.2
 (commit `9ebe243`, run `release-12`), a leakage ECO on release 1.1, is the
 last signed-off release. The RTL at this commit mends a fault of both
-releases, two lanes writing one spare bank in one cycle. Its layout of run
-`layout-16` is not signed off: sign-off run `signoff-16` failed on clock pin
-slew at TT (66.0 ps against 60 on 13 flops behind one lane-5 clock gate),
-and the step limit is missed on a workload whose corrections do not merge.
-Both misses stand in `tb/pending`.
+releases, two lanes writing one spare bank in one cycle. Its layout (run
+`layout-17`) is not signed off: sign-off run `signoff-17b` ended `SIGNOFF
+OPEN`, with every check passed except the step-cycle goal, which is missed
+on a workload whose corrections do not merge and stands in `tb/pending`.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed design of run `layout-15` (RTL `dfe3b26`),
+The picture shows the routed design of run `layout-17` (RTL `dfe3b26`),
 cells coloured by unit: atom update unit red, step sequencer green, crossbar
 black, lanes in their own colours, gates that lost their unit name in flat
 synthesis grey.
@@ -65,42 +64,16 @@ released RTL takes the same 7,022 cycles on that box; its 6,534 came from a
 box whose corrections merge. The miss stands in `tb/pending`, so this design
 can reach `SIGNOFF OPEN` at best.
 
-Run `layout-15` built the layout from the flow scripts of commit `d0400fa`
-(unchanged up to `16c5615`): the clock tree that splits a
-gate whose sinks break the slew limit (run `cts-15`), the new `leakage`
-stage, and views of both modes with the `rst_n` bound
-(`runs/layout_15.rst`). Sign-off run `signoff-15` on it ended `SIGNOFF
-FAIL`, with 26 checks passed, `goals` open and `clocks` failed: clock pin
-slew at TT is 61.5 ps against 60 on 4 of the 31 flops behind the clock gate
-`g_lane[4].u_lane.u_clock_gate.u_cell_clone_56`. The clock tree stage judges
-leaf slew at SS on placement estimates with the clock wires' M5 resistance,
-and that gate's routed net reads 75 ps at SS at its farthest sinks where the
-stage accepted it under 60. Every other check and every own check passed.
-Setup at SS is +0.6 ps in sign-off, against +5.0 ps in the flow's timer: the
-flow's sessions read the SDC before the parasitics, so its port budgets
-count from another reference register than sign-off's. Layout-15 is not a
-release.
-
-Commit `701d841` carries a fix for each: the clock tree stage takes no leaf
-size above 55 ps at SS on its estimates (routed leaves of layout-15 read up
-to 1.27 times the estimate on gates), and the stages from global route on
-read the SDC after the parasitics. Run `layout-16`, `make views` from the
-clock tree stage on layout-15's placement at that commit, built every stage
-to the views (`runs/layout_16.rst`). Sign-off run `signoff-16` on it ended
-`SIGNOFF FAIL`, with 26 checks passed, `goals` open (step cycles) and
-`clocks` failed: clock pin slew at TT is 66.0 ps against 60 on 13 of 17,012
-pins, all behind `g_lane[5].u_lane.u_clock_gate.u_cell_clone_38`, an ICGx5
-with 30 flops whose far flops read 76.6 ps at SS on the routed extraction
-where the clock tree stage kept it under 55 ps on estimates. Every own
-check passed (run by hand beside sign-off). Setup at SS is +4.4 ps in
-sign-off and +5.0 ps in the flow's timer, so the SDC order fix holds. The
-rows `clocks:slew/func/TT` and `clocks:slew/shift/TT` stand in `tb/pending`
-with that figure; with them, sign-off run `signoff-16b` on the same
-layout ended `SIGNOFF OPEN` (27 checks passed, `clocks` and `goals` open),
-which is not signed off. Two layouts have missed the clock pin slew limit,
-both with leaves judged on placement estimates; a third attempt, which
-judges them on the routed extraction in the eco stage, is not yet in the
-flow. No layout of this RTL is signed off.
+The layout of this commit is run `layout-17` (`runs/layout_17.rst`):
+`make views` at commit `a107af6`, whose flow scripts are those of this
+commit, with the stages up to detailed route taken by their keys from run
+`layout-16`. Its eco stage splits every clock gate whose flops read over
+64 ps of clock pin slew at SS on the routed extraction (five gates). Sign-off
+run `signoff-17b` on it ended `SIGNOFF OPEN pilaster_icu (not signed off):
+27 passed; open: goals`: every check passed, and the only open item is the
+step-cycle goal that `tb/pending` lists. Clock pin slew at TT is 50.7 ps
+against 60. The project's own checks all passed on the same build, run by
+hand beside sign-off. This layout is not a release.
 
 **Release 1.2** (tag `v1.2`, commit `9ebe243`, run `release-12`) is the
 last signed-off release: the leakage ECO on release 1.1, with its own
@@ -114,40 +87,39 @@ ring-molecule box.
 off by run `signoff-7` (`runs/signoff_7.rst`) and rebuilt from its commit
 alone by runs `rebuild-11` and `rebuild-11q` (`runs/rebuild_11.rst`).
 
-| target | limit | this commit (`signoff-16`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
+| target | limit | this commit (`signoff-17b`, RTL `dfe3b26`) | release 1.2, leakage ECO (`release-12`, `9ebe243`) | state at this commit |
 |---|---|---|---|---|
 | bench, twelve runs, bit-exact against the model | pass | 15 of 15 items | 15 of 15 | met (`bench`) |
 | bench on the synthesized and final netlists | pass | 24 of 24 | 24 of 24 | met (`gatesim`) |
 | coverage, lines and branches | 90% | 99.0%, 98.7% | 99.0%, 98.7% | met (`coverage`, in CI) |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; one survivor | the same | met (`mutants`); survivor below |
 | equivalence, final against synthesized | proved | 6 of 6 | 6 of 6 | met (`equiv`) |
-| final netlist against the RTL | proved | all 7 items; 17 of 53,908 points on random cycles | all 7; 17 of 53,905 | met (`rtl`, `runs/rtl_check.rst`) |
+| final netlist against the RTL | proved | all 7 items; no difference in 64 random runs | all 7; 17 of 53,905 | met (`rtl`, `runs/rtl_check.rst`) |
 | structure, crossings | pass | pass | pass | met |
 | step cycles, workload run | at most 6,608 | 7,022 on a box whose corrections do not merge (run `step-1`) | 6,534 on the ring-molecule box; 7,022 on the present box | missed, pending in `tb/pending` (`goals`) |
 | die area | at most 44,163 um2 | 44,162.7 um2 | 44,162.7 um2 | met (`goals`) |
-| power at TT, workload run | none | 112.2 mW on the present box (leakage 1.285 mW in `signoff-15`) | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
+| power at TT, workload run | none | 112.2 mW on the present box | 111.9 mW on the ring-molecule box, leakage 1.288 mW (ECO goals 112.71 and 1.30 mW) | estimates, the SRAM views are typical only |
 | cells at synthesis | about 52,000 | 113,371 (six lanes) | 114,079 | open: more than twice the estimate, see `runs/synth_lanes.rst`; `size` passes |
 | outline | 1.25:1, 46% of the free area | 235.008 x 187.920 um, 45.7% | 45.8% | met (`make check_floorplan`) |
 | scan chains | 8, within 10% | 2,126 to 2,127 flops; shift passes | shift passes | met (`scripts/scan_shift.sh`) |
 | control outputs after reset, four-state | no X | none, 90 edges checked | none, 90 edges | met (`scripts/reset_xcheck.sh --netlist`) |
-| SLVT share of cells | at most 25% | 4.81% | 5.03% | met (`scripts/vt_share.py`) |
-| clock skew at SS, RAM pins included | at most 40 ps | 33.8 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
-| clock insertion at SS | at most 350 ps | 322.7 ps | 322.0 ps | met (the same) |
-| setup, `func` | 0 ps | SS +4.4 ps (`force_data[26]` into `u_seq.head_data[26]`); TT +93.0, FF +137.2 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`) |
-| hold, `func` and `shift` | 0 ps | SS +16.0, TT +8.6, FF +3.5 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); FF below the 6 ps kept for chip-level timing |
-| setup, `shift` | 0 ps | SS +523.0 ps | SS +523.2 ps | met (`slack`) |
-| clock pin slew at TT | at most 60 ps | 66.0 ps, 13 of 17,012 pins over (61.5 ps, 4 pins, in `signoff-15`) | 57.6 ps | failed (`clocks`), pending in `tb/pending`, above |
+| SLVT share of cells | at most 25% | 4.86% | 5.03% | met (`scripts/vt_share.py`) |
+| clock skew at SS, RAM pins included | at most 40 ps | 34.6 ps routed and extracted | 35.9 ps | met (`make clock_report`) |
+| clock insertion at SS | at most 350 ps | 322.6 ps | 322.0 ps | met (the same) |
+| setup, `func` | 0 ps | SS +4.5 ps (`force_data[83]` into `u_seq.skid_data[83]`); TT +93.8, FF +138.5 ps | SS +3.0 ps; TT +86.0, FF +128.2 ps | met (`slack`) |
+| hold, `func` and `shift` | 0 ps | SS +15.0, TT +8.5, FF +3.5 ps | SS +16.8, TT +11.3, FF +6.0 ps | met (`slack`); FF below the 6 ps kept for chip-level timing |
+| setup, `shift` | 0 ps | SS +522.7 ps | SS +523.2 ps | met (`slack`) |
+| clock pin slew at TT | at most 60 ps | 50.7 ps, 0 of 17,012 pins over | 57.6 ps | met (`clocks`) |
 | slew, capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.307 ns at SS | 0 pins over; worst slew 0.294 ns at SS | met (`electrical`) |
 | detailed route, DRC, LVS | clean | 0 router violations; `routing`, `drc`, `lvs` pass | the same | met |
-| port registers against the mean clock arrival | within 5% of the period | 13.6 ps at SS; mean arrival 284.4 ps at SS and 188.0 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
+| port registers against the mean clock arrival | within 5% of the period | 13.7 ps at SS; mean arrival 284.5 ps at SS and 188.1 ps at FF | 16.4 ps; 273.1 and 184.8 ps | met (`clocks`; `make port_insertion`) |
 | hand-off views read back | pass | 372 checks, modes `func` and `shift`, `rst_n` bound | 372 checks, the same modes and bound | met (`scripts/check_views.sh`) |
 | IR drop | 3% per rail | VDD 1.62%, VSS 1.50% | VDD 1.61%, VSS 1.50% | met (`ir`); estimates |
 | placement, macros, grid, power, parasitics, corners, sdc, constrained, exceptions | pass | pass | pass | met |
 
-Setup at SS closed at the fourth attempt of release 1.1 (signoff-3 to
-signoff-7, `runs/vt_eco_7.rst`), where the threshold ECO stage made the
-last step. The same stages closed it on layout-14 and layout-15 at their
-first run, the second with 0.6 ps to spare in sign-off (`runs/layout_15.rst`).
+The vt_eco stage closes setup at SS on the routed database with threshold
+swaps (`runs/vt_eco_7.rst`). In layout-17 it took setup at SS from -51.3 ps
+after the eco stage to +5.0 ps in the flow's timer (+4.5 ps in sign-off).
 
 ## Use
 
@@ -196,31 +168,33 @@ the views and the clock arrival at the port registers), and fails if any of
 them fails or the verdict is not `SIGNOFF PASS`. In run `layout-14` the
 stages took 4 hours 39 minutes into an empty folder on eight threads
 (detailed route 75 minutes and the eco stage 119 in up to 40 GB). In run
-`layout-15` detailed route took 70 minutes, the eco stage 88 (two route
-sessions), the vt_eco stage 8, the leakage stage 15 and the finish stage 6,
-and sign-off run `signoff-15` 36 minutes on 10 cores beside the views and
-own checks. Each sign-off run and the eco and route stages need most of the
+`layout-16` detailed route took 66 minutes, and in run `layout-17` the eco
+stage 118 (three route sessions of about 34 minutes, two of them stopped by
+DRT-1231), the vt_eco stage 11, the leakage stage 16, the finish stage 7 and
+the views 20. Sign-off run `signoff-17` took 38 minutes on 10 cores beside
+the own checks, and `signoff-17b` 40 minutes on 14. Each sign-off run and the eco and route stages need most of the
 machine's 48 GB between them: a sign-off run beside the eco stage's routing
 was stopped by the memory limit in an earlier run, and detailed routing
 alone peaks at 40 GB.
 
 Open items that are not in the table:
 
-- Clock pin slew at TT fails in `signoff-16` on 13 of the 30 flops behind
-  `g_lane[5].u_lane.u_clock_gate.u_cell_clone_38`, an ICGx5 (the largest
-  size) with 30 flops in an 11.1 x 12.2 um box: 56.4 ps at the gate's
-  output and 76.6 ps at SS at its far flop on the routed extraction. The
-  clock tree stage judges leaf slew at SS on placement estimates with the
-  clock wires' M5 resistance, while leaf nets are routed on lower metal.
-  With a 60 ps leaf limit (layout-15) one gate read 61.5 ps at TT, with
-  55 ps (layout-16) another read 66.0 ps: the limit on the estimate does not
-  bound the routed slew. The rows in `tb/pending` list the miss until a
-  layout meets it.
+- The eco stage judges clock leaves at SS on the routed extraction of the
+  detailed route and splits a gate over 64 ps. A leaf between 60 and 64 ps
+  at SS is kept (63.3 ps at `u_atom.u_fifo.g_slot[2].u_gate.u_cell_clone_6`
+  in layout-17, 50.7 ps at TT in sign-off at the worst pin), and the split
+  halves are routed after the judgement, so the limit at TT rests on the
+  gap between SS on the flow's extraction and TT in sign-off seen so far
+  (74.9 to 61.5 ps in layout-15, 76.6 to 66.0 ps in layout-16), not on a
+  check inside the flow. With a split, the eco stage's repairs read the
+  nets they touch on placement estimates, not on the global route: setup at
+  SS after the eco stage was -51.3 ps in layout-17 against -25.0 ps in
+  layout-16, and the vt_eco stage needed 714 swaps (258 in layout-16).
 - The step limit is missed on the workload box (7,022 cycles at six lanes
   against 6,608, run `step-1`). SCATTER is bound by the single-port atom RAM,
   with one read and one write for each end of each constraint when no
   correction merges, and no RTL change was tried for it.
-- Hold at FF is +3.5 ps in sign-off and in the flow's timer on layout-16,
+- Hold at FF is +3.5 ps in sign-off and in the flow's timer on layout-17,
   on a scan input of lane 4 (`g_lane[4].u_lane.pass_q[2]` into `pass_q[0]`),
   below the 6 ps margin kept for chip-level timing, which the vt_eco stage
   keeps at FF only where it finds a cell to slow.
@@ -245,7 +219,9 @@ Open items that are not in the table:
   configuration with its own files, `[frozen]` table and goals. Inside the
   flow, `flow/leakage.tcl` repeats the database and parasitics reading of
   `flow/vt_eco.tcl`, and `flow/threshold.tcl` the `test_inputs_free`
-  procedure of `flow/eco.tcl`, whose key a change would renew.
+  procedure of `flow/eco.tcl`, whose key a change would renew, and
+  `flow/clock_trim.tcl` the centroid of `flow/cts.tcl`, whose key a change
+  would renew too.
 - `scripts/leakage_report.py` reads copies of the kit's SRAM views in which
   the read data's `rising_edge` arc is made combinational, because the timer
   passes no activity across that arc and 5,490 pins behind the read data
@@ -290,11 +266,12 @@ Open items that are not in the table:
   picks are sized for no wire and the placement stage repairs setup
   (`runs/setup_closure.rst`).
 - The eco stage's route session stops with DRT-1231 on pins that the ECO
-  does not touch (once in release 1.1's runs, twice in `layout-14` and once
-  in `layout-15`, about 35 minutes a session). Its
-  setup repair reads the nets it touches on global-route estimates, which
-  were still 22 ps optimistic on the worst path of eco-6
-  (`runs/eco_6.rst`); the vt_eco stage after it makes up the difference.
+  does not touch (once in release 1.1's runs, twice in `layout-14`, once
+  in `layout-15` and `layout-16` and twice in `layout-17`, about 35 minutes
+  a session). Without a split its setup repair reads the nets it touches on
+  global-route estimates, which were still 22 ps optimistic on the worst
+  path of eco-6 (`runs/eco_6.rst`); the vt_eco stage after it makes up the
+  difference.
 - The vt_eco stage judges its swaps in the flow's timer, on the eco
   stage's extraction, with a 5 ps setup margin, and does not load TT
   (`runs/vt_eco_7.rst`). The gap to sign-off on the port paths is the
@@ -304,12 +281,12 @@ Open items that are not in the table:
 - A second ECO round on a routed ECO database stops in `repair_design`
   (RSZ-0074, a net whose global route misses one of its pins), so the stage
   runs one round.
-- Layout-15 reused the stages of layout-14 up to placement and the clock
-  tree of run `cts-15` by their keys, after the keys' change to relative
-  RTL names (the stamps were renamed, the inputs being unchanged). No build
-  of this commit into an empty folder has run, and `make signoff` did not
-  run as one command: the sign-off run and the own checks were started by
-  hand beside the views.
+- Layout-17 reused the stages of layout-16 up to detailed route, which
+  reused those of layout-14 up to placement, by their keys. No build of
+  this commit into an empty folder has run, and `make signoff` did not run
+  as one command: the sign-off runs and the own checks were started by hand
+  beside each other. `make signoff` also fails on any verdict but
+  `SIGNOFF PASS`, so on this commit it ends with `verdict:OPEN`.
 - Release 1.1's views carry mode `func` only, with the synchronizer's
   clocked setup in the `rst_n` arc. The flow's views, like those of release
   1.2's ECO, carry both modes and the bound.
