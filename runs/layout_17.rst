@@ -70,8 +70,8 @@ layout-16's ``route.odb`` and its extraction.
 estimate lacks (both tried on small files); the first trial of the merge
 stopped on the estimator's other units (ps, fF, kohm), which it now scales.
 A scratch probe session (not kept in the tree) on the same copy timed the
-split's effect before the repairs: the 153 flops behind the split gates arrive 0.8 to 18.5 ps earlier
-at SS on the placement estimate, hold at FF falls from +8.2 to +5.6 ps, and
+split's effect before the repairs: the 153 flops behind the split gates
+arrive 0.8 to 18.5 ps earlier at SS on the placement estimate, hold at FF falls from +8.2 to +5.6 ps, and
 setup at SS is unchanged (-69.2 ps before the repairs). The next slowest
 leaf is ``u_atom.u_fifo.g_slot[2].u_gate.u_cell_clone_6`` at 63.3 ps.
 
@@ -90,7 +90,6 @@ that the ECO had not touched (``_010995_`` at
 stopped layout-16's first route session); the third routed with 0
 violations. The lines (``runs/excerpts/layout_17_stages.txt``)::
 
-
     LEAF gates over 64.0 ps at SS: 5
     LEAF split g_lane\[5\].u_lane.u_clock_gate.u_cell_clone_38 ICGx5_ASAP7_75t_SL: 76.6 ps at SS, 15 flops kept and 15 moved to ..._clone_38_leaf
     ECO after func slow setup worst_slack_ps -51.3 tns_ps -2844.9
@@ -104,8 +103,9 @@ violations. The lines (``runs/excerpts/layout_17_stages.txt``)::
 
 After routing, no clock leaf reads over 63.3 ps at SS on the eco stage's
 extraction, against 76.6 ps before the split. Setup at SS after the eco
-stage is 26 ps worse than in layout-16 (-51.3 against -25.0 ps), because
-its repairs read the touched nets on placement estimates; the vt_eco stage
+stage is 26 ps worse than in layout-16 (-51.3 against -25.0 ps). The likely
+cause is that its repairs read the touched nets on placement estimates
+(not traced path by path); the vt_eco stage
 then took it to +5.0 ps with 714 threshold swaps (258 in layout-16), and the
 leakage stage swapped 22,287 cells to slower thresholds (980 taken back),
 ending at 1.282 mW of standard-cell leakage at SS in the Liberty sum
